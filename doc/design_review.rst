@@ -1,0 +1,212 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. Each
+fault was shown by a concrete case worked through the plan by hand, or by a
+budget recomputed from the requirements, the plan and the kit's views.
+Nothing was simulated or built for the review. The last column of each
+table names the testbench run or flow check that covers the case.
+
+First review
+------------
+
+Every fault of the first review was fixed in the plan, and the
+specification describes the fixed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Gather read the ray table on every beat, and every setup wrote it.
+       At 950 beats per 1,000 cycles the single port was asked for about
+       1,200 accesses, and only about 780 beats fitted.
+     - high
+     - The ray table and ray state are read on a ray's first beat only, and
+       gather holds both words for the later beats.
+     - workload (``beats_per_kcycle`` at least 950, and an assertion that
+       no macro port is asked twice in a cycle)
+   * - R2
+     - Count updates on every beat, setups, retires and up to four hits per
+       cycle all needed the one ray state write port, and a hit cannot be
+       held off.
+     - high
+     - The filling ray's count is a register, and slot state and epoch are
+       flops. The memory is written at setup and completion and read at the
+       first beat and the take. Hits are never written to it.
+     - workload
+   * - R3
+     - Three back-to-back beats of slot 5 all read a count of 0 before the
+       first beat's count was written back, and four of the six entries
+       overwrote each other.
+     - high
+     - The entry index comes from the queue store's running count
+       register.
+     - workload and multipass (rays of 3 to 32 candidates sent without gaps,
+       each surviving candidate dispatched exactly once)
+   * - R4
+     - At depth 8 with keys 10 to 120, the second pass started when only 10
+       had been emitted and chose 20 to 90 again. 20 to 80 then went out a
+       second time, and out of order.
+     - high
+     - Each pass accepts only pairs above the highest {key, index} already
+       moved to the emit buffer, and a moved mask stops later passes from
+       reading moved entries again.
+     - multipass (rays of depth + 1, 2 x depth + 4 and 32 entries, with
+       order and uniqueness checked)
+   * - R5
+     - Every ray ran one empty pass at its end, and a 5-entry ray took two
+       passes. Bank 0 held entry 0 of every ray and was asked for about 1.2
+       accesses per cycle.
+     - medium
+     - A ray finishes once each entry has been moved or dropped. The bank
+       interleave is rotated by the slot number.
+     - multipass (pass count for 1 to depth entries) and workload (bank use
+       counted)
+   * - R6
+     - A hit at 5.0 reached a 32-entry ray whose window held 6.0 to 9.0
+       while 4.0 had not been read yet. The ray retired without ever
+       dispatching 4.0.
+     - high
+     - Early retire requires that the emit buffer has no surviving entry
+       and that the hit lies below the pass threshold. If not, the pass
+       continues and filters its inserts with the hit distance.
+     - multipass (a hit timed between the threshold and the window), and
+       hits (the late-candidate limit asserted in every run)
+   * - R7
+     - After a reset of the core alone, the core replayed the last ring
+       request, and every later read returned the data of the request
+       before it.
+     - high
+     - Both resets are passed into the other domain through synchronizers.
+       During either reset the toggles are brought back in step, and a
+       pending request gets an error response.
+     - core_reset and ring_reset (each reset by itself during traffic, then
+       a ring access in the first cycle after release)
+   * - R8
+     - The Johnson divider stopped with two of its four outputs high. When
+       ``scan_en`` rose, those two groups' muxes switched from low to high
+       before the scan enables had settled, and the groups took an extra
+       edge.
+     - high
+     - A clock gate on the divider state gives each shift clock one high
+       phase of ``clk_test`` in four, and the four stay low while
+       ``clk_test`` is held low. ``scan_en`` may change only with all clocks
+       held low.
+     - the scan shift simulation, starting from capture
+   * - R9
+     - When ``isect0_ready`` was high in cycle 4 and low in cycle 5, the
+       registered copy let dispatch overwrite a candidate that had not yet
+       transferred. Waiting a cycle for it would cut the port rate in half.
+     - high
+     - ``isect<n>_ready`` and ``retire_ready`` go straight to the hold
+       enables of their output registers. The block's own ready outputs are
+       registered, and each input has a two-entry skid buffer.
+     - backpressure (random valid and ready on every port, nothing lost or
+       repeated)
+   * - R10
+     - ``func`` gave the divider's registers no clock. ``shift`` left about
+       1,000 functional port bits, and the ports of the core and ring
+       clocks, without delays. Neither mode passed the constraint check.
+     - medium
+     - ``func`` also declares ``clk_test``, and ``shift`` declares
+       ``clk_core`` and ``clk_ring``. In ``shift`` the functional ports are
+       constrained against the shift clocks with their ``func`` budgets.
+     - signoff early, in both modes
+   * - R11
+     - The middle band was 70 um wide, but four banks with pin channels of
+       6 um and halos of 5 um take 111 um. Rows under 14 um get no taps, and
+       staging registers in the channels would have failed the tap check.
+     - high
+     - The banks are packed 5 um apart with no cells in the gaps, and the
+       staging registers go into the corridor. The north row uses R0 and
+       the south row MX, and the middle band now reaches about x 142 um.
+     - the floorplan and scan check (macro orientation, keep-outs, taps and
+       utilization)
+   * - R12
+     - Separate 50 um arrays for VDD and VSS gave each rail about 10 bumps
+       over the core instead of about 5. A grid sized on that model would
+       have shown about double the permitted drop.
+     - medium
+     - A single array with alternating VDD and VSS bumps, and each rail
+       supplied only where its own bumps land on M9.
+     - the sign-off static drop in ``func``, and the drop analysis of each
+       shift stagger window
+   * - R13
+     - A 25 um tile inside a bank row contains just one or two clock-gate
+       domains, and one group always had at least half of its flops. The
+       40% rule could not be met, and the scan script never finished.
+     - medium
+     - In one group a tile may hold up to 40% of its flops or up to 64
+       flops, whichever is more.
+     - the floorplan and scan check (the scan script's group report)
+
+Some remarks that were not faults also changed the plan. One entry per cycle
+per context is stated as a peak rate, because a multi-pass ray emits more
+slowly. The macros' clock advance shrinks at FF, and some delay cells remain
+for hold. The core clock insertion lies close to its limit, and the clock
+trunk is measured first.
+
+Second review
+-------------
+
+The fixed plan was reviewed again in the same way. Its cases and their
+outcomes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - Setup writes gave way to first-beat reads. A ray's first beat could
+       therefore read its slot before its own accepted setup was performed,
+       drop the ray, and leave the slot filling for good.
+     - high
+     - Fixed. A first beat waits while a setup for its slot is pending.
+     - errors
+   * - 2
+     - A hit compare on the dispatch output registers lowered valid before
+       ready had been seen, which the valid and ready rules forbid.
+     - high
+     - Fixed. The output registers have no hit compare, and valid and data
+       hold until the transfer.
+     - the protocol check in every run, and hits
+   * - 3
+     - The filling status was kept in the ray state memory, which a reset
+       does not clear. Rays ended by a core reset were therefore accepted
+       again afterwards.
+     - high
+     - Fixed. Slot state flops, cleared by reset, decide what is accepted.
+     - core_reset
+   * - 4
+     - With a 2-bit epoch, a late hit for an earlier ray matched a later ray
+       with the same slot and epoch and could abort it.
+     - medium
+     - Settled in the interface document, which allows a slot and epoch
+       pair to be reused only when no candidate with it remains at an
+       intersector.
+     - every bench run obeys the rule
+   * - 5
+     - A short core reset ended before the ring client had seen it, and the
+       register handshake left reset out of step.
+     - high
+     - Fixed. Both resets must stay low for at least 8 ``clk_ring``
+       cycles, and no request is toggled while the core is seen in reset.
+     - core_reset
+   * - 6
+     - The retire rule allowed an early retire when the hit distance equalled
+       the threshold's key, which lost unread entries with that same key.
+     - high
+     - Fixed. A ray retires early only when the hit distance is strictly
+       less than the threshold's key.
+     - multipass

@@ -1,0 +1,168 @@
+Integration notes
+=================
+
+One sorter ``mts_sorter`` is placed in each of the GPU's 128 ray-tracing
+units. It is a hard block with its own power grid on M8 and M9 under the
+bumps, its signals routed up to M7, and all its clock, reset, ring and scan
+pins at the southwest corner. These notes give what you need to place and
+connect it. Port formats and visible behaviour are in the interface document
+(Sorter interface), and the block's internals in the specification (Sorter
+specification).
+
+Pins and edges
+--------------
+
+The budgets below are the input and output delays outside the block, in the
+block's constraints. Every input is assumed to be driven by
+``BUFx4_ASAP7_75t_L``, and every output to carry 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - Edge
+     - Ports
+     - Clock
+     - Delay outside the block
+   * - West
+     - ``cand_tvalid``, ``cand_tready``, ``cand_tdata``, ``cand_tlast``
+     - ``clk_core``
+     - 500 ps in, and 500 ps out for ``cand_tready``
+   * - North, west half
+     - ``setup_valid``, ``setup_ready``, ``setup_data``
+     - ``clk_core``
+     - 440 ps in and out
+   * - North, east half
+     - ``retire_valid``, ``retire_ready``, ``retire_data``
+     - ``clk_core``
+     - 440 ps in and out
+   * - East
+     - ``isect<n>_valid``, ``isect<n>_ready``, ``isect<n>_data``,
+       ``hit<n>_valid``, ``hit<n>_data``
+     - ``clk_core``
+     - 560 ps out, and 560 ps in for ``isect<n>_ready`` and the hit returns
+   * - Southwest corner
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - ``clk_ring``
+     - 4 ns in and out
+   * - Southwest corner
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_core`` in capture, ``clk_shift<k/4>`` in shift
+     - 500 ps in capture, 40% of the shift period in shift
+   * - Southwest corner
+     - ``scan_phase``
+     - ``clk_test``
+     - 40% of the period
+   * - Southwest corner
+     - ``clk_core``, ``clk_ring``, ``clk_test``, ``rst_core_n``,
+       ``rst_ring_n``, ``test_mode``
+     -
+     - resets asynchronous, ``test_mode`` static in each mode
+
+Inside the block, each data and valid input goes straight into a register at
+its edge, and each output leaves from one. The ready inputs are the
+exception. ``isect<n>_ready`` and ``retire_ready`` feed the hold enables of
+their output registers with no register in between, and must arrive within
+their budget. The intersectors sit across the unit, and the 560 ps on the
+east edge is meant to cover that distance.
+
+Clocks
+------
+
+============  ==============================================  ========
+Clock         Source                                          Period
+============  ==============================================  ========
+``clk_core``  the unit's clock spine, ending at the corner    1.111 ns
+``clk_ring``  the register ring's clock                       10 ns
+``clk_test``  the tester, in a test session only              2.5 ns
+============  ==============================================  ========
+
+``clk_ring`` is asynchronous to ``clk_core``, and the block handles the
+crossing itself. ``clk_test`` drives only the shift clock divider inside the
+block, which makes four shift clocks of 10 ns that rise 2.5 ns apart. Those
+clocks never leave the block. Their phase does, on ``scan_phase``, and the
+scan ports of each chain are timed against their own shift clock. In
+functional operation ``clk_test`` may be stopped.
+
+The core clock's insertion inside the block is at most 350 ps at SS, with
+at most 80 ps of skew. The Liberty view carries the measured latency, and
+you balance the unit's clock tree to it.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are active low. You may assert and release
+each of them at any time relative to the clocks, because the block
+synchronizes both. Each must stay low for at least 8 ``clk_ring`` cycles,
+as the interface document requires (Sorter interface, Register ring), and
+``clk_core`` and ``clk_ring`` must run during that time, since each reset
+takes effect through flops on its own clock.
+
+Either reset may be applied alone. While the logic behind a port is in reset,
+that port accepts no transfer. What each reset alone ends and keeps, and
+when the ready outputs rise after it, is given in the interface document
+(Sorter interface, Resets). After a core reset, every ray is gone and
+traversal starts again with setups.
+
+Test mode entry
+---------------
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation. Change
+``scan_en`` only when ``clk_core``, ``clk_ring`` and ``clk_test`` have all
+been stopped in the low state. The block's clock muxes switch on
+``scan_en``, and this rule keeps them from cutting a clock pulse short or
+adding one. While ``scan_en`` is high the memories are disabled. The shift
+sequence, the chains and their balance are described in the specification
+(Sorter specification, Test). The scan script writes the chain and stagger
+description for the test team.
+
+Slot and epoch reuse
+--------------------
+
+Traversal may send a setup for a slot only after that slot's previous retire
+has transferred. The epoch has two bits, so a slot and epoch pair comes back
+every four rays of that slot. You may set a pair up again only when no
+candidate dispatched with that pair is still held by an intersector, and
+this holds across a core reset too. A hit that arrives later would otherwise
+be applied to the new ray. The rule is stated in the interface document
+(Sorter interface, Ray setup).
+
+Hand-off views
+--------------
+
+``make views`` builds these views from the routed database and writes them
+under ``build/``.
+
+=============  ==============================================================
+View           Contents
+=============  ==============================================================
+GDS            the block's layout, merged with the cells and macros
+LEF            the abstract, with pins and obstructions
+Liberty        timing for each mode (``func``, ``shift``) at SS and FF
+Netlist        the routed Verilog netlist, with the scan chains stitched
+SPEF           the extracted parasitics for each corner
+SDC            the block's constraints for ``func`` and for ``shift``
+=============  ==============================================================
+
+Each Liberty view is written for one mode and one corner, from constraints
+without the port driving cells, so that your drivers are not counted twice.
+The hand-off also carries the static IR maps of both workloads and the
+chain and stagger description that the scan script writes for the test
+team.
+
+IR budget
+---------
+
+The block's drop and the chip's drop add, so the chip's limit is divided
+between them. The block's share is the static drop from its bumps'
+footprints on M9 down to the cell rails. It may be 3% of the supply at 1.25
+times each mode's power, which is held as 2.4% at the mode's own power. The
+block's analysis takes the bumps as ideal sources. The drop in the package
+and the bumps themselves falls to the chip, which must keep it within what
+is left of the chip's limit.
+
+The block expects one bump array on a 50 um pitch over it, with VDD and VSS
+alternating in both directions. Its M9 straps run under every bump column,
+so the chip's bump array and the block's placement must agree on where
+those columns lie.

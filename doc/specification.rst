@@ -1,0 +1,644 @@
+Sorter specification
+====================
+
+The sorter ``mts_sorter`` sits in each ray-tracing unit between traversal's
+culling stage and the intersectors. It takes the micro-triangle candidates
+that survive culling, gives each a conservative entry distance, keeps them
+per ray, and passes each ray's candidates on to the intersectors in order of
+increasing distance. A confirmed hit stops a ray as soon as nothing nearer
+than the hit is left. The block is one flat level, built in ASAP7 for 0.9
+GHz at the SS corner (0.63 V, 100 C).
+
+What is visible at the ports and in the registers, with all bit layouts,
+is given in the interface document (Sorter interface). This document
+describes how the block produces that behaviour and how it is laid out.
+
+Data flow
+---------
+
+A beat on the west port carries the slot and epoch of one ray and a
+subtriangle header with at most two micro-triangle boxes, and it is decoded
+on its own. The beats of a ray arrive one after another and the last one has
+``cand_tlast`` set. Only one ray fills at any time. From the west
+port to the queue banks the pipeline is two candidates wide.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 16 12 40 10
+
+   * - Instance
+     - Module
+     - Clock
+     - Work
+     - Cycles
+   * - ``u_gather``
+     - ``mts_gather``
+     - group 0
+     - Takes each beat through a two-entry skid buffer, splits it into the
+       header and two boxes, and fetches the slot's ray table and ray state
+       words once per ray, at its first beat, keeping them for the rest of
+       the ray.
+     - 2
+   * - ``u_lane0``, ``u_lane1``
+     - ``mts_lane``
+     - group 0, 1
+     - Dequantizes one box, computes its entry distance and key, and drops
+       the candidate if the key is beyond the ray's maximum distance.
+     - 4 or 5, fixed
+   * - ``u_queue``
+     - ``mts_queue``
+     - group 1
+     - Numbers the entries of the filling ray, writes them to the banks,
+       reports the ray complete, and grants the contexts' reads.
+     - 1 to write
+   * - ``u_ray``
+     - ``mts_ray_ctrl``
+     - group 3
+     - Keeps the slot states, performs setups, lists completed rays, hands
+       them to idle contexts and sends retires.
+     -
+   * - ``g_context[0..3].u_context``
+     - ``mts_context``
+     - group 2, 2, 3, 3
+     - Sorts one ray at a time through an insertion window and an emit
+       buffer, and applies hits.
+     - per ray
+   * - ``u_dispatch``
+     - ``mts_dispatch``
+     - group 3
+     - Holds the hit registers and the four output registers at the east
+       edge.
+     - 1
+   * - ``u_regs``
+     - ``mts_regs``
+     - group 3
+     - Holds the registers and event counters and the core side of the
+       ring handshake.
+     -
+   * - ``u_ring``
+     - ``mts_ring_client``
+     - ring
+     - Receives, forwards and answers ring packets.
+     -
+   * - ``u_clock``
+     - ``mts_clock_reset``
+     - all
+     - Contains the test clock divider, the shift clock gates, the group
+       clock muxes and the reset synchronizers.
+     -
+
+The memories are ``u_queue.u_bank0`` to ``u_queue.u_bank7``,
+``u_ray.u_ray_table`` and ``u_ray.u_ray_state``. The clock column gives the
+group clock that the RTL assigns, which equals ``clk_core`` in functional
+mode (see Clocks and modes).
+
+A ray's life runs as follows. A setup makes its slot filling. Its beats pass
+through gather, the lanes and the queue store, and the ray is complete when
+its last beat has left the lanes. The ray state then receives the final
+count and the sorting status, the slot becomes sorting, and the slot number
+joins a list of complete rays (64 deep, first in, first out). The
+lowest-numbered idle context takes the oldest complete ray, sorts it and
+emits its entries to dispatch. When the ray is over, the context sends a
+retire, and the slot becomes idle once the retire has transferred.
+
+Entry distance
+--------------
+
+The key of a candidate is a lower bound on the distance at which the ray
+enters the candidate's box. For each axis the lane picks the box face that
+the ray meets first, from the sign of the inverse direction, and computes
+the slab distance of that face as the sum of two products: the distance from
+the ray origin to the subtriangle origin times the inverse direction, and
+the quantized face offset times the inverse direction scaled by the
+quantization step. The entry distance is the largest of the three axis
+distances and zero. The arithmetic is done in the 24-bit RF24 format, and
+each rounding goes in the direction that can only make the result smaller,
+so rounding never moves a candidate behind a hit that it could still beat.
+The key is the entry distance as an F32 pattern with the low byte clear,
+which orders correctly as an unsigned integer.
+
+The exact rule, step by step, is in the interface document (Sorter
+interface, Entry distance). A lane drops a candidate whose key is greater
+than the ray's maximum distance from the setup. Hits are not seen by the
+lanes, because a ray gets hits only once its filling has ended.
+
+Queue store
+-----------
+
+The eight banks hold 64 slots of 32 entries each, which is 2,048 entries or
+256 words per bank. Entry ``i`` of slot ``s`` is stored in bank
+``(i + s) mod 8`` at row ``4s + floor(i / 8)``. Two consecutive entry
+indices therefore always lie in different banks, and the two writes of one
+beat never collide. Adding the slot turns the interleave, so that entry 0 of
+the rays, which all rays have, is spread over all eight banks.
+
+The queue store keeps the running entry count of the filling ray in a
+register and restarts it at the ray's first beat. Box 0 of a beat takes the
+next index before box 1. A candidate that would be the 33rd entry or later
+is dropped and counted, and the ray is marked overflowed. Each entry word
+holds the key, the handle and an even parity bit for each of its seven data
+bytes. An entry read with a parity fault is counted.
+
+A bank has one port, and the eight banks carry at most eight accesses per
+cycle. Writes come first. The contexts share the remaining banks in
+round-robin order, and each context is granted up to two entries per cycle
+in different banks. A grant returns its entry four cycles later, through the
+bank access, a staging register beside the bank's pin corner, and the
+context's input register.
+
+Sorting contexts
+----------------
+
+A context has a window part and an emit part, and each part may hold a
+different ray. The window is a sorted list of ``WINDOW_DEPTH`` entries, and
+the emit buffer has the same depth.
+
+The window sorts a ray in passes. In each pass the context asks the queue
+for all entries of the ray that have not yet been moved to the emit buffer,
+and inserts up to two returned entries per cycle. Of the entries whose {key,
+index} pair lies above the pass threshold, it keeps the nearest
+``WINDOW_DEPTH``. The threshold is the highest pair that has gone to the
+emit buffer so far. A 32-bit moved mask records those entries, and later
+passes do not read them again. Once a pass has read its last entry and the
+emit buffer has drained, the whole window is copied into the emit buffer in
+a single cycle. The window then starts the next pass, or the next ray if
+this one has no entries left, while the emit buffer offers one entry per
+cycle to dispatch, nearest first.
+
+A ray is finished once each of its entries has either gone to the emit
+buffer or been removed by the hit filter. A ray with at most
+``WINDOW_DEPTH`` entries is therefore sorted in one pass, with no empty pass
+after it. The {key, index} pair is unique within a ray, so entries with
+equal keys are emitted once each, in index order.
+
+Pass ``k`` of a ray with ``n`` entries reads the ``n - (k - 1) x
+WINDOW_DEPTH`` entries not yet moved, at most two per cycle. At depth 8 a
+ray of 32 entries reads 32, 24, 16 and 8 entries in four passes, which is
+80 reads or at least 40 cycles for 32 emitted entries. Long rays therefore
+emit below the peak of one entry per cycle.
+
+Hits
+~~~~
+
+Each hit return is registered at the east edge in ``u_dispatch``. One cycle
+later the registered slot, epoch and distance are compared with every entry
+held in the windows and emit buffers of all four contexts, alongside that
+cycle's insert compare. Each part matches a hit against the slot and epoch
+of its own ray. A matching hit does three things:
+
+- It invalidates the entries of the part whose key is greater than the hit
+  distance. The surviving entries stay a sorted prefix of the list.
+- It lowers the ray's held hit distance, which starts at the maximum
+  distance from the setup and never rises. Several hits for one ray in a
+  cycle act as the nearest of them.
+- It takes part in the insert compare of the same cycle. An entry is
+  inserted only if its key is not greater than the smaller of the held
+  distance and the cycle's matching hits.
+
+A ray is retired early, with the reason aborted, when nothing valid remains
+in its emit buffer and its hit distance lies strictly below the key of the
+pass threshold. Each entry not yet moved then has a key at least equal to the
+threshold's key, which is greater than the hit. The rule must be strict,
+because an unread entry whose key equals the hit distance is still owed to
+the intersectors. If the condition does not hold, the pass goes on with the
+lower distance as its insert filter.
+
+A hit that no context can match is counted and ignored. Hits are never
+written to the ray state, because the context that holds a ray also holds
+its hit distance.
+
+Dispatch
+--------
+
+Each intersector port has one output register for valid and data. The
+register loads when it is empty or its port is ready, and
+``isect<n>_ready`` drives its hold enable directly, because a registered
+ready would either lose a transfer or halve the port's rate. In each cycle
+the ports that can load take emitted entries from the contexts in
+round-robin order, and dispatch adds the context number to the data.
+
+There is no hit compare on the output registers. Once an entry is offered,
+valid and data hold until the transfer, as the valid and ready rules
+require. A hit removes entries from the emit buffers one cycle after it is
+sampled. Only the few entries already loaded into output registers by then
+can still leave beyond the hit. The limit on how late such an entry may
+leave is in the interface document (Sorter interface, Dispatch), and the
+testbench checks it in every run.
+
+Setup, retire and slot states
+-----------------------------
+
+Each slot has a state and a 2-bit epoch, kept in flops in ``u_ray`` and
+cleared by a core reset. These flops alone decide whether a setup or a beat
+is taken. The copy of the status in the ray state memory is data for the
+contexts and is never used for that decision, because the memory keeps its
+contents through a reset.
+
+=========  ===================================  =================================
+State      Entered                              Left
+=========  ===================================  =================================
+idle       at reset, on the retire transfer     when a setup is performed
+filling    when a setup is performed            when the last beat leaves the lanes
+sorting    when the last beat leaves the lanes  on the retire transfer
+=========  ===================================  =================================
+
+``setup_ready`` comes from a register, and a two-entry skid buffer sits
+behind the setup port. A setup waiting in it is performed in a cycle in
+which the ray table has no first-beat read and the ray state write port has
+no completion write. If the slot is idle, the setup stores the origin and
+inverse direction in the ray table, and the maximum distance, a count of
+zero, the filling status and the epoch in the ray state, and the slot
+becomes filling with the new epoch. Otherwise it is dropped and counted.
+
+Gather sees the slots held in the setup skid buffer. A ray's first beat
+waits while a setup for its slot is held there. Without the wait, the first
+beat's read would win the ports over the setup, see the slot still idle and
+drop the ray, and the slot would stay filling with no beats to end it.
+
+A ray's beats are taken only if its slot is filling and the first beat's
+epoch equals the slot's epoch. The other cases are listed in the interface
+document (Sorter interface, Ordering and conflicts), with the rule for
+reusing a slot and epoch pair.
+
+The contexts offer retires, and ``u_ray`` loads one at a time into the
+retire output register in round-robin order. ``retire_ready`` drives that
+register's hold enable directly. On the retire transfer the slot becomes
+idle.
+
+Memories
+--------
+
+Each macro is wrapped by its own module (``mts_sram_256x64``,
+``mts_sram_64x256`` or ``mts_regfile_64x64``). The wrapper holds the macro's
+enables low while ``scan_en`` is high, which keeps the macros idle in shift.
+Read data is valid in the cycle after the read. The project writes its own
+simulation models of the three macros, because the kit has none that matches
+their Liberty pins. The macros' Liberty views are typical only. Their timing
+is derated by 10%, and the figures that rest on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 17 10 26 25
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Contents
+     - Access and rate at the full input rate
+   * - ``u_queue.u_bank0`` to ``u_bank7``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - Entries: key (32), handle (24), parity of each of seven bytes
+     - One port. At most two writes per cycle over the eight banks, and
+       each entry is read at least once.
+   * - ``u_ray.u_ray_table``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - Origin and inverse direction of each slot in RF24
+     - One port. Written at setup and read at a ray's first beat, about
+       54% of cycles.
+   * - ``u_ray.u_ray_state``
+     - ``fakeregfile_64x64``
+     - 64 x 64
+     - Maximum distance, count, overflow, status, epoch, parity
+     - Both ports on the core clock. Written at setup and completion and
+       read at the first beat and the take, each port about 54% of cycles.
+
+The macros are accessed for ray events only, and a beat or a hit costs no
+macro access. At 950 beats per 1,000 cycles and an average ray of about 3.5
+beats in the sustained workload, about 270 rays start in 1,000 cycles. Two
+accesses per ray then keep the ray table and each ray state port busy about
+54% of cycles. The banks see at most 1.9 writes per cycle and at least as
+many reads, which leaves more than half of their accesses for the contexts'
+re-reads.
+
+The macro area follows from the LEF sizes.
+
+=======================  =============  =====  ==========
+Macro                    LEF size (um)  Count  Area (um2)
+=======================  =============  =====  ==========
+``fakeram_256x64``       16.72 x 42.00  8      5,617.9
+``fakeram7_64x256``      33.25 x 46.80  1      1,556.1
+``fakeregfile_64x64``    8.36 x 28.00   1      234.1
+Total                                   10     7,408.1
+=======================  =============  =====  ==========
+
+Clocks and modes
+----------------
+
+============================  =================  ====================  ==============================================
+Clock                         Source             Period                Drives
+============================  =================  ====================  ==============================================
+``clk_core``                  port               1.111 ns              every register but the ring's and the divider's
+``clk_ring``                  port               10 ns, asynchronous   the ring client
+``clk_test``                  port               2.5 ns                the shift clock divider
+``clk_shift0`` to ``3``       divided clk_test   10 ns, 2.5 ns apart   one group of flops each, in shift
+============================  =================  ====================  ==============================================
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Mode
+     - Case analysis
+     - Timed
+   * - ``func``
+     - ``test_mode`` = 0
+     - ``clk_core`` and ``clk_ring``, with every functional port. The scan
+       ports are timed against ``clk_core`` for capture and for the scan
+       enable's settling. ``clk_test`` is declared as well, to give the
+       divider's registers a clock.
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``clk_test`` and the four shift clocks. Each scan port is timed
+       against its own shift clock, and ``scan_phase`` against ``clk_test``.
+       The functional ports keep their ``func`` budgets, taken against the
+       shift clocks. ``clk_core`` and ``clk_ring`` are declared as well, so
+       that no port or register is left without a clock.
+
+Divider and shift clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A two-bit counter on ``clk_test`` forms the divider, and it stays at zero
+while ``test_mode`` is low. The clock gate ``u_clock.u_shift_gate<g>`` lets
+``clk_test`` through while the counter is at ``g``. Shift clock ``g``
+therefore carries one high phase of ``clk_test`` out of every four, and the
+four shift clocks rise one after another at 2.5 ns spacing. When
+``clk_test`` is stopped low, all shift clocks are low too. The generated
+clocks are defined at the gate outputs. The divider state leaves the block
+on ``scan_phase``, which tells the tester the group that shifts on each edge
+of ``clk_test``. Only the divider's two registers are left out of the scan
+chains.
+
+Clock muxes and gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each shift group has a clock mux (``u_clock.u_group_mux<g>``,
+``mts_clock_mux``). It passes ``clk_shift<g>`` only while ``test_mode`` and
+``scan_en`` are both high, and ``clk_core`` at all other times, capture
+included. The ring client's mux (``u_clock.u_ring_mux``) passes
+``clk_shift0`` under the same condition and ``clk_ring`` otherwise. Because
+``scan_en`` may change only with ``clk_core``, ``clk_ring`` and ``clk_test``
+held low, a mux never changes its selection while an input is high. Below
+the muxes, the clock gates (``mts_clock_gate``) have their test enable tied
+to ``scan_en``. Each register bank that holds a window, a buffer or a
+pipeline stage is clocked through one.
+
+Resets
+~~~~~~
+
+Both reset ports, ``rst_core_n`` and ``rst_ring_n``, are active low and may
+change at any time. Each passes through a two-flop synchronizer
+(``mts_sync``) in its own domain and is used synchronously. The kit's scan
+flop has no asynchronous reset, which is one reason that no register in the
+block has one. Only control state is reset. Each synchronized reset is also
+synchronized into the other domain.
+
+A core reset alone ends every ray. The slot states, the contexts, the queue
+store's count, the completion list, dispatch and the counters clear, the
+ready and valid outputs of the functional ports stay low, and hits are
+ignored. The memories keep their contents, which are not read for a slot
+before its next setup. A ring request that reaches the core during the reset
+gets an error response, and the ring client keeps forwarding packets for
+other sorters.
+
+A reset of the ring domain alone does not stop the core. The ring client
+discards incoming bytes and sends nothing, and a request it was handling is
+lost without a response. A register write that had already been passed to
+the core is performed. The port-visible results of both resets are listed in
+the interface document (Sorter interface, Resets).
+
+Ring handshake
+~~~~~~~~~~~~~~
+
+A ring request crosses to ``u_regs`` as a request toggle, and the answer
+returns as an acknowledge toggle. Both toggles cross through two-flop
+synchronizers, and the request's address and data do not change before its
+acknowledge is back. During a reset of either domain, each side takes the
+other's toggle as already handled. The core sets its request-seen toggle to
+the synchronized request. The ring client sets its acknowledge-seen toggle
+to the synchronized acknowledge, raises no new request, and answers any
+pending one with an error. Both sides then leave reset in step.
+
+This works only if each side sees the other's reset for long enough. A reset
+reaches the other domain after at most about 3.5 ``clk_ring`` cycles (three
+for the ``clk_ring`` synchronizer, including the sampling edge, and three
+``clk_core`` cycles for the other), and a toggle in flight needs at most
+three more ``clk_ring`` cycles. Both resets must therefore stay low for at
+least 8 ``clk_ring`` cycles, which covers the 6.5 cycles with margin.
+
+Test
+----
+
+The block has full scan. The kit's scan flop has only an inverted output,
+and the chains invert. Chain ``k`` of the sixteen runs from ``scan_in[k]``
+to ``scan_out[k]`` and is shifted by ``clk_shift<k/4>``, which gives four
+chains to each shift clock. A chain never leaves its group.
+
+The chains must meet these balance rules:
+
+- Each group has 25% of the scan flops, within 1%.
+- The sixteen chains are within 2% of each other in length.
+- No 25 um x 25 um tile holds more of its flops in one group than 40% of
+  them or 64, whichever is larger. A tile in a bank row may hold only one or
+  two clock-gate domains, and a rule of 40% alone could not be met
+  there.
+
+Groups are made of whole clock-gate domains mixed across the die. The
+current of each 2.5 ns stagger window is then spread over the whole die and
+not drawn from one region. The RTL gives every clock gate and every ungated
+register bank a group, as the Units table shows. Once the first global
+placement is done, the scan script reassigns whole domains from one group
+to another until the rules above are met, and then orders each group's
+chains by location. A shift path from one group to another is timed
+between two shift clocks 2.5 ns apart, which leaves no hold concern. Inside
+a group, hold at FF depends on the chain order and on the skew of the
+group's tree.
+
+Shift needs ``test_mode`` and ``scan_en`` high. To enter it, you stop
+``clk_core``, ``clk_ring`` and ``clk_test`` low after the capture, raise
+``scan_en``, and ``test_mode`` if it is not already high, and then run
+``clk_test``. The group whose number ``scan_phase`` shows shifts on the next
+rising edge of ``clk_test``. You leave shift the same way, with all clocks
+stopped low before ``scan_en`` falls. The project's scan shift simulation
+enters shift from capture in this way and shifts a pattern through every
+chain, in and out, in full.
+
+Floorplan
+---------
+
+The outline is a rectangle with an aspect ratio of 1.4:1, longer from west
+to east, which is also the direction of the data. Its size is set by the
+first synthesis at 54% utilization, counting standard cells and macros over
+the core area::
+
+   core area   A = (standard cell area + 7,408 um2) / 0.54
+   core width  = sqrt(1.4 x A)
+   core height = sqrt(A / 1.4)
+
+The standard cell area, and with it the outline, is set by the first
+synthesis (see the run records). The bank rows set a lower bound on the core
+height, because two rows of 42 um and a corridor of about 40 um need 124 um.
+At 1.4:1 that is a core of about 174 um by 124 um, which the formula gives
+for a standard cell area of about 4,200 um2. Below that area the bank rows,
+not the utilization, set the outline.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - West band (about x 0 to 55 um)
+     - Gather along the west edge with the two lanes beside it. The ray
+       table sits on the north edge under the setup pins, turned to face its
+       pins toward the lanes, and the ray state sits next to the lanes.
+   * - Middle band (about x 55 to 142 um)
+     - Two rows of four banks, with 5 um between neighbours. The north row
+       is placed on the north core edge in R0 and the south row on the south
+       edge in MX. The read data pins on each bank's west edge then lie
+       nearest the corridor in both rows. The corridor, about 40 um between
+       the rows, contains the queue store logic, a staging register beside
+       each bank's pin corner, and the wiring for writes and reads.
+   * - East band (about x 142 um to the east edge)
+     - The contexts, one above the other from north to south, then dispatch
+       and the hit registers along the east edge, with the retire logic in
+       the north-east corner.
+   * - Southwest corner
+     - Clock and reset ports, the test clock divider and shift clock gates,
+       the ring client and the scan ports.
+
+A row of four banks with its three gaps is 4 x 16.72 + 3 x 5 = 81.9 um wide,
+which sets the middle band. Nothing is placed in the 5 um gaps, since rows
+that narrow cannot get tap cells. Other rows next to a macro have a tap
+within 30 um. The macros obstruct only M1 to M4. Wires pass over them on M5
+to M7, with no repeater above a macro, and each bank's pins leave on M5
+across the bank to the corridor. The staging register gives the crossing
+from a bank to a context a whole cycle of wire, repeaters and the bank
+select.
+
+========================  ===========================================================
+Edge                      Ports
+========================  ===========================================================
+West                      ``cand_*``, across the centre of the edge
+North                     ``setup_*`` in the west half above the ray table, and
+                          ``retire_*`` in the east half
+East                      ``isect<n>_*`` and ``hit<n>_*`` for n = 0 to 3, the pins of
+                          each port next to its context
+Southwest corner          ``clk_core``, ``clk_ring``, ``clk_test``, ``rst_core_n``,
+                          ``rst_ring_n``, ``ring_*``, ``test_mode``, ``scan_en``,
+                          ``scan_in``, ``scan_out``, ``scan_phase``
+========================  ===========================================================
+
+Clock tree
+----------
+
+The clocks enter at the southwest corner, while most core clock sinks lie
+toward the east. Before the tree is built, a chain of large buffers is
+placed along a route on M7 with a wider non-default rule. It takes
+``clk_core`` and the shift clocks to the four group muxes, which sit at the
+centroid of the flops, east of the banks. Each group's tree is then built
+from its mux.
+
+=====================================  ============
+Part                                   Budget at SS
+=====================================  ============
+Trunk from corner to muxes, ~220 um    130 ps
+Group mux                              20 ps
+Group tree down to the registers       170 ps
+Insertion, total                       320 ps
+=====================================  ============
+
+The total is 30 ps under the insertion limit of 350 ps. The trunk is the
+least certain part and is measured first. The skew limit of 80 ps applies
+across every core register in ``func`` and inside each shift clock's tree in
+``shift``. In ``func`` the four group trees are also balanced against each
+other.
+
+The macros need 50 ps of input hold. Their clock pins are therefore taken
+off the tree while it is built and then joined to the register tree where
+their edge arrives about 50 ps before that of the registers driving them, at
+SS. At FF the lead falls to about 30 ps, and delay cells make up the
+difference. Their share of the cell area is recorded by the runs against the
+hold buffer limit.
+
+Power grid
+----------
+
+The grid is built from the M1 rails and the kit's standard-cell grid on M2
+and M3, M5 and M6 straps across the whole core that meet the macros' M4
+supply stripes, M7 straps, and the bump layers M8 and M9. Signals use the
+layers up to M7 and never M8 or M9.
+
+One array of bumps at 50 um pitch covers the block, and VDD and VSS bumps
+alternate along both rows and columns. The nearest bumps of one rail are
+therefore diagonal neighbours, 50 x sqrt(2) = 70.7 um apart, and each rail
+has one bump per 5,000 um2 of die. M9 straps run under every bump
+column. In the IR analysis each rail is supplied only where its own bumps
+land on M9. The drop is the tightest budget of the block. The first power
+run gives the power density, and the width of the M8 and M9 straps is set
+from it so that each bump's current spreads before it reaches the rows.
+
+A static drop grows in proportion to the current, and so to the power. The
+limit of 3% at 1.25 times a mode's power is therefore held as
+3% / 1.25 = 2.4% at the mode's own power.
+
+=======  ===============================================  ======================================
+Mode     Workload                                         Macro power
+=======  ===============================================  ======================================
+func     the testbench's sustained workload, in the       2.5 mW per bank, 3 mW ray table,
+         window in which all four contexts emit           1.5 mW ray state
+shift    one stagger window at a time, with its group's   none, the macros are disabled
+         shift power averaged over the window's 2.5 ns
+=======  ===============================================  ======================================
+
+Timing budgets
+--------------
+
+The block registers each data and valid input next to its pin and drives
+each output straight from a register. A ready output is a register too, and
+the input behind it has a two-entry skid buffer. A ready input goes to the
+hold enable of its output register with no register in between. That leaves
+1111 - 560 - 30 - 56 = 465 ps for ``isect<n>_ready`` to reach the enables of
+its port's output register, up to 97 flops.
+
+The binding one-cycle paths have these budgets, each counted from the
+launching edge to setup at the capturing register.
+
+===============================================================  ======
+Path                                                             Budget
+===============================================================  ======
+Bank access to the staging register (218 ps, 240 ps derated)     300 ps
+Staging register through the bank select to the context input    600 ps
+Hit register to all window and emit buffer entries, through      900 ps
+slot match, 32-bit compare, invalidation and insert select
+One stage of lane arithmetic                                     900 ps
+===============================================================  ======
+
+Each budget fits the 945 ps that the 1111 ps period leaves for logic and
+wire, after 30 ps of setup uncertainty, 56 ps of OCV (5% of a full-period
+path) and 80 ps of skew (1111 - 30 - 56 - 80 = 945).
+
+Throughput
+----------
+
+The west port takes one beat, or two candidates, per cycle. Each context
+emits at most one entry per cycle. That is a peak rate, because rays that
+need several passes emit more slowly (see Sorting contexts).
+
+In the sustained workload the testbench never lowers ``cand_tvalid`` and
+holds all intersector ports ready. 85% of its rays carry 1 to 8 candidates,
+and the other 15% carry 9 to 32. One dispatched candidate in four gets a hit
+back, 20 cycles after its dispatch. The run reports ``FIGURE
+beats_per_kcycle N``, the number of beats taken per 1,000 cycles in its
+measured window, and N must be at least 950. The same run gives the activity
+for the power and drop analysis of ``func``.
+
+Sizing
+------
+
+``WINDOW_DEPTH`` sets most of the block's size, since every window and emit
+buffer entry carries its own compare. It may be 6 to 10 and is planned at 8.
+The first synthesis runs at depth 8. The contexts' share of its cell count
+is then scaled by depth, and the depth whose total comes nearest 50,000
+cells is chosen. The counts at each step are in the run records.
