@@ -77,7 +77,8 @@ Every RF24 operation below computes the exact result and then rounds it to
 RF24 in the stated direction: ``DOWN`` (toward minus infinity) or ``UP``
 (toward plus infinity). A result whose magnitude exceeds ``MAX`` becomes
 ``MAX`` with the result's sign. A nonzero result whose magnitude is below
-``2^-126`` becomes zero. Every zero result is written as ``0x000000``.
+``2^-126`` becomes zero. Both range tests apply to the exact result, before
+rounding. Every zero result is written as ``0x000000``.
 
 Entry distance
 --------------
