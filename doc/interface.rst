@@ -349,10 +349,11 @@ and sends nothing while in reset, and a request that was being handled is
 lost without a response. Any register write already passed to the core is
 performed.
 
-No port accepts a transfer while the logic behind it is in reset. After a
-reset ends, the ready outputs rise within 4 ``clk_core`` cycles, and the
-ring answers a request that starts in the first ``clk_ring`` cycle after its
-reset ends.
+No port accepts a transfer while the logic behind it is in reset. After
+``rst_core_n`` rises, the ready outputs rise within 4 ``clk_core`` cycles.
+The ring logic leaves reset at the second rising edge of ``clk_ring`` after
+``rst_ring_n`` rises, and a request whose first byte is sampled at that edge
+or later is answered. A byte sampled at the first edge is discarded.
 
 Ordering and conflicts
 ----------------------
