@@ -258,7 +258,8 @@ Bits          Field       Meaning
 
 A hit is sampled on each rising edge of ``clk_core`` with ``hit<n>_valid``
 high. It takes effect if a sorting context holds a ray with its slot and
-epoch, and then counts in ``HITS``. Otherwise it is ignored and counts in
+epoch, and then counts in ``HITS``. A ray that has finished sorting and
+waits for its retire to leave no longer takes hits. Otherwise it is ignored and counts in
 ``HITS_IGNORED``. Hits for one ray on several ports in one cycle act as the
 nearest of them. A hit never raises a ray's hit distance.
 
