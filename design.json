@@ -2,35 +2,108 @@
   "top": "mts_sorter",
   "files": [
     "rtl/mts_pkg.sv",
-    "rtl/mts_*.sv"
+    "rtl/mts_bank_arbiter.sv",
+    "rtl/mts_clock_gate.sv",
+    "rtl/mts_clock_mux.sv",
+    "rtl/mts_clock_reset.sv",
+    "rtl/mts_context.sv",
+    "rtl/mts_dispatch.sv",
+    "rtl/mts_emit_buffer.sv",
+    "rtl/mts_gather.sv",
+    "rtl/mts_lane.sv",
+    "rtl/mts_queue.sv",
+    "rtl/mts_ray_ctrl.sv",
+    "rtl/mts_regfile_64x64.sv",
+    "rtl/mts_regs.sv",
+    "rtl/mts_rf_add_align.sv",
+    "rtl/mts_rf_int_mul.sv",
+    "rtl/mts_rf_mul.sv",
+    "rtl/mts_rf_round.sv",
+    "rtl/mts_ring_client.sv",
+    "rtl/mts_shift_sticky.sv",
+    "rtl/mts_skid.sv",
+    "rtl/mts_slab_add.sv",
+    "rtl/mts_slab_align.sv",
+    "rtl/mts_sorter.sv",
+    "rtl/mts_sram_256x64.sv",
+    "rtl/mts_sram_64x256.sv",
+    "rtl/mts_sync.sv",
+    "rtl/mts_window.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_test", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_test",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mts_tb",
-    "files": ["model/mts_model_pkg.sv", "tb/mts_tb.sv"],
+    "files": [
+      "model/mts_model_pkg.sv",
+      "tb/mts_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=multipass +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=lanes +seed=4",
+      "+test=errors +seed=5",
+      "+test=hits +seed=6",
+      "+test=ring +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=backpressure +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mts_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/mts_sorter.func.sdc", "constraints/mts_sorter.shift.sdc"]
+    "sdc": [
+      "constraints/mts_sorter.func.sdc",
+      "constraints/mts_sorter.shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

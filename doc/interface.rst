@@ -155,7 +155,9 @@ takes the next entry index of its ray, starting from 0.
 
 A ray's beats are taken only if its slot is filling and the first beat's
 epoch is the slot's epoch. Otherwise every beat of the ray is accepted and
-dropped, and the first beat counts in ``BEATS_DROPPED``. The first beat of a
+dropped, and the first beat counts in ``BEATS_DROPPED``. A slot takes one
+ray for each setup, so a second ray for the same setup is dropped in the
+same way, even while the first one is still in the lanes. The first beat of a
 ray waits while a setup for its slot has been accepted but not yet
 performed, so that a beat sent after a setup transfer always sees that setup.
 
@@ -314,7 +316,7 @@ Address  Name               Access  Contents
 0x00     ``ID``             RO      0x4D545301
 0x01     ``CONFIG``         RO      bits 3:0 ``WINDOW_DEPTH``, bits 7:4 contexts (4), bits 15:8 slots (64), bits 23:16 entries per ray (32)
 0x02     ``CONTROL``        RW      bit 0 count_enable (1 after reset); writing 1 to bit 1 clears every counter, and bit 1 reads 0
-0x03     ``STATUS``         RO      bits 6:0 slots not idle, bits 11:8 contexts holding a ray
+0x03     ``STATUS``         RO      bits 6:0 slots not idle, bits 11:8 one bit per context holding a ray
 0x10     ``BEATS``          RO      beats transferred on the candidate port
 0x11     ``ENTRIES``        RO      candidates stored as entries
 0x12     ``CANDS_FILTERED`` RO      candidates dropped by the lanes against ``tmax``
@@ -367,6 +369,7 @@ Hit for an idle, filling or retired slot      ignored and counted in ``HITS_IGNO
 Hit with an epoch other than the slot's       ignored and counted in ``HITS_IGNORED``
 Setup for a slot that is not idle             dropped and counted in ``SETUPS_DROPPED``
 Beat for a slot that is not filling           the ray's beats are dropped, counted once in ``BEATS_DROPPED``
+Second ray for one setup of a slot            dropped like a ray for a slot that is not filling
 First beat while its slot's setup is pending  the beat waits until the setup is performed
 33rd and later entry of a ray                 dropped, counted in ``CANDS_OVERFLOW``, reason ``overflowed``
 Lanes and contexts on one queue bank          the lanes' writes go first; the contexts share the rest, so read order is free

@@ -1,0 +1,2 @@
+model/mts_model_pkg.sv
+tb/mts_tb.sv
