@@ -368,9 +368,17 @@ module mts_context
   end
 
   // Load the window part's ray
+  // The slot is reset, because as read_slot it steers the queue arbiter's bank rotation even while no entry is wanted.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_slot <= '0;
+    end else if (take_valid) begin
+      window_slot <= take_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take_valid) begin
-      window_slot <= take_slot;
       window_epoch <= take_epoch;
       window_count <= take_count;
       window_overflow <= take_overflow;
@@ -473,10 +481,10 @@ module mts_context
   assign busy = window_hold | emit_hold | ret_valid;
 
   // Check the handshakes
-  assert property (@(posedge clk) disable iff (rst) ~take_valid | (state == WINDOW_IDLE) | window_leave);
-  assert property (@(posedge clk) disable iff (rst) (granted_mask & ~want) == '0);
-  assert property (@(posedge clk) disable iff (rst) ~emit_accept | emit_valid);
-  assert property (@(posedge clk) disable iff (rst) ~ret_accept | ret_valid);
-  assert property (@(posedge clk) disable iff (rst) ~(move & emit_any));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~take_valid | (state == WINDOW_IDLE) | window_leave);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (granted_mask & ~want) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~emit_accept | emit_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~ret_accept | ret_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(move & emit_any));
 
 endmodule

@@ -131,10 +131,11 @@ module mts_gather
   logic [SLOT_W-1:0]  ray_slot;
   logic [EPOCH_W-1:0] ray_epoch;
   logic               ray_drop;
+  logic [SLOTS-1:0]   closed;
 
   assign a_slot = a_beat[SLOT_W-1:0];
   assign a_epoch = a_beat[SLOT_W+EPOCH_W-1:SLOT_W];
-  assign slot_live = slot_filling[a_slot] && (slot_epoch[a_slot] == a_epoch);
+  assign slot_live = slot_filling[a_slot] && ~closed[a_slot] && (slot_epoch[a_slot] == a_epoch);
 
   always_comb begin
     if (a_first) begin
@@ -159,6 +160,25 @@ module mts_gather
     if (a_valid & a_first) begin
       ray_slot <= a_slot;
       ray_epoch <= a_epoch;
+    end
+  end
+
+  // Close the slot to further rays once one has been taken whole
+  // A slot takes one ray for each setup. The slot stays filling until the completion of that ray comes
+  // back from the queue, so the flag holds from the last beat until filling falls.
+  logic              close;
+  logic [SLOT_W-1:0] close_slot;
+
+  assign close = a_valid & a_last & ~a_drop;
+  assign close_slot = a_first ? a_slot : ray_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        closed[s] <= (closed[s] & slot_filling[s]) | (close & (close_slot == SLOT_W'(s)));
+      end
     end
   end
 
