@@ -1,0 +1,162 @@
+# Floorplan
+source flow/settings.tcl
+
+# Read the netlist
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog build/synth/mts_sorter.v
+link_design mts_sorter
+read_sdc $func_sdc
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Size the core from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set row_height 0.27
+set site_width 0.054
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {2 * $row_height * round(sqrt($core_area / $core_aspect) / (2 * $row_height))}]
+set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Find the macros
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set banks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x64"} {
+    lappend banks [$inst getName]
+  } elseif {$master eq "fakeram7_64x256"} {
+    set ray_table $inst
+  } elseif {$master eq "fakeregfile_64x64"} {
+    set ray_state $inst
+  }
+}
+set banks [lsort -dictionary $banks]
+puts "Floorplan: [llength $banks] banks, ray table [$ray_table getName], ray state [$ray_state getName]"
+
+# Place the ray table in the north-west corner, pins facing the lanes to the south
+set table_master [$ray_table getMaster]
+set table_width [expr {[$table_master getHeight] / double($dbu)}]
+set table_height [expr {[$table_master getWidth] / double($dbu)}]
+place_macro -macro_name [$ray_table getName] -orientation R90 \
+  -location [list $core_left [expr {$core_top - $table_height}]]
+
+# Place the banks in two rows of four, north row R0 and south row MX, pins on the west edges
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set bank_left [expr {$core_left + $table_width + $lane_channel}]
+set column 0
+foreach name $banks {
+  set x [expr {$bank_left + ($column % 4) * ($bank_width + $bank_gap)}]
+  if {$column < 4} {
+    # Lower the north row by the placer's snap step until it lies inside the core
+    set y [expr {$core_top - $bank_height}]
+    place_macro -macro_name $name -orientation R0 -location [list $x $y]
+    while {[[[$block findInst $name] getBBox] yMax] > [$core yMax]} {
+      set y [expr {$y - 0.012}]
+      [$block findInst $name] setPlacementStatus PLACED
+      place_macro -macro_name $name -orientation R0 -location [list $x $y]
+    }
+  } else {
+    place_macro -macro_name $name -orientation MX -location [list $x $core_bottom]
+  }
+  incr column
+}
+
+# Place the ray state against the south edge beside the lanes, pins facing north
+set state_master [$ray_state getMaster]
+set state_width [expr {[$state_master getHeight] / double($dbu)}]
+place_macro -macro_name [$ray_state getName] -orientation R270 \
+  -location [list [expr {$bank_left - $ray_state_offset - $state_width}] $core_bottom]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Keep cells off the macros' edges and out of the gaps between banks
+proc add_keep_out {block dbu x1 y1 x2 y2} {
+  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    add_keep_out $block $dbu [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+      [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]
+  }
+}
+foreach row [list [lrange $banks 0 3] [lrange $banks 4 7]] {
+  set boxes [lmap name $row { [$block findInst $name] getBBox }]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  add_keep_out $block $dbu [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]
+}
+
+# Pins by edge
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_full_name $port }
+}
+set die_left 0.0
+set corner_width [expr {$corner_span * $die_width}]
+set corner_height [expr {$corner_span * $die_height}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {0.3 * $die_height}] [expr {0.8 * $die_height}]] \
+  -pin_names [port_names cand_*]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $core_left [expr {$core_left + $table_width}]] \
+  -pin_names [port_names setup_*]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {0.5 * $die_width}] [expr {$die_width - 5}]] \
+  -pin_names [port_names retire_*]
+for {set port 0} {$port < 4} {incr port} {
+  set top [expr {$die_height - $port * $die_height / 4.0}]
+  set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$top - $die_height / 4.0 + 1}] [expr {$top - 1}]] \
+    -pin_names [port_names [list isect${port}_* hit${port}_*]]
+}
+set corner_ports [port_names {clk_* rst_* ring_* test_mode scan_*}]
+set_io_pin_constraint -region [format "bottom:1-%.2f" $corner_width] \
+  -pin_names [lrange $corner_ports 0 [expr {[llength $corner_ports] / 2}]]
+set_io_pin_constraint -region [format "left:1-%.2f" $corner_height] \
+  -pin_names [lrange $corner_ports [expr {[llength $corner_ports] / 2 + 1}] end]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# Record the outline for the floorplan check
+set report [open build/floorplan/floorplan.txt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "core_um %.3f %.3f" $core_width $core_height]
+puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $report
+
+write_db build/floorplan/mts_sorter.odb

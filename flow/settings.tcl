@@ -1,0 +1,65 @@
+# Layout settings by stage
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { expr {"$platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"} }]
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]]
+}
+foreach macro $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+set func_sdc constraints/mts_sorter.func.sdc
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 1.4
+set core_margin_y 2.16
+set core_margin_x [expr {$core_margin_y * $core_aspect}]
+set macro_halo 2.0
+set bank_gap 5.0
+set lane_channel 15.0
+set ray_state_offset 15.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set corner_span 0.2
+
+# Tap cells
+set tap_distance 25
+set row_min_width 14
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 2.16 1.50}
+set m6_strap {0.288 0.096 4.32 1.504}
+set m7_strap {0.544 0.5 10.0 2.0}
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_strap_width 1.6
+set bump_strap_spacing 4.0
+set via_cut_pitch_m6_m7 0.078
+set via_cut_pitch_m8_m9 0.114
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Scan
+set scan_master_pattern {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
+set scan_chains 16
+set scan_groups 4
+# Groups are held to half the 1% allowed, so that chains cut from them stay within 2%.
+set scan_group_tolerance 0.005
+set scan_tile 25.0
+set scan_tile_share 0.40
+set scan_tile_flops 64
+set scan_domain_flops 32
+
+# Placement
+set place_density 0.62
