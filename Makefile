@@ -17,7 +17,7 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 # Files that every layout stage reads
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
-.PHONY: all synth floorplan place equiv check picture early ci-flow gate clean FORCE
+.PHONY: all synth floorplan place equiv check picture early ci-flow ci gate clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -160,6 +160,19 @@ early: build/detail_place/$(DESIGN).def
 # It stops after global placement and the scan stitch, and holds that design to the gate, the
 # floorplan and scan check and the equivalence check.
 ci-flow: build/scan_chains/gate.txt build/scan_chains/check.txt build/scan_chains/equiv.txt
+
+# Continuous integration
+# Sign-off's source checks, the flow through global placement with its gate, floorplan check and
+# equivalence, then detailed placement and the early sign-off of its constraints and taps.
+ci: | build/.exists
+	@echo "CI: sign-off of the sources and the bench"
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out build/signoff_ci
+	@echo "CI: flow through global placement"
+	$(MAKE) ci-flow
+	@echo "CI: detailed placement and early sign-off"
+	$(MAKE) place
+	$(MAKE) early
+	@echo "CI: passed"
 
 clean:
 	rm -rf build/synth build/floorplan build/tapcell build/pdn build/scan_swap build/global_place \
