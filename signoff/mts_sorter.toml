@@ -41,3 +41,14 @@ reason = "scan flops are swapped in and stitched after the first global placemen
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "mts_context"
+text = ["if (take_valid) begin", "state <= (take_count == '0) ? WINDOW_DONE : WINDOW_READ;"]
+reason = "ray control takes a ray two cycles after the context shows idle, and by then the window is back in its idle state, so a take never lands in the done state"
+
+[[coverage.exclude]]
+module = "mts_regs"
+text = ["end else if (count_enable_q) begin", "if (perform) begin"]
+reason = "these registers' gated clocks run only when the branch is taken, so the else arm never sees a clock edge"

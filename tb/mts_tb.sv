@@ -87,6 +87,7 @@ module mts_tb;
   localparam realtime TEST_PERIOD = 2.5;
   localparam int RESET_GRACE = 5;
   localparam int READY_LIMIT = 5;
+  localparam int CONTEXTS = 4;
 
   mts_model model;
   mts_random rng;
@@ -448,6 +449,24 @@ module mts_tb;
     return setup_number;
   endfunction
 
+  // Beats of a ray whose keys are the given integers, with no setup of their own
+  function automatic void push_key_beats(int slot, int epoch, int keys[$]);
+    logic [55:0] box[2];
+    bit valid[2];
+    int position;
+    position = 0;
+    do begin
+      for (int b = 0; b < 2; b++) begin
+        valid[b] = position < keys.size();
+        box[b] = make_box(8'(rng.next()), valid[b] ? 8'(keys[position]) : 8'd0, 8'd0, 8'd0, 8'd255, 8'd255,
+                          8'd255);
+        if (valid[b]) position++;
+      end
+      push_beat(make_beat(slot, epoch, valid[0], valid[1], 16'(rng.next()), 8'd127, 72'd0, box[0], box[1]),
+                position >= keys.size(), -1, position <= 2);
+    end while (position < keys.size());
+  endfunction
+
   // Last beat of a ray held back by push_key_ray
   function automatic void push_last_keys(int slot, int epoch, int keys[$]);
     int start;
@@ -460,6 +479,33 @@ module mts_tb;
     end
     push_beat(make_beat(slot, epoch, valid[0], valid[1], 16'(rng.next()), 8'd127, 72'd0, box[0], box[1]), 1, -1,
               keys.size() <= 2);
+  endfunction
+
+  // Queue one ray whose step product q x B has a single low bit to round on one axis
+  // An inverse fraction of 0x7FFE times q = 255 leaves 0x02 below the kept bits, and the origin is set
+  // so that the slab sum lands near the step, where one unit of the step shows in the key.
+  function automatic void push_step_ray(int slot, int epoch);
+    logic [71:0] origin;
+    logic [71:0] inverse;
+    logic [55:0] box[2];
+    int axis;
+    int origin_exponent;
+    int setup_number;
+    axis = rng.range(0, 2);
+    origin = 72'd0;
+    inverse = 72'd0;
+    origin_exponent = rng.range(125, 132);
+    origin[24*axis +: 24] = {1'b0, 8'(origin_exponent), 15'(rng.next())};
+    inverse[24*axis +: 24] = {1'b1, 8'(rng.range(126, 128)), 15'h7FFE};
+    setup_number = push_setup(make_setup(slot, epoch, origin, inverse, 32'h7F800000));
+    for (int i = 0; i < 4; i++) begin
+      for (int b = 0; b < 2; b++) begin
+        box[b] = 56'(rng.bits64());
+        box[b][32 + 8*axis +: 8] = rng.chance(80) ? 8'd254 : 8'(rng.next());
+      end
+      push_beat(make_beat(slot, epoch, 1, 1, 16'(rng.next()), 8'(origin_exponent - 9 + rng.range(-1, 1)), 72'd0,
+                          box[0], box[1]), i == 3, i == 0 ? setup_number : -1, i == 0);
+    end
   endfunction
 
   function automatic int pick_size(int mode);
@@ -1218,6 +1264,18 @@ module mts_tb;
     feed_rays = 400;
     while (feed_rays > 0) step(100);
     wait_quiet(20000);
+
+    // Step products that round on a single low bit
+    for (int r = 0; r < 48; r++) begin
+      int slot;
+      int epoch;
+      if (!allocate(slot, epoch)) begin
+        wait_quiet(5000);
+        void'(allocate(slot, epoch));
+      end
+      push_step_ray(slot, epoch);
+    end
+    wait_quiet(20000);
   endtask
 
   // Error cases and the setup and first-beat conflict
@@ -1282,6 +1340,35 @@ module mts_tb;
     void'(push_key_ray(slot, next_epoch[slot], keys, 32'h7F800000));
     next_epoch[slot] = (next_epoch[slot] + 1) % 4;
     wait_quiet(2000);
+
+    // Second ray for one setup, right behind the first ray's last beat and later while the slot sorts
+    for (int round = 0; round < 8; round++) begin
+      int dropped_before;
+      dropped_before = model.counters[REG_BEATS_DROPPED];
+      retire_block = round == 6;
+      isect_block = (round == 7) ? 4'hF : 4'h0;
+      slot = take_slot(epoch);
+      distinct_keys(keys, 3 + round, 1, 200);
+      void'(push_key_ray(slot, epoch, keys, 32'h7F800000));
+      wait_setups();
+      ray = model.find(slot, epoch);
+      if (round > 0) begin
+        wait_beats();
+        step(round < 6 ? round * 3 : 30);
+      end
+      distinct_keys(keys, 1 + 2 * (round % 3), 1, 200);
+      push_key_beats(slot, epoch, keys);
+      wait_beats();
+      step(10);
+      retire_block = 0;
+      isect_block = 4'h0;
+      wait_quiet(3000);
+      expect_all_dispatched(ray, "second ray for one setup");
+      if (model.counters[REG_BEATS_DROPPED] != dropped_before + 1) begin
+        fail("second ray for one setup not counted once in the model");
+      end
+    end
+    check_registers();
 
     // Overflow beyond 32 entries, and exactly 32
     foreach (keys[i]) keys[i] = 0;
@@ -1371,12 +1458,48 @@ module mts_tb;
   task automatic test_hits();
     int slot;
     int epoch;
+    int held_slots[2 * CONTEXTS];
+    int held_epochs[2 * CONTEXTS];
+    logic [31:0] hits_before;
+    logic [31:0] ignored_before;
+    logic [31:0] value;
     int keys[$];
     int sorted[$];
     mts_ray ray;
     logic [31:0] near;
     logic [31:0] far;
     model.ordered_ports = 1;
+
+    // Hits counted exactly while every context holds a ray in its window part and one in its emit part
+    isect_block = 4'hF;
+    for (int r = 0; r < 2 * CONTEXTS; r++) begin
+      held_slots[r] = take_slot(held_epochs[r]);
+      distinct_keys(keys, 6, 1, 250);
+      void'(push_key_ray(held_slots[r], held_epochs[r], keys, 32'h7F800000));
+    end
+    wait_beats();
+    step(80);
+    ring_read(REG_HITS, hits_before);
+    ring_read(REG_HITS_IGNORED, ignored_before);
+    for (int k = 0; k < 2 * CONTEXTS; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        push_hit(p, held_slots[(p + k) % (2 * CONTEXTS)], held_epochs[(p + k) % (2 * CONTEXTS)],
+                 32'h7F000000 + 32'(p), k);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) push_hit(p, held_slots[2], held_epochs[2], 32'h7F100000 - 32'(p), 8);
+    for (int p = 0; p < PORTS; p++) push_hit(p, held_slots[p], (held_epochs[p] + 1) % 4, 32'd0, 9);
+    step(20);
+    ring_read(REG_HITS, value);
+    if (value != hits_before + 32'd36) begin
+      fail($sformatf("HITS went from %0d to %0d with 36 hits taken", hits_before, value));
+    end
+    ring_read(REG_HITS_IGNORED, value);
+    if (value != ignored_before + 32'd4) begin
+      fail($sformatf("HITS_IGNORED went from %0d to %0d with 4 hits ignored", ignored_before, value));
+    end
+    isect_block = 4'h0;
+    wait_quiet(5000);
 
     // Two or four hits for one ray in one cycle
     for (int round = 0; round < 8; round++) begin
@@ -1722,6 +1845,24 @@ module mts_tb;
     join
     ring_access(0, REG_CONTROL, 32'd0, value, error, 2);
     ring_expect(REG_ID, ID_VALUE);
+
+    // Core reset while a ring read waits for the core's answer, after a read of other data
+    for (int delay = 3; delay < 13; delay++) begin
+      ring_expect(REG_ID, ID_VALUE);
+      fork
+        begin
+          ring_access(0, REG_CONFIG, 32'd0, value, error, 2);
+          if (!error && value !== model.config_value()) begin
+            fail($sformatf("CONFIG reads %h around a core reset", value));
+          end
+        end
+        begin
+          ring_step(delay);
+          core_reset_pulse(8, 0);
+        end
+      join
+    end
+    ring_expect(REG_ID, ID_VALUE);
     feed_rays = 40;
     while (feed_rays > 0) step(100);
     wait_quiet(10000);
@@ -1729,7 +1870,7 @@ module mts_tb;
   endtask
 
   // Ring reset alone in mid-traffic, with a request lost in it and one in the first cycle after it
-  task automatic ring_reset_pulse(int ring_cycles);
+  task automatic ring_reset_pulse(int ring_cycles, bit stray_byte);
     logic [31:0] value;
     bit error;
     ring_lost_allowed = 1;
@@ -1748,9 +1889,19 @@ module mts_tb;
     ring_step();
     #(1.0);
     rst_ring_n = 1;
-    model.note($sformatf("ring reset of %0d cycles released", ring_cycles));
+    model.note($sformatf("ring reset of %0d cycles released%s", ring_cycles,
+                         stray_byte ? ", with a stray header at the first edge" : ""));
 
-    // A later start, for diagnosis only
+    // Offer a write header at the first edge after the release, which the ring logic must discard
+    if (stray_byte) begin
+      ring_in_valid = 1;
+      ring_in_data = {2'b01, 6'd0};
+    end
+
+    // Start the request at the second edge, the first cycle out of reset
+    ring_step();
+    #(1.0);
+    ring_in_valid = 0;
     if (ring_release_wait > 0) begin
       ring_step(ring_release_wait);
       #(1.0);
@@ -1772,7 +1923,7 @@ module mts_tb;
     for (int round = 0; round < 3; round++) begin
       feed_rays = 50;
       step(300);
-      ring_reset_pulse(8 + 4 * round);
+      ring_reset_pulse(8 + 4 * round, round > 0);
       ring_expect(REG_ID, ID_VALUE);
       ring_expect(REG_CONFIG, model.config_value());
       while (feed_rays > 0) step(100);
