@@ -476,8 +476,9 @@ the core area::
    core width  = sqrt(1.4 x A)
    core height = sqrt(A / 1.4)
 
-The standard cell area, and with it the outline, is set by the first
-synthesis (see the run records). The bank rows set a lower bound on the core
+At depth 8 the floorplan takes 10,810 um2 of standard cells, so the core
+is 216.97 um by 154.98 um (33,626 um2, 54.18% utilized) inside a die of
+223.02 um by 159.30 um. This outline is fixed at RTL freeze. The bank rows set a lower bound on the core
 height, because two rows of 42 um and a corridor of about 40 um need 124 um.
 At 1.4:1 that is a core of about 174 um by 124 um, which the formula gives
 for a standard cell area of about 4,200 um2. Below that area the bank rows,
@@ -639,6 +640,10 @@ Sizing
 
 ``WINDOW_DEPTH`` sets most of the block's size, since every window and emit
 buffer entry carries its own compare. It may be 6 to 10 and is planned at 8.
-The first synthesis runs at depth 8. The contexts' share of its cell count
-is then scaled by depth, and the depth whose total comes nearest 50,000
-cells is chosen. The counts at each step are in the run records.
+The first synthesis ran at depths 6, 8 and 10 and gave 68,795, 76,088 and
+83,034 cells, all well above the 50,000 of the plan's estimate, because the
+lanes and contexts came out about 1.7 times their estimates. Depth 6 comes
+nearest 50,000 cells but sustains only 902 beats per 1,000 cycles, and
+depth 7 reaches 961 only with every slot busy. The block therefore uses
+depth 8, the smallest depth that sustains the stated rate. The run records
+give the figures.
