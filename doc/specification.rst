@@ -492,8 +492,11 @@ not the utilization, set the outline.
      - Contents
    * - West band (about x 0 to 55 um)
      - Gather along the west edge with the two lanes beside it. The ray
-       table sits on the north edge under the setup pins, turned to face its
-       pins toward the lanes, and the ray state sits next to the lanes.
+       table sits in the north-west corner under the setup pins and the ray
+       state on the south edge next to the lanes. Both are mirrored (MY), so
+       that their pins, which lie on one edge, face east toward the lanes.
+       A memory turned by 90 degrees would leave its M4 pins off the
+       routing tracks, without access points.
    * - Middle band (about x 55 to 142 um)
      - Two rows of four banks, with 5 um between neighbours. The north row
        is placed on the north core edge in R0 and the south row on the south

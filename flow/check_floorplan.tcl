@@ -58,8 +58,8 @@ if {abs($aspect - $core_aspect) > 0.02 * $core_aspect} {
 }
 
 # Macro orientations
-# The banks form a north row in R0 and a south row in MX, the ray table lies in the north-west
-# corner and the ray state against the south edge.
+# The banks form a north row in R0 and a south row in MX. The ray table lies in the north-west
+# corner and the ray state against the south edge, both in MY so that their pins face east.
 set die [$block getDieArea]
 set edge_tolerance [expr {round(0.5 * $dbu)}]
 proc near {a b} {
@@ -99,10 +99,16 @@ foreach inst [$block getInsts] {
       if {![near [$box xMin] [$core xMin]] || ![near [$box yMax] [$core yMax]]} {
         fail "ray table $name is not in the north-west corner"
       }
+      if {$orientation ne "MY"} {
+        fail "ray table $name is $orientation, not MY"
+      }
     }
     fakeregfile_64x64 {
       if {![near [$box yMin] [$core yMin]]} {
         fail "ray state $name is not against the south edge"
+      }
+      if {$orientation ne "MY"} {
+        fail "ray state $name is $orientation, not MY"
       }
     }
   }

@@ -64,40 +64,44 @@ foreach inst [$block getInsts] {
 set banks [lsort -dictionary $banks]
 puts "Floorplan: [llength $banks] banks, ray table [$ray_table getName], ray state [$ray_state getName]"
 
-# Place the ray table in the north-west corner, pins facing the lanes to the south
-set table_master [$ray_table getMaster]
-set table_width [expr {[$table_master getHeight] / double($dbu)}]
-set table_height [expr {[$table_master getWidth] / double($dbu)}]
-place_macro -macro_name [$ray_table getName] -orientation R90 \
-  -location [list $core_left [expr {$core_top - $table_height}]]
+# Lower a macro on the north edge by the placer's snap step until it lies inside the core
+proc place_north {name orientation x} {
+  global block core core_top dbu
+  set inst [$block findInst $name]
+  set y [expr {$core_top - [[$inst getMaster] getHeight] / double($dbu)}]
+  place_macro -macro_name $name -orientation $orientation -location [list $x $y]
+  while {[[$inst getBBox] yMax] > [$core yMax]} {
+    set y [expr {$y - 0.012}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -orientation $orientation -location [list $x $y]
+  }
+}
+
+# Place the ray table in the north-west corner, mirrored so that its pins face east to the lanes
+# The memories' pins are M4 shapes on the macro's west edge. They stay on the routing tracks only
+# while the macro is upright or mirrored, so a turned memory leaves its pins without access points.
+set table_width [expr {[[$ray_table getMaster] getWidth] / double($dbu)}]
+place_north [$ray_table getName] MY $core_left
 
 # Place the banks in two rows of four, north row R0 and south row MX, pins on the west edges
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set bank_left [expr {$core_left + $table_width + $lane_channel}]
 set column 0
 foreach name $banks {
   set x [expr {$bank_left + ($column % 4) * ($bank_width + $bank_gap)}]
   if {$column < 4} {
-    # Lower the north row by the placer's snap step until it lies inside the core
-    set y [expr {$core_top - $bank_height}]
-    place_macro -macro_name $name -orientation R0 -location [list $x $y]
-    while {[[[$block findInst $name] getBBox] yMax] > [$core yMax]} {
-      set y [expr {$y - 0.012}]
-      [$block findInst $name] setPlacementStatus PLACED
-      place_macro -macro_name $name -orientation R0 -location [list $x $y]
-    }
+    place_north $name R0 $x
   } else {
     place_macro -macro_name $name -orientation MX -location [list $x $core_bottom]
   }
   incr column
 }
 
-# Place the ray state against the south edge beside the lanes, pins facing north
+# Place the ray state against the south edge beside the lanes, mirrored so that its pins face east
 set state_master [$ray_state getMaster]
-set state_width [expr {[$state_master getHeight] / double($dbu)}]
-place_macro -macro_name [$ray_state getName] -orientation R270 \
+set state_width [expr {[$state_master getWidth] / double($dbu)}]
+place_macro -macro_name [$ray_state getName] -orientation MY \
   -location [list [expr {$bank_left - $ray_state_offset - $state_width}] $core_bottom]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
