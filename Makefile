@@ -17,7 +17,8 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 # Files that every layout stage reads
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
-.PHONY: all synth floorplan place equiv check picture early ci-flow ci gate clean FORCE
+.PHONY: all synth floorplan place equiv check picture early ci-flow ci gate cts route eco gds timing targets \
+  scan-shift four-state signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,6 +74,64 @@ build/scan_chains/$(DESIGN).v build/scan_chains/scan_chains.txt: build/scan_chai
 build/detail_place/$(DESIGN).v build/detail_place/$(DESIGN).def: build/detail_place/$(DESIGN).odb
 
 floorplan: build/pdn/$(DESIGN).odb
+
+# Clock tree, routing and the timing ECO, each timed at both corners
+$(eval $(call layout_stage,cts,build/detail_place/$(DESIGN).odb flow/open_corners.tcl))
+$(eval $(call layout_stage,route,build/cts/$(DESIGN).odb flow/open_corners.tcl))
+$(eval $(call layout_stage,eco,build/route/$(DESIGN).odb flow/open_corners.tcl))
+
+build/route/$(DESIGN).v build/route/$(DESIGN).def: build/route/$(DESIGN).odb
+build/eco/$(DESIGN).v build/eco/$(DESIGN).def: build/eco/$(DESIGN).odb
+
+cts: build/cts/$(DESIGN).odb
+route: build/route/$(DESIGN).odb
+eco: build/eco/$(DESIGN).odb
+
+# GDS of the final layout, merged with the standard cells' drawn layouts
+build/eco/gds.sum: build/eco/$(DESIGN).def flow/gds.py FORCE
+	$(stamp)
+
+build/eco/$(DESIGN).gds: build/eco/gds.sum
+	@echo "GDS of the eco stage"
+	GDS_STAGE=eco klayout -zz -r flow/gds.py > build/eco/gds.log 2>&1 || { tail -30 build/eco/gds.log; exit 1; }
+
+gds: build/eco/$(DESIGN).gds
+
+# Routed timing by mode, from the router's own extraction
+define timing_report
+build/eco/timing_$(1).sum: build/eco/$(DESIGN).odb flow/report_route.tcl flow/open_corners.tcl $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+
+build/eco/timing_$(1).txt: build/eco/timing_$(1).sum
+	@echo "Timing of the routed design in $(1)"
+	REPORT_STAGE=eco MODE=$(1) $$(LAYOUT) flow/report_route.tcl > build/eco/timing_$(1).log 2>&1 || \
+	  { tail -30 build/eco/timing_$(1).log; exit 1; }
+	@cat $$@
+endef
+
+$(eval $(call timing_report,func))
+$(eval $(call timing_report,shift))
+
+timing: build/eco/timing_func.txt build/eco/timing_shift.txt
+
+# Targets that sign-off does not measure: clock insertion and skew, SLVT share and hold buffers
+# The script fails on a missed target, so the file stands only when every target is met.
+define targets_stage
+build/$(1)/targets.sum: build/$(1)/$(DESIGN).odb flow/measure_targets.tcl flow/open_corners.tcl $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+
+build/$(1)/targets.txt: build/$(1)/targets.sum
+	@echo "Targets of $(1)"
+	MEASURE_STAGE=$(1) $$(LAYOUT) flow/measure_targets.tcl > build/$(1)/targets.log 2>&1 || \
+	  { grep -E 'limit|Targets:|Error' build/$(1)/targets.log | tail -30; exit 1; }
+	@cat $$@
+endef
+
+$(eval $(call targets_stage,cts))
+$(eval $(call targets_stage,route))
+$(eval $(call targets_stage,eco))
+
+targets: build/eco/targets.txt
 
 # Placed design report
 build/detail_place/report.sum: build/detail_place/$(DESIGN).odb flow/report_place.tcl $(LAYOUT_COMMON) FORCE
@@ -135,26 +194,72 @@ $(eval $(call equiv_stage,detail_place))
 
 equiv: build/detail_place/equiv.txt
 
-# Layout picture
-build/detail_place/picture.sum: build/detail_place/$(DESIGN).def flow/picture.tcl flow/settings.tcl tools/tools.mk FORCE
-	$(stamp)
+# Layout pictures of the placed and the routed design
+define picture_stage
+build/$(1)/picture.sum: build/$(1)/$(DESIGN).def flow/picture.tcl flow/settings.tcl tools/tools.mk FORCE
+	$$(stamp)
 
-build/detail_place/$(DESIGN).png: build/detail_place/picture.sum
-	@echo "Picture of the placed design"
-	@rm -f $@
-	$(PICTURE) flow/picture.tcl > build/detail_place/picture.log 2>&1 || { tail -30 build/detail_place/picture.log; exit 1; }
-	@test -s $@ || { echo "Picture: no image was written"; tail -5 build/detail_place/picture.log; exit 1; }
+build/$(1)/$(DESIGN).png: build/$(1)/picture.sum
+	@echo "Picture of $(1)"
+	@rm -f $$@
+	PICTURE_STAGE=$(1) $$(PICTURE) flow/picture.tcl > build/$(1)/picture.log 2>&1 || { tail -30 build/$(1)/picture.log; exit 1; }
+	@test -s $$@ || { echo "Picture: no image was written"; tail -5 build/$(1)/picture.log; exit 1; }
+endef
 
-# Shrink the documents' copy, which must stay small
+$(eval $(call picture_stage,detail_place))
+$(eval $(call picture_stage,eco))
+
+# Shrink the documents' copies, which must stay small
 doc/images/placed.png: build/detail_place/$(DESIGN).png
 	@mkdir -p $(@D)
 	$(IMAGE) $< -resize 720x -colors 64 $@
 
-picture: doc/images/placed.png
+doc/images/layout.png: build/eco/$(DESIGN).png
+	@mkdir -p $(@D)
+	$(IMAGE) $< -resize 720x -colors 64 $@
+
+picture: doc/images/placed.png doc/images/layout.png
+
+# Scan shift simulation of the final netlist through all sixteen chains
+SCAN_SHIFT = tests/scan/scan_shift.tcl tests/scan/scan_tb.sv tests/scan/scan_cells.v
+
+build/eco/scan_shift.sum: build/eco/$(DESIGN).v build/scan_chains/scan_chains.txt $(SCAN_SHIFT) FORCE
+	$(stamp)
+
+build/eco/scan_shift/scan_shift.txt: build/eco/scan_shift.sum
+	@echo "Scan shift simulation of the eco netlist"
+	@rm -rf build/eco/scan_shift
+	tclsh tests/scan/scan_shift.tcl build/eco/$(DESIGN).v build/scan_chains/scan_chains.txt build/eco/scan_shift \
+	  > build/eco/scan_shift.log 2>&1 || { tail -20 build/eco/scan_shift.log; exit 1; }
+	@tail -1 build/eco/scan_shift.log
+
+scan-shift: build/eco/scan_shift/scan_shift.txt
+
+# Four-state simulation of every bench run, which fails on an unknown control output after reset
+four-state:
+	$(MAKE) -f tools/sim.mk sim SIM_BUILD=build/four_state
 
 # Early sign-off on the placed design
 early: build/detail_place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early build/detail_place/$(DESIGN).def --out build/signoff_early
+
+# Full sign-off
+# It rebuilds every stage that is out of date, from synthesis to the GDS, then runs the sign-off
+# command and the project's own checks. Every check runs even if one before it fails.
+SIGNOFF_JOBS ?= 8
+
+signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
+	@status=0; \
+	echo "Sign-off of $(DESIGN)"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
+	echo "Targets that sign-off does not measure"; \
+	$(MAKE) --no-print-directory build/eco/targets.txt || status=1; \
+	echo "Scan shift simulation"; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	echo "Four-state simulation"; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
+	exit $$status
 
 # Flow of continuous integration
 # It stops after global placement and the scan stitch, and holds that design to the gate, the
@@ -162,11 +267,12 @@ early: build/detail_place/$(DESIGN).def
 ci-flow: build/scan_chains/gate.txt build/scan_chains/check.txt build/scan_chains/equiv.txt
 
 # Continuous integration
-# Sign-off's source checks, the flow through global placement with its gate, floorplan check and
-# equivalence, then detailed placement and the early sign-off of its constraints and taps.
+# Sign-off's source checks with coverage and mutants, the flow through global placement with its
+# gate, floorplan check and equivalence, then detailed placement and the early sign-off of its
+# constraints and taps.
 ci: | build/.exists
 	@echo "CI: sign-off of the sources and the bench"
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out build/signoff_ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	@echo "CI: flow through global placement"
 	$(MAKE) ci-flow
 	@echo "CI: detailed placement and early sign-off"
@@ -176,6 +282,6 @@ ci: | build/.exists
 
 clean:
 	rm -rf build/synth build/floorplan build/tapcell build/pdn build/scan_swap build/global_place \
-	  build/scan_chains build/detail_place build/signoff_early
+	  build/scan_chains build/detail_place build/cts build/route build/eco build/signoff_early build/signoff_full
 
 FORCE:

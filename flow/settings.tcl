@@ -17,7 +17,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 set func_sdc constraints/mts_sorter.func.sdc
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The clock layers bind the trunk and the upper tree levels only, since the router takes the nets
+# that reach registers and memories as signals.
+set clock_layers M6-M7
 
 # Floorplan
 set core_utilization 0.54
@@ -63,3 +65,12 @@ set scan_domain_flops 32
 
 # Placement
 set place_density 0.62
+
+# Routing
+# Each threshold has its own fill, which the gaps beside its cells take.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$vt
+  }
+}

@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/synth/mts_sorter.v"
-def = "build/route/mts_sorter.def"
-gds = "build/route/mts_sorter.gds"
+def = "build/eco/mts_sorter.def"
+gds = "build/eco/mts_sorter.gds"
 
 # Modes
 [[mode]]
@@ -37,10 +37,137 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the first global placement"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = [
+  "cand_tdata[10]", "cand_tdata[11]", "cand_tdata[12]", "cand_tdata[13]", "cand_tdata[14]", "cand_tdata[15]",
+  "cand_tdata[40]", "cand_tdata[41]", "cand_tdata[42]", "cand_tdata[43]", "cand_tdata[44]", "cand_tdata[45]",
+  "cand_tdata[46]", "cand_tdata[47]", "cand_tdata[232]", "cand_tdata[233]", "cand_tdata[234]", "cand_tdata[235]",
+  "cand_tdata[236]", "cand_tdata[237]", "cand_tdata[238]", "cand_tdata[239]", "cand_tdata[240]", "cand_tdata[241]",
+  "cand_tdata[242]", "cand_tdata[243]", "cand_tdata[244]", "cand_tdata[245]", "cand_tdata[246]", "cand_tdata[247]",
+  "cand_tdata[248]", "cand_tdata[249]", "cand_tdata[250]", "cand_tdata[251]", "cand_tdata[252]", "cand_tdata[253]",
+  "cand_tdata[254]", "cand_tdata[255]", "setup_data[8]", "setup_data[9]", "setup_data[10]", "setup_data[11]",
+  "setup_data[12]", "setup_data[13]", "setup_data[14]", "setup_data[15]",
+]
+reason = "reserved fields of the candidate beat and the ray setup, which the interface defines as ignored on input"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "hit0_data[8]", "hit0_data[9]", "hit0_data[10]", "hit0_data[11]", "hit0_data[12]", "hit0_data[13]",
+  "hit0_data[14]", "hit0_data[15]", "hit0_data[16]", "hit0_data[17]", "hit0_data[18]", "hit0_data[19]",
+  "hit0_data[20]", "hit0_data[21]", "hit0_data[22]", "hit0_data[23]", "hit0_data[24]", "hit0_data[25]",
+  "hit0_data[26]", "hit0_data[27]", "hit0_data[28]", "hit0_data[29]", "hit0_data[30]", "hit0_data[31]",
+  "hit1_data[8]", "hit1_data[9]", "hit1_data[10]", "hit1_data[11]", "hit1_data[12]", "hit1_data[13]",
+  "hit1_data[14]", "hit1_data[15]", "hit1_data[16]", "hit1_data[17]", "hit1_data[18]", "hit1_data[19]",
+  "hit1_data[20]", "hit1_data[21]", "hit1_data[22]", "hit1_data[23]", "hit1_data[24]", "hit1_data[25]",
+  "hit1_data[26]", "hit1_data[27]", "hit1_data[28]", "hit1_data[29]", "hit1_data[30]", "hit1_data[31]",
+  "hit2_data[8]", "hit2_data[9]", "hit2_data[10]", "hit2_data[11]", "hit2_data[12]", "hit2_data[13]",
+  "hit2_data[14]", "hit2_data[15]", "hit2_data[16]", "hit2_data[17]", "hit2_data[18]", "hit2_data[19]",
+  "hit2_data[20]", "hit2_data[21]", "hit2_data[22]", "hit2_data[23]", "hit2_data[24]", "hit2_data[25]",
+  "hit2_data[26]", "hit2_data[27]", "hit2_data[28]", "hit2_data[29]", "hit2_data[30]", "hit2_data[31]",
+  "hit3_data[8]", "hit3_data[9]", "hit3_data[10]", "hit3_data[11]", "hit3_data[12]", "hit3_data[13]",
+  "hit3_data[14]", "hit3_data[15]", "hit3_data[16]", "hit3_data[17]", "hit3_data[18]", "hit3_data[19]",
+  "hit3_data[20]", "hit3_data[21]", "hit3_data[22]", "hit3_data[23]", "hit3_data[24]", "hit3_data[25]",
+  "hit3_data[26]", "hit3_data[27]", "hit3_data[28]", "hit3_data[29]", "hit3_data[30]", "hit3_data[31]",
+]
+reason = "the triangle handle of each hit return, which the interface passes to the sorter unused"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "isect0_data[15]", "isect0_data[72]", "isect0_data[73]", "isect0_data[74]", "isect0_data[75]", "isect0_data[76]",
+  "isect0_data[77]", "isect0_data[78]", "isect0_data[79]", "isect0_data[80]", "isect0_data[81]", "isect0_data[82]",
+  "isect0_data[83]", "isect0_data[84]", "isect0_data[85]", "isect0_data[86]", "isect0_data[87]", "isect0_data[88]",
+  "isect0_data[89]", "isect0_data[90]", "isect0_data[91]", "isect0_data[92]", "isect0_data[93]", "isect0_data[94]",
+  "isect0_data[95]", "isect1_data[15]", "isect1_data[72]", "isect1_data[73]", "isect1_data[74]", "isect1_data[75]",
+  "isect1_data[76]", "isect1_data[77]", "isect1_data[78]", "isect1_data[79]", "isect1_data[80]", "isect1_data[81]",
+  "isect1_data[82]", "isect1_data[83]", "isect1_data[84]", "isect1_data[85]", "isect1_data[86]", "isect1_data[87]",
+  "isect1_data[88]", "isect1_data[89]", "isect1_data[90]", "isect1_data[91]", "isect1_data[92]", "isect1_data[93]",
+  "isect1_data[94]", "isect1_data[95]", "isect2_data[15]", "isect2_data[72]", "isect2_data[73]", "isect2_data[74]",
+  "isect2_data[75]", "isect2_data[76]", "isect2_data[77]", "isect2_data[78]", "isect2_data[79]", "isect2_data[80]",
+  "isect2_data[81]", "isect2_data[82]", "isect2_data[83]", "isect2_data[84]", "isect2_data[85]", "isect2_data[86]",
+  "isect2_data[87]", "isect2_data[88]", "isect2_data[89]", "isect2_data[90]", "isect2_data[91]", "isect2_data[92]",
+  "isect2_data[93]", "isect2_data[94]", "isect2_data[95]", "isect3_data[15]", "isect3_data[72]", "isect3_data[73]",
+  "isect3_data[74]", "isect3_data[75]", "isect3_data[76]", "isect3_data[77]", "isect3_data[78]", "isect3_data[79]",
+  "isect3_data[80]", "isect3_data[81]", "isect3_data[82]", "isect3_data[83]", "isect3_data[84]", "isect3_data[85]",
+  "isect3_data[86]", "isect3_data[87]", "isect3_data[88]", "isect3_data[89]", "isect3_data[90]", "isect3_data[91]",
+  "isect3_data[92]", "isect3_data[93]", "isect3_data[94]", "isect3_data[95]",
+]
+reason = "reserved fields of the dispatch word, which the interface drives to 0"
+
+# Clock domain crossings
+# The ring handshake crosses in both directions as a request toggle and an acknowledge toggle, each
+# through a two-flop synchronizer, while the request and the read data are held stable behind them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_toggle", "u_regs.ack_toggle"]
+reason = "request and acknowledge toggles of the ring handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_q", "u_ring.req_write"]
+to = ["u_regs.ack_rdata", "u_regs.clear_q", "u_regs.count_enable_q"]
+reason = "the ring request's address, data and direction, held stable until the acknowledge returns and taken in the core only on a new synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata"]
+to = ["u_ring.response_data_q"]
+reason = "read data held stable until the next request and taken in the ring client only on a new synchronized acknowledge toggle"
+
+# Each domain's synchronized reset is synchronized again into the other domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock.u_core_reset_sync.stage2_q", "u_clock.u_ring_reset_sync.stage2_q"]
+to = ["u_ring.u_core_reset_sync.stage1_q", "u_regs.u_ring_reset_sync.stage1_q"]
+reason = "each domain's synchronized reset into the other domain"
+
+# Both reset ports are asserted asynchronously and enter their own two-flop synchronizers. The entry
+# holds in capture only. Shift mode needs none, because sign-off searches no crossing there, where
+# the synchronizer flops only pass scan data.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["u_clock.u_core_reset_sync.stage1_q", "u_clock.u_ring_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "asynchronous reset ports into their own synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clock.divider_q"]
+to = ["scan_phase"]
+reason = "the shift clock divider is held at zero while test_mode is low, so scan_phase is constant in capture"
+
 # Power workload: the window in which all four contexts emit
+# The workload run opens its measured window 1,500 cycles after its start, at cycle 2,394, and
+# closes it 10,000 cycles later. The cycles are counted from time zero at 1.111 ns.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = 2700
+to_ns = 13700
+
+# Bumps on the M9 straps
+# The 50 um bump array starts at (25, 25) um with a VDD bump and alternates in both directions.
+# Each rail is fed only on its own M9 strap under its own bumps, at five points across the 16 um pad.
+sources.VDD = [
+  ["M9", 27.0, 17.0], ["M9", 27.0, 21.0], ["M9", 27.0, 25.0], ["M9", 27.0, 29.0], ["M9", 27.0, 33.0],
+  ["M9", 27.0, 117.0], ["M9", 27.0, 121.0], ["M9", 27.0, 125.0], ["M9", 27.0, 129.0], ["M9", 27.0, 133.0],
+  ["M9", 77.0, 67.0], ["M9", 77.0, 71.0], ["M9", 77.0, 75.0], ["M9", 77.0, 79.0], ["M9", 77.0, 83.0],
+  ["M9", 127.0, 17.0], ["M9", 127.0, 21.0], ["M9", 127.0, 25.0], ["M9", 127.0, 29.0], ["M9", 127.0, 33.0],
+  ["M9", 127.0, 117.0], ["M9", 127.0, 121.0], ["M9", 127.0, 125.0], ["M9", 127.0, 129.0], ["M9", 127.0, 133.0],
+  ["M9", 177.0, 67.0], ["M9", 177.0, 71.0], ["M9", 177.0, 75.0], ["M9", 177.0, 79.0], ["M9", 177.0, 83.0],
+]
+sources.VSS = [
+  ["M9", 21.4, 67.0], ["M9", 21.4, 71.0], ["M9", 21.4, 75.0], ["M9", 21.4, 79.0], ["M9", 21.4, 83.0],
+  ["M9", 71.4, 17.0], ["M9", 71.4, 21.0], ["M9", 71.4, 25.0], ["M9", 71.4, 29.0], ["M9", 71.4, 33.0],
+  ["M9", 71.4, 117.0], ["M9", 71.4, 121.0], ["M9", 71.4, 125.0], ["M9", 71.4, 129.0], ["M9", 71.4, 133.0],
+  ["M9", 121.4, 67.0], ["M9", 121.4, 71.0], ["M9", 121.4, 75.0], ["M9", 121.4, 79.0], ["M9", 121.4, 83.0],
+  ["M9", 171.4, 17.0], ["M9", 171.4, 21.0], ["M9", 171.4, 25.0], ["M9", 171.4, 29.0], ["M9", 171.4, 33.0],
+  ["M9", 171.4, 117.0], ["M9", 171.4, 121.0], ["M9", 171.4, 125.0], ["M9", 171.4, 129.0], ["M9", 171.4, 133.0],
+]
 
 # Coverage exclusions
 [[coverage.exclude]]
