@@ -18,7 +18,7 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan place equiv check picture early ci-flow ci gate cts route eco gds timing targets \
-  scan-shift four-state signoff clean FORCE
+  scan-shift shift-ir four-state signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -235,6 +235,19 @@ build/eco/scan_shift/scan_shift.txt: build/eco/scan_shift.sum
 
 scan-shift: build/eco/scan_shift/scan_shift.txt
 
+# Static drop of each shift stagger window, from the toggle rates of the scan shift simulation
+build/eco/shift_ir.sum: build/eco/$(DESIGN).def build/eco/scan_shift/scan_shift.txt flow/shift_ir.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/eco/shift_ir/shift_ir.txt: build/eco/shift_ir.sum
+	@echo "Shift window drop of the eco layout"
+	IR_DEF=build/eco/$(DESIGN).def IR_SCAN=build/eco/scan_shift/scan_shift.txt IR_OUTPUT=build/eco/shift_ir \
+	  $(LAYOUT) flow/shift_ir.tcl > build/eco/shift_ir.log 2>&1 || \
+	  { grep -E '^Shift IR|Error' build/eco/shift_ir.log | tail -20; exit 1; }
+	@grep -E '^group|^result' $@
+
+shift-ir: build/eco/shift_ir/shift_ir.txt
+
 # Four-state simulation of every bench run, which fails on an unknown control output after reset
 four-state:
 	$(MAKE) -f tools/sim.mk sim SIM_BUILD=build/four_state
@@ -256,6 +269,8 @@ signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory build/eco/targets.txt || status=1; \
 	echo "Scan shift simulation"; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	echo "Static drop of the shift windows"; \
+	$(MAKE) --no-print-directory shift-ir || status=1; \
 	echo "Four-state simulation"; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
