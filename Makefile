@@ -267,6 +267,8 @@ signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
 	echo "Targets that sign-off does not measure"; \
 	$(MAKE) --no-print-directory build/eco/targets.txt || status=1; \
+	echo "Floorplan, utilization and chain balance"; \
+	$(MAKE) --no-print-directory check || status=1; \
 	echo "Scan shift simulation"; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	echo "Static drop of the shift windows"; \

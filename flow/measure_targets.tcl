@@ -89,6 +89,9 @@ for {set group 0} {$group < 4} {incr group} {
     set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
     puts [format "Targets: clk_shift%d at %s, %d registers, %.1f to %.1f ps" $group $scene [llength $arrivals] \
       [lindex $arrivals 0] [lindex $arrivals end]]
+    if {$scene eq "slow"} {
+      lappend results [format "%-28s %9.1f  no limit" clk_shift${group}_insertion_ps [lindex $arrivals end]]
+    }
     record clk_shift${group}_skew_${scene}_ps $skew $limit_skew
   }
 }
