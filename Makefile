@@ -18,7 +18,7 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan place equiv check picture early ci-flow ci gate cts route eco gds timing targets \
-  scan-shift shift-ir four-state signoff clean FORCE
+  scan-shift shift-ir four-state bump-sources signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -74,6 +74,22 @@ build/scan_chains/$(DESIGN).v build/scan_chains/scan_chains.txt: build/scan_chai
 build/detail_place/$(DESIGN).v build/detail_place/$(DESIGN).def: build/detail_place/$(DESIGN).odb
 
 floorplan: build/pdn/$(DESIGN).odb
+
+# Bump sources of the power check
+# The sign-off configuration holds a copy of the generated points, which must match the grid.
+build/pdn/bump_sources.sum: build/pdn/$(DESIGN).odb flow/bump_sources.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/pdn/bump_sources.toml: build/pdn/bump_sources.sum
+	@echo "Bump sources of the power grid"
+	$(LAYOUT) flow/bump_sources.tcl > build/pdn/bump_sources.log 2>&1 || { tail -20 build/pdn/bump_sources.log; exit 1; }
+
+bump-sources: build/pdn/bump_sources.toml
+	@python3 -c 'import sys; sys.exit(open(sys.argv[1]).read() not in open(sys.argv[2]).read())' \
+	  build/pdn/bump_sources.toml signoff/$(DESIGN).toml || \
+	  { echo "Bump sources: signoff/$(DESIGN).toml does not hold build/pdn/bump_sources.toml"; exit 1; }
+	@echo "Bump sources: signoff/$(DESIGN).toml matches the grid"
+
 
 # Clock tree, routing and the timing ECO, each timed at both corners
 $(eval $(call layout_stage,cts,build/detail_place/$(DESIGN).odb flow/open_corners.tcl))
@@ -267,6 +283,8 @@ signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
 	echo "Targets that sign-off does not measure"; \
 	$(MAKE) --no-print-directory build/eco/targets.txt || status=1; \
+	echo "Bump sources of the power check"; \
+	$(MAKE) --no-print-directory bump-sources || status=1; \
 	echo "Floorplan, utilization and chain balance"; \
 	$(MAKE) --no-print-directory check || status=1; \
 	echo "Scan shift simulation"; \

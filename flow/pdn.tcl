@@ -23,14 +23,18 @@ lassign $m7_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 
 # Bump straps
-# The bumps form one 50 um array with VDD and VSS alternating in both directions, so each bump
-# column and row carries a pair of straps, one a rail, both inside the bump's footprint.
+# The bumps form one 50 um array with VDD and VSS alternating in both directions. M8 and M9 carry
+# pairs of straps, VSS then VDD, at a ninth of the bump pitch. A pair is centred on every bump row
+# and column, so that each 16 um pad covers three straps of its own rail. The offset places the
+# centre of a pair's first strap.
 set core [$block getCoreArea]
-set bump_strap_offset [expr {$bump_offset - [$core xMin] / double($dbu) - $bump_strap_width - $bump_strap_spacing / 2}]
-add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_offset - [$core yMin] / double($dbu) - $bump_strap_width - $bump_strap_spacing / 2}]
-add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $bump_pitch \
-  -offset $bump_strap_offset
+set first_strap [expr {$bump_offset - ($bump_strap_width + $bump_strap_spacing) / 2}]
+set m8_offset [expr {fmod($first_strap - [$core yMin] / double($dbu), $bump_strap_pitch)}]
+set m9_offset [expr {fmod($first_strap - [$core xMin] / double($dbu), $bump_strap_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
+  -pitch $bump_strap_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
+  -pitch $bump_strap_pitch -offset $m9_offset
 
 # Vias between the layers
 # Wider cut pitches between M6 and M7 and between M8 and M9 keep the via arrays to the kit's spacing rules.

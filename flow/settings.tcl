@@ -47,7 +47,8 @@ set m7_strap {0.544 0.5 10.0 2.0}
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_strap_width 1.6
-set bump_strap_spacing 4.0
+set bump_strap_spacing 1.0
+set bump_strap_pitch 5.556
 set via_cut_pitch_m6_m7 0.078
 set via_cut_pitch_m8_m9 0.114
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}

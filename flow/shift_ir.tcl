@@ -107,9 +107,10 @@ dict for {layer resistance} $layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
 
-# Place each rail's sources on its own M9 strap under its own bumps
+# Place each rail's sources on its own M9 straps under its own bumps
 # The array starts with a VDD bump at the first bump site and alternates in both directions. Each
-# bump feeds its rail's strap at five points across its 16 um footprint.
+# bump feeds every strap of its rail under its 16 um pad at three points, as the sign-off
+# configuration does.
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -145,13 +146,12 @@ foreach net {VDD VSS} {
           if {$x_min < $x - $footprint / 2 || $x_max > $x + $footprint / 2} continue
           if {$y_min > $y - $footprint / 2 || $y_max < $y + $footprint / 2} continue
           set strap_x [expr {($x_min + $x_max) / 2}]
-          foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
+          foreach offset {-5.0 0.0 5.0} {
             puts $handle [format "%.3f,%.3f,%.3f,%.3f" $strap_x [expr {$y + $offset}] [expr {$x_max - $x_min}] \
               [expr {$net eq "VDD" ? $supply_volts : 0.0}]]
             dict incr source_count $net
           }
-          set found 1
-          break
+          incr found
         }
         if {!$found} {
           error "Shift IR: no $net strap on M9 under the bump at ($x, $y)"
