@@ -163,6 +163,10 @@ and the bumps themselves falls to the chip, which must keep it within what
 is left of the chip's limit.
 
 The block expects one bump array on a 50 um pitch over it, with VDD and VSS
-alternating in both directions. Its M9 straps run under every bump column,
-so the chip's bump array and the block's placement must agree on where
-those columns lie.
+alternating in both directions and a VDD bump at (25, 25) um from the die's
+lower left corner. A pair of M8 and M9 straps is centred under every bump
+row and column, and each pad must cover the three straps of its own rail
+that lie under its 16 um footprint. The chip's bump array and the block's
+placement must therefore agree on where the rows and columns lie. The
+source points of the block's analysis are listed in the sign-off
+configuration.

@@ -577,11 +577,19 @@ layers up to M7 and never M8 or M9.
 One array of bumps at 50 um pitch covers the block, and VDD and VSS bumps
 alternate along both rows and columns. The nearest bumps of one rail are
 therefore diagonal neighbours, 50 x sqrt(2) = 70.7 um apart, and each rail
-has one bump per 5,000 um2 of die. M9 straps run under every bump
-column. In the IR analysis each rail is supplied only where its own bumps
-land on M9. The drop is the tightest budget of the block. The first power
-run gives the power density, and the width of the M8 and M9 straps is set
-from it so that each bump's current spreads before it reaches the rows.
+has one bump per 5,000 um2 of die. In the IR analysis each rail is
+supplied only where its own bumps land on M9. The drop is the tightest
+budget of the block.
+
+The first full run drew 85.5 mW in the workload window, about 2.4 W/mm2.
+With one 1.6 um strap per rail every 50 um on M8 and M9, each bump's
+20 mA crossed about 6 ohm of strap (0.4 ohm a square), and the drop was
+4.9% on VDD and 6.1% on VSS. M8 and M9 therefore carry a VSS and VDD pair
+of 1.6 um straps every 5.556 um, a ninth of the bump pitch, with 1.0 um
+between the straps of a pair. The layers' maximum width is 2 um, and they
+have no density rule. A pair is centred on every bump row and column, so
+that each 16 um pad lies over three straps of its own rail, and about 29%
+of each layer carries each rail.
 
 A static drop grows in proportion to the current, and so to the power. The
 limit of 3% at 1.25 times a mode's power is therefore held as

@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow or of sign-off that decided something.
 Slack is at the SS corner in the ``func`` mode with 5% OCV and the
-specification's uncertainty. Placement runs use ideal clocks.
+specification's uncertainty. Placement runs use ideal clocks, and routed
+runs the router's extraction. Hold is the worse of SS and FF after the
+clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +40,23 @@ specification's uncertainty. Placement runs use ideal clocks.
      - 
      - 12,238.5
      - `First placement <first_placement.rst>`_
+   * - full pass, 1.6 um bump straps every 50 um
+     - cecee45
+     - eco stage, GDS, full sign-off stopped in the timing audit
+     - 21.9
+     - 0
+     - 3.4
+     - 0
+     - 0
+     - 12,985.4
+     - `First full pass <first_full_pass.rst>`_ (static drop 4.95% VDD, 6.12% VSS)
+   * - full pass, bump strap pairs every 5.556 um
+     - c2d71d0
+     - eco stage, GDS, full sign-off
+     - 11.1
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 12,934.3
+     - `First full pass <first_full_pass.rst>`_
