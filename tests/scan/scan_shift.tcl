@@ -91,17 +91,89 @@ dict for {chain flops} $chain_flops {
 }
 puts "chains: 16, [dict size $seen] flops, lengths [join [dict values $chain_length] { }]"
 
-# Hold the chains against the netlist's scan flops
-# An escaped name in the netlist starts with a backslash, which is not part of the name.
+# Read the netlist's cells
+# A statement ends at a semicolon. A net keeps the backslash of an escaped name, so it is never
+# taken for a bit of a bus of the same spelling, while an instance name drops it, as the list does.
 puts "reading $netlist"
 set handle [open $netlist]
 set text [read $handle]
 close $handle
-set scan_flops 0
-foreach {match master name} [regexp -all -inline -line {^\s*(SDFH\w+)\s+\\?(\S+)\s*\(} $text] {
-  incr scan_flops
+set statements [split $text ";"]
+if {![regexp {^\s*module mts_sorter\s*\(} [lindex $statements 0]] || [string trim [lindex $statements end]] ne "endmodule"} {
+  fail "$netlist does not hold the module mts_sorter alone"
+}
+set ports {}
+set scan_list {}
+set cells 0
+foreach statement [lrange $statements 1 end-1] {
+  set statement [string trim $statement]
+  if {[regexp {^(input|output|inout|wire)\s} $statement -> kind]} {
+    if {$kind ne "wire"} {
+      lappend ports [regsub -all {\s+} $statement { }]
+    }
+    continue
+  }
+
+  # Split an instance into cell, name and pins
+  set open [string first ( $statement]
+  set header [string trim [string range $statement 0 $open-1]]
+  set space [string first " " $header]
+  set master [string range $header 0 $space-1]
+  set name [string trim [string range $header $space end]]
+  if {[string index $name 0] eq "\\"} {
+    set name [string range $name 1 end]
+  }
+  if {$open < 0 || [string index $statement end] ne ")" || ![string is wordchar -strict $master] ||
+      $name eq "" || [regexp {\s} $name]} {
+    fail "$netlist: statement not understood: [string range $statement 0 120]"
+  }
+  if {[info exists cell_master($name)]} {
+    fail "$netlist: instance $name appears twice"
+  }
+  set cell_master($name) $master
+  incr cells
+  if {[string match SDFH* $master]} {
+    lappend scan_list $name
+  }
+  set body [string trim [string range $statement $open+1 end-1]]
+  if {$body eq ""} continue
+  if {[string index $body end] ne ")"} {
+    fail "$netlist: pins of $name not understood"
+  }
+  foreach connection [split [string map {")," \x01} [string range $body 0 end-1]] \x01] {
+    set connection [string trim $connection]
+    set paren [string first ( $connection]
+    set pin [string range $connection 1 $paren-1]
+    set net [string trim [string range $connection $paren+1 end]]
+    if {[string index $connection 0] ne "." || ![string is wordchar -strict $pin] || [string match {*[()]*} $net]} {
+      fail "$netlist: pin of $name not understood: [string range $connection 0 120]"
+    }
+    if {$net eq ""} continue
+    if {$pin in {Y Q QN CON SN GCLK H L}} {
+      if {[info exists driver($net)]} {
+        set shorted($net) 1
+      }
+      set driver($net) [list $name $master $pin]
+    } elseif {$pin eq "A"} {
+      set cell_input($name) $net
+    } elseif {$pin eq "SI"} {
+      set scan_input($name) $net
+    }
+  }
+}
+foreach port {{input [15:0] scan_in} {output [15:0] scan_out}} {
+  if {$port ni $ports} {
+    fail "$netlist does not declare $port"
+  }
+}
+unset statements
+puts "netlist: $cells cells read"
+
+# Hold the chains against the netlist's scan flops
+set scan_flops [llength $scan_list]
+foreach name $scan_list {
   if {![dict exists $seen $name]} {
-    fail "scan flop $name ($master) is in no chain"
+    fail "scan flop $name ($cell_master($name)) is in no chain"
   }
   dict unset seen $name
 }
@@ -109,6 +181,92 @@ if {[dict size $seen] > 0} {
   fail "[dict size $seen] listed flops are not scan flops of the netlist, such as [lindex [dict keys $seen] 0]"
 }
 puts "netlist: $scan_flops scan flops, each in exactly one chain"
+
+# Walk back from a net to the scan flop or scan input that drives it
+# Hold repair can put buffers, delay cells and inverters on a scan path. The walk passes them and
+# counts the inversions, and it stops at any other cell.
+proc scan_source {net} {
+  if {$net eq ""} {
+    error "its SI pin is open"
+  }
+  set inversions 0
+  set cells 0
+  while {![regexp {^scan_in\[\d+\]$} $net]} {
+    if {[info exists ::shorted($net)]} {
+      error "net $net has more than one driver"
+    }
+    if {![info exists ::driver($net)]} {
+      error "net $net has no driver"
+    }
+    lassign $::driver($net) name master pin
+    if {[string match SDFH* $master]} {
+      return [list $name [expr {$inversions + ($pin eq "QN")}] $cells]
+    }
+    if {![regexp {^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$} $master -> kind] || $pin ne "Y" ||
+        ![info exists ::cell_input($name)]} {
+      error "net $net comes from $master $name, which is no buffer, inverter or scan flop"
+    }
+    if {$cells >= 100} {
+      error "the path passes more than 100 buffers and inverters, the last $name"
+    }
+    if {$kind in {INV CKINV}} {
+      incr inversions
+    }
+    incr cells
+    set net $::cell_input($name)
+  }
+  return [list $net $inversions $cells]
+}
+
+# Trace every link of each chain against the list
+# A chain of QN flops inverts once per flop, so the bench expects the parity of the chain length
+# between scan_in and scan_out. Every other inverter on the path must come in pairs.
+puts "tracing each chain from scan_out back to scan_in"
+set differences {}
+set path_cells 0
+set links 0
+dict for {chain flops} $chain_flops {
+  set length [llength $flops]
+  set previous "scan_in\[$chain\]"
+  set inversions 0
+  set found [llength $differences]
+  for {set position 0} {$position <= $length} {incr position} {
+    incr links
+    if {$position < $length} {
+      set flop [lindex $flops $position]
+      set sink "flop [expr {$position + 1}] $flop"
+      set net [expr {[info exists scan_input($flop)] ? $scan_input($flop) : ""}]
+      set expected "the list puts $previous before it"
+    } else {
+      set sink "scan_out\[$chain\]"
+      set net $sink
+      set expected "the list ends with $previous"
+    }
+    if {[catch {scan_source $net} result]} {
+      lappend differences "chain $chain $sink: $result"
+    } else {
+      lassign $result source count buffers
+      incr inversions $count
+      incr path_cells $buffers
+      if {$source ne $previous} {
+        lappend differences "chain $chain $sink shifts from $source, but $expected"
+      }
+    }
+    set previous $flop
+  }
+  if {[llength $differences] == $found && $inversions % 2 != $length % 2} {
+    lappend differences "chain $chain inverts $inversions times from scan_in to scan_out, but the bench expects the\
+      parity of its $length flops"
+  }
+}
+if {[llength $differences] > 0} {
+  foreach difference [lrange $differences 0 9] {
+    puts "SCAN FAIL: $difference"
+  }
+  set count [llength $differences]
+  fail "the netlist's chains differ from the list at [expr {$count == 1 ? {one point} : "$count points"}]"
+}
+puts "netlist: $links links follow the list from scan_in to scan_out, through $path_cells buffers and inverters"
 
 # Write a copy of the netlist on the RVT models
 # The kit ships models for its RVT cells only, and the other thresholds have the same function.
