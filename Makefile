@@ -18,7 +18,7 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan place equiv check picture early ci-flow ci gate cts route eco gds timing targets \
-  scan-shift shift-ir four-state bump-sources signoff clean FORCE
+  scan-shift shift-ir four-state bump-sources signoff views clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -264,6 +264,83 @@ build/eco/shift_ir/shift_ir.txt: build/eco/shift_ir.sum
 
 shift-ir: build/eco/shift_ir/shift_ir.txt
 
+# Hand-off views of the routed block
+# Each timing model is written from constraints without the ports' driving cells, in a session of
+# its own for its mode and corner, and read back alone in another. The IR maps come from make
+# shift-ir and from the full sign-off run.
+VIEWS = build/views
+VIEW_CHECKS = $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/check_$(mode)_$(corner).txt))
+VIEW_SHIFT_MAPS = $(foreach group,0 1 2 3,$(foreach net,VDD VSS,$(VIEWS)/ir/shift_window$(group)_$(net).csv))
+VIEW_FUNC_MAPS = $(VIEWS)/ir/func_VDD.csv $(VIEWS)/ir/func_VSS.csv
+
+$(VIEWS)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc constraints/$(DESIGN).common.sdc | build/.exists
+	@mkdir -p $(@D)
+	@grep -q '^source .*$(DESIGN).common.sdc' $< || { echo "Views: $< does not source the common constraints"; exit 1; }
+	sed -e '/^source .*$(DESIGN)\.common\.sdc/{r constraints/$(DESIGN).common.sdc' -e 'd}' $< | grep -v '^ *set_driving_cell' > $@
+
+$(VIEWS)/abstract.sum: build/eco/$(DESIGN).odb flow/views.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/abstract.sum
+	@echo "Views: abstract and parasitics"
+	VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -30 $(VIEWS)/abstract.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).lef
+
+define timing_view
+$(VIEWS)/$(1)_$(2).sum: build/eco/$(DESIGN).odb $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).$(1).sdc flow/views.tcl \
+  $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+
+$(VIEWS)/$(DESIGN).$(1).$(2).lib: $(VIEWS)/$(1)_$(2).sum
+	@echo "Views: timing model of $(1) at $(2)"
+	VIEW=model VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/views.tcl > $(VIEWS)/$(1)_$(2).log 2>&1 || \
+	  { tail -30 $(VIEWS)/$(1)_$(2).log; exit 1; }
+	@grep '^Views: $(1) $(2)' $(VIEWS)/$(1)_$(2).log
+
+$(VIEWS)/check_$(1)_$(2).sum: $(VIEWS)/$(DESIGN).$(1).$(2).lib $(VIEWS)/$(DESIGN).lef flow/views.tcl $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+
+$(VIEWS)/check_$(1)_$(2).txt: $(VIEWS)/check_$(1)_$(2).sum
+	@echo "Views: model of $(1) at $(2) read back"
+	VIEW=check VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/views.tcl > $(VIEWS)/check_$(1)_$(2).log 2>&1 || \
+	  { tail -30 $(VIEWS)/check_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call timing_view,$(mode),$(corner)))))
+
+# Copies of the routed design and the scan description
+$(VIEWS)/$(DESIGN).v: build/eco/$(DESIGN).v
+$(VIEWS)/$(DESIGN).gds: build/eco/$(DESIGN).gds
+$(VIEWS)/scan/scan_chains.txt: build/scan_chains/scan_chains.txt
+$(VIEWS)/scan/scan_report.txt: build/scan_chains/scan_report.txt
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds $(VIEWS)/scan/scan_chains.txt $(VIEWS)/scan/scan_report.txt:
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/scan_chains/scan_report.txt: build/scan_chains/$(DESIGN).odb
+
+# IR maps of both workloads
+# A missing map stops the views. No rule rebuilds the func maps, which only the full sign-off run writes.
+build/eco/shift_ir/window%.csv: | build/eco/shift_ir/shift_ir.txt
+	@test -s $@ || { echo "Views: shift IR map $@ is missing, make shift-ir writes it"; exit 1; }
+
+build/signoff_full/ir/%.voltage.csv:
+	@echo "Views: func IR map $@ is missing, the full sign-off run (make signoff) writes it"; exit 1
+
+$(VIEWS)/ir/shift_%.csv: build/eco/shift_ir/%.csv build/eco/shift_ir/shift_ir.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/ir/func_%.csv: build/signoff_full/ir/%.voltage.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_CHECKS) $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc $(VIEWS)/$(DESIGN).v \
+  $(VIEWS)/$(DESIGN).gds $(VIEWS)/scan/scan_chains.txt $(VIEWS)/scan/scan_report.txt $(VIEW_SHIFT_MAPS) $(VIEW_FUNC_MAPS)
+	@cat $(VIEW_CHECKS)
+	@echo "Views: written under $(VIEWS)"
+
 # Four-state simulation of every bench run, which fails on an unknown control output after reset
 four-state:
 	$(MAKE) -f tools/sim.mk sim SIM_BUILD=build/four_state
@@ -274,13 +351,16 @@ early: build/detail_place/$(DESIGN).def
 
 # Full sign-off
 # It rebuilds every stage that is out of date, from synthesis to the GDS, then runs the sign-off
-# command and the project's own checks. Every check runs even if one before it fails.
+# command and the project's own checks, and writes the hand-off views. Every check runs even if
+# one before it fails, and only SIGNOFF PASS counts as a pass.
 SIGNOFF_JOBS ?= 8
 
 signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	@status=0; \
 	echo "Sign-off of $(DESIGN)"; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff_full > build/signoff_full.log 2>&1; \
+	grep -E '^(FAIL|ERROR)' build/signoff_full.log; tail -1 build/signoff_full.log; \
+	grep -q '^SIGNOFF PASS' build/signoff_full.log || status=1; \
 	echo "Targets that sign-off does not measure"; \
 	$(MAKE) --no-print-directory build/eco/targets.txt || status=1; \
 	echo "Bump sources of the power check"; \
@@ -293,6 +373,8 @@ signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory shift-ir || status=1; \
 	echo "Four-state simulation"; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	echo "Hand-off views"; \
+	$(MAKE) --no-print-directory views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 
@@ -317,6 +399,6 @@ ci: | build/.exists
 
 clean:
 	rm -rf build/synth build/floorplan build/tapcell build/pdn build/scan_swap build/global_place \
-	  build/scan_chains build/detail_place build/cts build/route build/eco build/signoff_early build/signoff_full
+	  build/scan_chains build/detail_place build/cts build/route build/eco build/views build/signoff_early build/signoff_full
 
 FORCE:

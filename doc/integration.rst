@@ -114,8 +114,7 @@ been stopped in the low state. The block's clock muxes switch on
 ``scan_en``, and this rule keeps them from cutting a clock pulse short or
 adding one. While ``scan_en`` is high the memories are disabled. The shift
 sequence, the chains and their balance are described in the specification
-(Sorter specification, Test). The scan script writes the chain and stagger
-description for the test team.
+(Sorter specification, Test). The chain list is one of the hand-off views.
 
 Slot and epoch reuse
 --------------------
@@ -132,24 +131,49 @@ Hand-off views
 --------------
 
 ``make views`` builds these views from the routed database and writes them
-under ``build/``.
+under ``build/views/``. It needs the IR maps of ``make shift-ir`` and of the
+full sign-off run, and stops with a message if one is missing.
 
 =============  ==============================================================
 View           Contents
 =============  ==============================================================
 GDS            the block's layout, merged with the cells and macros
-LEF            the abstract, with pins and obstructions
+LEF            the abstract, with pins on M4 and M5, supplies on M9, and
+               obstructions on every layer
 Liberty        timing for each mode (``func``, ``shift``) at SS and FF
 Netlist        the routed Verilog netlist, with the scan chains stitched
-SPEF           the extracted parasitics for each corner
+SPEF           the extracted parasitics, one file for both corners, since
+               the extraction rules have one corner
 SDC            the block's constraints for ``func`` and for ``shift``
+IR maps        the static drop of the ``func`` workload and of each shift
+               stagger window, for VDD and VSS
+Scan           the chain list in shift order and the scan script's report
 =============  ==============================================================
 
-Each Liberty view is written for one mode and one corner, from constraints
-without the port driving cells, so that your drivers are not counted twice.
-The hand-off also carries the static IR maps of both workloads and the
-chain and stagger description that the scan script writes for the test
-team.
+Each Liberty view is written for one mode and one corner in a session of
+its own, from constraints without the port driving cells, so that your
+drivers are not counted twice. Each is read back alone and held to the
+abstract's ports. Note the following when you use them:
+
+- The delay arcs carry no on-chip variation. Apply the block's 5% cell
+  derate (0.95 early, 1.05 late) to the instance, or its clock-to-output
+  comes out about 5% short.
+- In the ``shift`` views the scan ports are timed against ``clk_test`` at
+  the port, because the shift clocks exist only inside the block. A shift
+  clock runs at a quarter of ``clk_test``, so the scan ports need a
+  four-cycle setup against ``clk_test`` at your level.
+- The model leaves out the exceptions that name ``-to`` or ``-through``
+  points, among them the ``scan_phase`` limits, so it can be tighter than
+  the block on those ports.
+- The 243 ports with no arc are the 100 dispatch bits that are tied low
+  and the 143 unread inputs (the reserved candidate, setup and hit bits,
+  and ``test_mode``).
+- The hand-off SDCs are the block's own constraints, for use with the
+  block's netlist only.
+
+The chain list gives each chain's flops in shift order from ``scan_in``.
+The stagger and the shift sequence are described in the specification
+(Sorter specification, Test).
 
 IR budget
 ---------
