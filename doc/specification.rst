@@ -274,7 +274,7 @@ enables low while ``scan_en`` is high, which keeps the macros idle in shift.
 Read data is valid in the cycle after the read. The project writes its own
 simulation models of the three macros, because the kit has none that matches
 their Liberty pins. The macros' Liberty views are typical only. Their timing
-is derated by 10%, and the figures that rest on it is an estimate.
+is derated by 10%, and every figure that rests on it is an estimate.
 
 .. list-table::
    :header-rows: 1

@@ -98,8 +98,8 @@ VDD                 4.95%          1.16%                1.25%
 VSS                 6.12%          2.34%                2.19%
 ==================  =============  ===================  =============
 
-The last column is from ``signoff run --only ir`` on the final layout,
-against 2.4% at the workload's own power. The worst VSS points lie in the
+The last column is from the full sign-off of the final layout
+(runs/signoff.rst), against 2.4% at the workload's own power. The worst VSS points lie in the
 south-west, where the nearest VSS bumps are 50 um and more away, so VSS
 keeps the smaller margin.
 

@@ -60,3 +60,13 @@ clock tree.
      - 0
      - 12,934.3
      - `First full pass <first_full_pass.rst>`_
+   * - full sign-off of the layout above
+     - c2d71d0
+     - SIGNOFF PASS, both modes
+     - 19.4
+     - 0
+     - 2.5
+     - 0
+     - 0
+     - 12,934
+     - `Sign-off <signoff.rst>`_

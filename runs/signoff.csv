@@ -1,0 +1,16 @@
+name,figure,value
+mts_sorter,bench_beats_per_kcycle,1000
+mts_sorter,bench_cycles,12463
+mts_sorter,cell_area_um2,12934.3
+mts_sorter,core_area_um2,33626.3
+mts_sorter,die_area_um2,35527.1
+mts_sorter,excepted_endpoints,436
+mts_sorter,exceptions,11
+mts_sorter,hold_slack_ns,0.002525
+mts_sorter,max_delays_ns,1.111
+mts_sorter,period_ns,1.111
+mts_sorter,power_mw,85.4699
+mts_sorter,setup_slack_ns,0.01937
+mts_sorter,synth_cells,76536
+mts_sorter,timed_endpoints,66640
+mts_sorter,wire_length_um,756836

@@ -1,0 +1,80 @@
+Sign-off
+========
+
+The full sign-off (``signoff run signoff/mts_sorter.toml --record -j 8``)
+was run on the layout of commit c2d71d0, with the RTL of commit fd99629 and
+the bench of commit 6538f29. It ended in SIGNOFF PASS after 4,193 s, and
+wrote its figures to ``runs/signoff.csv``. The timing audits of ``func`` and
+``shift`` at SS took most of that time. The lines below are taken from its
+report.
+
+Verdict
+-------
+
+::
+
+   SIGNOFF PASS mts_sorter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_beats_per_kcycle=1000 bench_cycles=12463 synth_cells=76536 die_area_um2=35527
+   core_area_um2=33626 cell_area_um2=12934 wire_length_um=7.5684e+05 power_mw=85.47 period_ns=1.111
+   setup_slack_ns=0.01937 hold_slack_ns=0.002525 timed_endpoints=66640 exceptions=11
+   excepted_endpoints=436 max_delays_ns=1.111
+
+Slack
+-----
+
+=====  ======  ==========  =========  ====================================================
+Mode   Corner  Setup (ps)  Hold (ps)  Worst setup path
+=====  ======  ==========  =========  ====================================================
+func   SS      19.4        20.2       ``isect2_ready`` to ``u_dispatch.pointer[1]``
+func   TT      159.7       11.8
+func   FF      231.8       2.5
+shift  SS      946.7       17.7       ``rst_ring_n`` to the ring reset synchronizer
+shift  TT      1,002.1     12.0
+shift  FF      1,033.6     2.5
+=====  ======  ==========  =========  ====================================================
+
+The worst hold at FF, in both modes, is the scan path from
+``u_ray.u_setup_skid.tail_data[55]`` to ``u_gather.lane_o[66]``.
+
+Other figures
+-------------
+
+================================  ===============================================================
+Item                              Report line
+================================  ===============================================================
+ir, drop/VDD                      1.2531 % (at most 2.4), 8.77 mV at u_queue.u_bank5.u_macro
+ir, drop/VSS                      2.1906 % (at most 2.4), 15.3 mV at u_ray.u_ray_state.u_macro
+power, total                      85.47 mW on the run test=workload,seed=1, mode func, corner TT
+clocks, port_skew/func/SS/clk_core  0.016746 ns (at most 0.05555), 0 of 12689 port registers over
+coverage, lines                   100 % (at least 90), 996 of 996 covered
+coverage, branches                100 % (at least 90), 355 of 355 covered
+mutants, all                      86.667 % (at least 85), 26 of 30 caught, 2 set aside
+mutants, control                  95 % (at least 70), 19 of 20 caught
+routing, opens                    0 of 91513 signal nets open
+size, cells                       75890 cells (at most 1.5e+05), buffers and ties aside
+goals, bench_beats_per_kcycle     1000 (at least 950)
+================================  ===============================================================
+
+What the checks left out
+------------------------
+
+The report's notes say what each check did not cover. The ones that bear
+on the result are these.
+
+- drc ran the deck on 74 of the die's 368 windows, drawn at random, and
+  did not judge 103,777 markers in 13 rules that stock blocks break too.
+- lvs traced the GDS's metal and vias to the cells' pins, because ASAP7
+  has no LVS deck, and no device was extracted. The macros are black
+  boxes taken as their LEF pins, in lvs and in drc.
+- rtl is not a full proof: 658 of 39,830 compare points rest on 20,000
+  random cycles. equiv and rtl compare only with ``scan_en`` and
+  ``test_mode`` at 0, and leave the scan outputs out.
+- slack, power and ir rest on the macros' typical-only views and on the
+  specification's fixed macro power, so the figures on paths through the
+  macros, the power and the drop are estimates.
+- crossings did not search ``shift``, and took the divider crossing into
+  ``scan_phase`` as listed without verifying it.
+- mutants 4, 17, 24, 30 and 105 survive. They are the survivors analysed in
+  runs/mutants.rst.
+
+No check failed, so ``signoff/pending`` and ``tb/pending`` hold no rows.
