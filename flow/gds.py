@@ -55,6 +55,8 @@ if missing:
     raise RuntimeError(f"GDS: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
 print(f"GDS: merged {merged} cells from {len(cell_gds)} libraries", flush=True)
 
-# Write the GDS
-layout.write(gds_file)
+# Write the GDS without time stamps, so that a rebuild gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"GDS: wrote {gds_file}", flush=True)

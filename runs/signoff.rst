@@ -78,3 +78,13 @@ on the result are these.
   runs/mutants.rst.
 
 No check failed, so ``signoff/pending`` and ``tb/pending`` hold no rows.
+
+GDS without time stamps
+-----------------------
+
+A rebuild of commit e769304 from a clean checkout gave the same netlist
+and DEF files byte for byte, but a GDS that differed in 3,906 bytes, the
+time stamps of its cells. The GDS merge now writes no time stamps, and two
+merges give the same file. ``signoff run --only drc,lvs`` on that GDS
+passed (drc 3 of 3 in 1,093 s, lvs 7 of 7 in 224 s). The other checks do
+not read the GDS and were not run again.
