@@ -63,6 +63,9 @@ on the result are these.
 
 - drc ran the deck on 74 of the die's 368 windows, drawn at random, and
   did not judge 103,777 markers in 13 rules that stock blocks break too.
+  Two further draws (``--only drc --seed 2`` and ``--seed 3``, on the GDS
+  of commit bd43535) passed as well. How far the three draws overlap was
+  not determined.
 - lvs traced the GDS's metal and vias to the cells' pins, because ASAP7
   has no LVS deck, and no device was extracted. The macros are black
   boxes taken as their LEF pins, in lvs and in drc.
