@@ -71,9 +71,8 @@ fd99629) unless the row says otherwise. The run records are in `runs/`.
   39,830 compare points rested on 20,000 random cycles.
 - Sign-off's DRC ran the deck on 74 of the die's 368 windows, and two
   further draws of 74 passed too, so part of the die was never checked.
-  Its LVS
-  traces metal to the cells' pins without extracting devices, since ASAP7
-  has no LVS deck (runs/signoff.rst).
+  Its LVS traces metal to the cells' pins without extracting devices,
+  since ASAP7 has no LVS deck (runs/signoff.rst).
 - The VSS drop, 2.19% against 2.4%, keeps the smaller margin. Its worst
   points lie in the south-west, 50 um and more from the nearest VSS bumps.
 - The crossing of the test clock divider into `scan_phase` is listed as
