@@ -91,3 +91,14 @@ time stamps of its cells. The GDS merge now writes no time stamps, and two
 merges give the same file. ``signoff run --only drc,lvs`` on that GDS
 passed (drc 3 of 3 in 1,093 s, lvs 7 of 7 in 224 s). The other checks do
 not read the GDS and were not run again.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a clean checkout of commit e769304, with its build
+folder in an empty cache, rebuilt the design from synthesis to GDS and ran
+every check in 99 minutes. It ended in ``make signoff: PASS``, with
+SIGNOFF PASS (28 passed, lock not applicable outside the project's
+folder), and with the record check's figures within 2% of
+``runs/signoff.csv``. The netlist and DEF were the same files byte for
+byte as those of the run above, and every own check gave the same figures.

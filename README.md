@@ -22,7 +22,8 @@ The block is routed, has a GDS, and passed the full sign-off in both
 modes: **SIGNOFF PASS**, 28 checks passed, on the layout of commit c2d71d0
 (runs/signoff.rst). No check failed, so `signoff/pending` and
 `tb/pending` hold no rows. The project's own checks below passed on the
-same layout.
+same layout. `make signoff` on a clean checkout rebuilt the same netlist
+and DEF and passed again.
 
 The RTL is frozen at commit fd99629, where it last changed, and the
 outline with it. The die is 223.02 um by 159.30 um
