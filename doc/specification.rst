@@ -468,7 +468,7 @@ Floorplan
 ---------
 
 The outline is a rectangle with an aspect ratio of 1.4:1, longer from west
-to east, which is also the direction of the data. Its size is set by the
+to east, which is also the direction of the data. Its size was set by the
 first synthesis at 54% utilization, counting standard cells and macros over
 the core area::
 
@@ -476,10 +476,16 @@ the core area::
    core width  = sqrt(1.4 x A)
    core height = sqrt(A / 1.4)
 
-At depth 8 the floorplan takes 10,810 um2 of standard cells, so the core
-is 216.97 um by 154.98 um (33,626 um2, 54.18% utilized) inside a die of
-223.02 um by 159.30 um. This outline is fixed at RTL freeze. The bank rows set a lower bound on the core
-height, because two rows of 42 um and a corridor of about 40 um need 124 um.
+The first synthesis at depth 8 gave 10,810 um2 of standard cells, so the
+core came out at 216.97 um by 154.98 um (33,626 um2, 54.18% utilized)
+inside a die of 223.02 um by 159.30 um, with margins of 3.024 um east and
+west and 2.16 um north and south. This outline was frozen with the RTL.
+The floorplan now takes the die as fixed figures and no longer derives it
+from the netlist, so the abstract keeps its size through any later change
+of the logic. The floorplan check fails on a die other than 223.02 um by
+159.30 um and reports the utilization against the frozen core. The bank
+rows set a lower bound on the core height, because two rows of 42 um and a
+corridor of about 40 um need 124 um.
 At 1.4:1 that is a core of about 174 um by 124 um, which the formula gives
 for a standard cell area of about 4,200 um2. Below that area the bank rows,
 not the utilization, set the outline.

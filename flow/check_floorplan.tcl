@@ -35,14 +35,20 @@ foreach line [split [string trim [read $stream]] "\n"] {
 }
 close $stream
 
-# Utilization at the floorplan, within a point of the setting
+# Report the utilization against the frozen core
 set utilization [dict get $floorplan utilization_pct]
 note [format "floorplan_utilization_pct %.2f" $utilization]
-if {abs($utilization - 100.0 * $core_utilization) > 1.0} {
-  fail [format "floorplan utilization %.2f%%, not within 1 point of %.0f%%" $utilization [expr {100.0 * $core_utilization}]]
+
+# Hold the die to the outline frozen with the RTL
+set die_box [$block getDieArea]
+set die_x [um [$die_box dx]]
+set die_y [um [$die_box dy]]
+note [format "die_um %.3f %.3f" $die_x $die_y]
+if {abs($die_x - $die_width) > 0.001 || abs($die_y - $die_height) > 0.001 || [$die_box xMin] != 0 || [$die_box yMin] != 0} {
+  fail [format "die %.3f x %.3f um differs from the frozen outline %.2f x %.2f um" $die_x $die_y $die_width $die_height]
 }
 
-# Outline as recorded, 1.4:1 with the wide side east-west
+# Hold the core to the floorplan's record
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
@@ -50,11 +56,6 @@ lassign [dict get $floorplan core_um] floorplan_width floorplan_height
 note [format "core_um %.3f %.3f" $core_width $core_height]
 if {abs($core_width - $floorplan_width) > 0.01 || abs($core_height - $floorplan_height) > 0.01} {
   fail "core $core_width x $core_height differs from the floorplan's $floorplan_width x $floorplan_height"
-}
-set aspect [expr {$core_width / $core_height}]
-note [format "core_aspect %.3f" $aspect]
-if {abs($aspect - $core_aspect) > 0.02 * $core_aspect} {
-  fail [format "core aspect %.3f, not within 2%% of %.1f" $aspect $core_aspect]
 }
 
 # Macro orientations

@@ -18,7 +18,7 @@ read_sdc $func_sdc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Size the core from the synthesized area
+# Measure the synthesized area against the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,14 +30,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set row_height 0.27
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $core_aspect) / (2 * $row_height))}]
-set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -159,6 +154,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 set report [open build/floorplan/floorplan.txt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "core_um %.3f %.3f" $core_width $core_height]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $report

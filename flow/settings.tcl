@@ -22,10 +22,12 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 
 # Floorplan
-set core_utilization 0.54
-set core_aspect 1.4
+# The outline was frozen with the RTL. It came from the first synthesis at 54% utilization and
+# 1.4:1, and stays fixed so that the abstract keeps its size.
+set die_width 223.02
+set die_height 159.30
 set core_margin_y 2.16
-set core_margin_x [expr {$core_margin_y * $core_aspect}]
+set core_margin_x 3.024
 set macro_halo 2.0
 set bank_gap 5.0
 set lane_channel 15.0

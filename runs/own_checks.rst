@@ -64,6 +64,13 @@ Bad inputs
      - No database
      - ``check FAIL: build/nosuch/mts_sorter.odb is missing``
      - 1
+   * - Floorplan check, ``CHECK_STAGE=detail_place``, on the main build
+       at the commit that fixed the outline
+     - ``flow/settings.tcl`` with ``die_width`` raised from 223.02 to
+       223.56 um, against the placed design of the frozen outline
+     - ``FAIL die 223.020 x 159.300 um differs from the frozen outline
+       223.56 x 159.30 um`` and ``check FAIL``
+     - 1
    * - Scan shift, ``tclsh tests/scan/scan_shift.tcl build/eco/mts_sorter.v
        CHAINS OUTPUT``, first version
      - Chain list with one flop moved from chain 0 to chain 1 (lengths 799

@@ -96,3 +96,8 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 950
+
+# Outline frozen with the RTL: 223.02 um x 159.30 um at 54% starting utilization, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 35528
