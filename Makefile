@@ -353,12 +353,14 @@ early: build/detail_place/$(DESIGN).def
 # It rebuilds every stage that is out of date, from synthesis to the GDS, then runs the sign-off
 # command and the project's own checks, and writes the hand-off views. Every check runs even if
 # one before it fails, and only SIGNOFF PASS counts as a pass.
+# A release passes SIGNOFF_ARGS=--release, whose bars allow nothing open.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	@status=0; \
 	echo "Sign-off of $(DESIGN)"; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff_full > build/signoff_full.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
 	grep -E '^(FAIL|ERROR)' build/signoff_full.log; tail -1 build/signoff_full.log; \
 	grep -q '^SIGNOFF PASS' build/signoff_full.log || status=1; \
 	echo "Targets that sign-off does not measure"; \
