@@ -273,10 +273,32 @@ VIEW_CHECKS = $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/check_$(
 VIEW_SHIFT_MAPS = $(foreach group,0 1 2 3,$(foreach net,VDD VSS,$(VIEWS)/ir/shift_window$(group)_$(net).csv))
 VIEW_FUNC_MAPS = $(VIEWS)/ir/func_VDD.csv $(VIEWS)/ir/func_VSS.csv
 
-$(VIEWS)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc constraints/$(DESIGN).common.sdc | build/.exists
-	@mkdir -p $(@D)
-	@grep -q '^source .*$(DESIGN).common.sdc' $< || { echo "Views: $< does not source the common constraints"; exit 1; }
-	sed -e '/^source .*$(DESIGN)\.common\.sdc/{r constraints/$(DESIGN).common.sdc' -e 'd}' $< | grep -v '^ *set_driving_cell' > $@
+# Constraints by mode
+# The timer writes each mode's SDC with every reference resolved, and a session that loads only the
+# netlist, parasitics and libraries reads it back, failing on a sourced file or a name that matches nothing.
+define sdc_view
+$(VIEWS)/sdc_$(1).sum: build/eco/$(DESIGN).odb $(VIEWS)/$(DESIGN).spef constraints/$(DESIGN).$(1).sdc flow/views.tcl \
+  $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+
+$(VIEWS)/$(DESIGN).$(1).sdc: $(VIEWS)/sdc_$(1).sum
+	@echo "Views: constraints of $(1)"
+	VIEW=sdc VIEW_MODE=$(1) VIEWS=$(VIEWS) $$(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$(1).log 2>&1 || \
+	  { tail -30 $(VIEWS)/sdc_$(1).log; exit 1; }
+	@grep '^Views: wrote' $(VIEWS)/sdc_$(1).log
+
+$(VIEWS)/check_sdc_$(1).sum: $(VIEWS)/$(DESIGN).$(1).sdc $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef flow/views.tcl \
+  $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+
+$(VIEWS)/check_sdc_$(1).txt: $(VIEWS)/check_sdc_$(1).sum
+	@echo "Views: constraints of $(1) read back with the views alone"
+	VIEW=sdc_check VIEW_MODE=$(1) VIEWS=$(VIEWS) $$(LAYOUT) flow/views.tcl > $(VIEWS)/check_sdc_$(1).log 2>&1 || \
+	  { tail -30 $(VIEWS)/check_sdc_$(1).log; exit 1; }
+endef
+
+$(foreach mode,func shift,$(eval $(call sdc_view,$(mode))))
+VIEW_CHECKS += $(VIEWS)/check_sdc_func.txt $(VIEWS)/check_sdc_shift.txt
 
 $(VIEWS)/abstract.sum: build/eco/$(DESIGN).odb flow/views.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
@@ -320,6 +342,22 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds $(VIEWS)/scan/scan_chains.txt $(VIEW
 
 build/scan_chains/scan_report.txt: build/scan_chains/$(DESIGN).odb
 
+# Chain description, traced in the routed database and held to the chain list
+$(VIEWS)/scan/chains.sum: build/eco/$(DESIGN).odb build/scan_chains/scan_chains.txt flow/chain_description.tcl \
+  $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(VIEWS)/scan/chains.txt: $(VIEWS)/scan/chains.sum
+	@echo "Views: scan chain description"
+	CHAIN_OUTPUT=$(VIEWS)/scan $(LAYOUT) flow/chain_description.tcl > $(VIEWS)/scan/chains.log 2>&1 || \
+	  { grep -E '^Chains FAIL|Error' $(VIEWS)/scan/chains.log | tail -20; exit 1; }
+	@tail -1 $(VIEWS)/scan/chains.log
+
+$(VIEWS)/scan/chains.csv $(VIEWS)/scan/chain_flops.csv: $(VIEWS)/scan/chains.txt
+	@test -s $@ || { echo "Views: $@ is missing, the chain description did not write it"; exit 1; }
+
+views: $(VIEWS)/scan/chains.txt $(VIEWS)/scan/chains.csv $(VIEWS)/scan/chain_flops.csv
+
 # IR maps of both workloads
 # A missing map stops the views. No rule rebuilds the func maps, which only the full sign-off run writes.
 build/eco/shift_ir/window%.csv: | build/eco/shift_ir/shift_ir.txt
@@ -335,6 +373,24 @@ $(VIEWS)/ir/shift_%.csv: build/eco/shift_ir/%.csv build/eco/shift_ir/shift_ir.tx
 $(VIEWS)/ir/func_%.csv: build/signoff_full/ir/%.voltage.csv
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Pictures of the IR maps for the documents
+# The shift pictures show the window with the largest drop on either rail.
+IR_PICTURE = python3 flow/ir_picture.py --def build/eco/$(DESIGN).def --lef-folder $(PLATFORM_DIR)/lef --image $(IMAGE)
+IR_PICTURES = $(foreach net,VDD VSS,doc/images/ir_func_$(net).png doc/images/ir_shift_$(net).png)
+
+doc/images/ir_func_%.png: build/signoff_full/ir/%.voltage.csv build/signoff_full/report.json flow/ir_picture.py
+	$(IR_PICTURE) --map $< --net $* --record build/signoff_full/report.json --title "func workload, full sign-off" --output $@
+
+doc/images/ir_shift_%.png: build/eco/shift_ir/shift_ir.txt flow/ir_picture.py
+	@group=$$(awk '$$1 == "group" && $$4 == "drop_mv" && $$9 > worst { worst = $$9; group = $$2 } END { print group }' $<); \
+	test -n "$$group" || { echo "IR picture: $< names no window"; exit 1; }; \
+	echo "IR picture: shift window $$group"; \
+	$(IR_PICTURE) --map build/eco/shift_ir/window$${group}_$*.csv --net $* --record build/eco/shift_ir.sum \
+	  --title "shift window $$group, make shift-ir" --output $@
+
+.PHONY: ir-pictures
+ir-pictures: $(IR_PICTURES)
 
 views: $(VIEW_CHECKS) $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc $(VIEWS)/$(DESIGN).v \
   $(VIEWS)/$(DESIGN).gds $(VIEWS)/scan/scan_chains.txt $(VIEWS)/scan/scan_report.txt $(VIEW_SHIFT_MAPS) $(VIEW_FUNC_MAPS)

@@ -12,53 +12,65 @@ specification).
 Pins and edges
 --------------
 
-The budgets below are the input and output delays outside the block, in the
-block's constraints. Every input is assumed to be driven by
-``BUFx4_ASAP7_75t_L``, and every output to carry 10 fF.
+The pins below are placed as the abstract gives them, on M4 along the west
+and east edges and on M5 along the north and south edges. The budgets are
+the input and output delays outside the block, in the block's constraints.
+The block's own sign-off assumes that every input is driven by
+``BUFx4_ASAP7_75t_L`` and that every output carries 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 14 36
+   :widths: 14 34 8 16 28
 
    * - Edge
      - Ports
+     - Layer
      - Clock
      - Delay outside the block
-   * - West
+   * - West, 48 to 127 um from the south
      - ``cand_tvalid``, ``cand_tready``, ``cand_tdata``, ``cand_tlast``
+     - M4
      - ``clk_core``
      - 500 ps in, and 500 ps out for ``cand_tready``
-   * - North, west half
+   * - North, 3 to 36 um from the west
      - ``setup_valid``, ``setup_ready``, ``setup_data``
+     - M5
      - ``clk_core``
      - 440 ps in and out
-   * - North, east half
+   * - North, 111 to 159 um from the west
      - ``retire_valid``, ``retire_ready``, ``retire_data``
+     - M5
      - ``clk_core``
      - 440 ps in and out
-   * - East
+   * - East, full height
      - ``isect<n>_valid``, ``isect<n>_ready``, ``isect<n>_data``,
        ``hit<n>_valid``, ``hit<n>_data``
+     - M4
      - ``clk_core``
      - 560 ps out, and 560 ps in for ``isect<n>_ready`` and the hit returns
-   * - Southwest corner
+   * - South, 42 to 45 um from the west
      - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
        ``ring_out_data``
+     - M5
      - ``clk_ring``
      - 4 ns in and out
-   * - Southwest corner
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``clk_core`` in capture, ``clk_shift<k/4>`` in shift
-     - 500 ps in capture, 40% of the shift period in shift
-   * - Southwest corner
-     - ``scan_phase``
-     - ``clk_test``
-     - 40% of the period
-   * - Southwest corner
+   * - South, 42 to 45 um from the west
      - ``clk_core``, ``clk_ring``, ``clk_test``, ``rst_core_n``,
-       ``rst_ring_n``, ``test_mode``
+       ``rst_ring_n``, ``test_mode``, ``scan_en``
+     - M5
      -
      - resets asynchronous, ``test_mode`` static in each mode
+   * - Southwest corner, both edges within 32 um
+     - ``scan_in`` (bits 11 to 15 on the south edge, the rest on the west),
+       ``scan_out`` (west)
+     - M5, M4
+     - ``clk_core`` in capture, ``clk_shift<k/4>`` in shift
+     - 500 ps in capture, 40% of the shift period in shift
+   * - West, 13 um from the south
+     - ``scan_phase``
+     - M4
+     - ``clk_test``
+     - 40% of the period
 
 Inside the block, each data and valid input goes straight into a register at
 its edge, and each output leaves from one. The ready inputs are the
@@ -144,15 +156,27 @@ Liberty        timing for each mode (``func``, ``shift``) at SS and FF
 Netlist        the routed Verilog netlist, with the scan chains stitched
 SPEF           the extracted parasitics, one file for both corners, since
                the extraction rules have one corner
-SDC            the block's constraints for ``func`` and for ``shift``
+SDC            the block's constraints for ``func`` and for ``shift``, as
+               the timer applied them to the routed block
 IR maps        the static drop of the ``func`` workload and of each shift
                stagger window, for VDD and VSS
 Scan           the chain list in shift order and the scan script's report
 =============  ==============================================================
 
-Each Liberty view is written for one mode and one corner in a session of
-its own, from constraints without the port driving cells, so that your
-drivers are not counted twice. Each is read back alone and held to the
+The block's constraint files find the register at each clock's mean
+arrival through a procedure of the sign-off installation, which your
+session does not have. The hand-off SDCs are therefore written by the timer after
+it has read the routed design, its parasitics and the mode's constraints at
+SS, with that register's clock pin named in every port delay. They keep the
+generated shift clocks, the case analysis of each mode, the port delays and
+the exceptions, and leave out the ports' driving cells. Each SDC is then
+read back in a session that loads only the netlist, the SPEF and the cell
+and memory libraries, in which a sourced file or a name that matches nothing
+is an error, and its clocks, case values and clocked ports must equal those
+of the writing session. The SDCs are for use with the block's netlist only.
+
+Each Liberty view is written from the hand-off SDC of its mode, so that
+your drivers are not counted twice. Each is read back alone and held to the
 abstract's ports. Note the following when you use them:
 
 - The delay arcs carry no on-chip variation. Apply the block's 5% cell
@@ -162,29 +186,74 @@ abstract's ports. Note the following when you use them:
   the port, because the shift clocks exist only inside the block. A shift
   clock runs at a quarter of ``clk_test``, so the scan ports need a
   four-cycle setup against ``clk_test`` at your level.
+- The memories have a typical view only, derated by 10% in the block's
+  constraints. Every arc whose path starts or ends at a memory is an
+  estimate.
+- Each corner's view is written in a session of its own with that corner's
+  cell libraries, because a session with both corners gives the fast view
+  slow figures. The memories' typical view serves both corners.
 - The model leaves out the exceptions that name ``-to`` or ``-through``
   points, among them the ``scan_phase`` limits, so it can be tighter than
   the block on those ports.
 - The 243 ports with no arc are the 100 dispatch bits that are tied low
   and the 143 unread inputs (the reserved candidate, setup and hit bits,
   and ``test_mode``).
-- The hand-off SDCs are the block's own constraints, for use with the
-  block's netlist only.
 
 The chain list gives each chain's flops in shift order from ``scan_in``.
 The stagger and the shift sequence are described in the specification
 (Sorter specification, Test).
+
+Power
+-----
+
+The ``func`` figure is the full sign-off run's, on the layout of commit
+c2d71d0, over the 11,000 ns window of the sustained workload (bench run
+``workload``, seed 1) in which all four contexts emit, at TT and 0.7 V. The
+memories count with the specification's fixed figures. The ``shift``
+figures come from ``make shift-ir`` on the same layout (DEF checksum
+b049cc7d), from the toggle rates of the scan shift simulation, with each
+group's power averaged over its own 2.5 ns window at 0.63 V. The memories
+are disabled in shift and are left out.
+
+=======================  ==========  ===========================================
+Mode and window          Power (mW)  Parts
+=======================  ==========  ===========================================
+``func``                 85.47       memories 52.66, flops 12.41, logic 11.54,
+                                     clock 8.86
+``shift``, group 0       11.15       flops 2.61, logic 7.17, clock 1.38
+``shift``, group 1       9.42        flops 2.56, logic 5.63, clock 1.23
+``shift``, group 2       11.49       flops 2.59, logic 7.57, clock 1.33
+``shift``, group 3       11.51       flops 2.56, logic 7.62, clock 1.33
+=======================  ==========  ===========================================
 
 IR budget
 ---------
 
 The block's drop and the chip's drop add, so the chip's limit is divided
 between them. The block's share is the static drop from its bumps'
-footprints on M9 down to the cell rails. It may be 3% of the supply at 1.25
-times each mode's power, which is held as 2.4% at the mode's own power. The
-block's analysis takes the bumps as ideal sources. The drop in the package
-and the bumps themselves falls to the chip, which must keep it within what
-is left of the chip's limit.
+footprints on M9 down to the cell rails, with the bumps taken as ideal
+sources. The specification allows 3% per rail at 1.25 times a mode's power,
+which is held as 2.4% at the mode's own power because a static drop scales
+with the current. The table gives the block's own drop and, if the chip
+holds the whole 3% across both levels, what remains for the package and the
+bumps at 1.25 times the power.
+
+=====================  ====  ===============  ============  =======================
+Mode                   Rail  Own power        At 1.25x      Left for package and
+                                                            bumps, at 1.25x
+=====================  ====  ===============  ============  =======================
+``func``               VDD   8.77 mV, 1.25%   1.57%         1.43% (10.0 mV)
+``func``               VSS   15.33 mV, 2.19%  2.74%         0.26% (1.8 mV)
+``shift``, group 2     VDD   3.85 mV, 0.61%   0.76%         2.24% (14.1 mV)
+``shift``, group 2     VSS   4.69 mV, 0.74%   0.93%         2.07% (13.0 mV)
+=====================  ====  ===============  ============  =======================
+
+The ``func`` rows are the full sign-off run's on the layout of commit
+c2d71d0, at 0.7 V. The ``shift`` rows are the worst of the four stagger
+windows in ``make shift-ir`` on the same layout, at 0.63 V. The ``func``
+VSS drop leaves the package little, so a chip that needs more than 0.26%
+for its own VSS path must either take a smaller share for the block or
+have the block's grid strengthened.
 
 The block expects one bump array on a 50 um pitch over it, with VDD and VSS
 alternating in both directions and a VDD bump at (25, 25) um from the die's
@@ -194,3 +263,29 @@ that lie under its 16 um footprint. The chip's bump array and the block's
 placement must therefore agree on where the rows and columns lie. The
 source points of the block's analysis are listed in the sign-off
 configuration.
+
+The maps below show the worst drop in each 1 um square, with the memories
+outlined. The dark spots are the bumps of the map's rail. The worst
+``func`` VSS drop lies in the southwest, beside the ray state memory, where
+the nearest bump is a VDD bump. ``make ir-pictures`` draws the pictures
+again from the maps.
+
+.. figure:: images/ir_func_VDD.png
+
+   VDD drop of the ``func`` workload, full sign-off run on the layout of
+   commit c2d71d0, scale 0 to 10 mV.
+
+.. figure:: images/ir_func_VSS.png
+
+   VSS drop of the ``func`` workload, full sign-off run on the layout of
+   commit c2d71d0, scale 0 to 16 mV.
+
+.. figure:: images/ir_shift_VDD.png
+
+   VDD drop of shift window 2, the worst of the four, ``make shift-ir`` on
+   the layout of commit c2d71d0, scale 0 to 4 mV.
+
+.. figure:: images/ir_shift_VSS.png
+
+   VSS drop of shift window 2, ``make shift-ir`` on the layout of commit
+   c2d71d0, scale 0 to 5 mV.
