@@ -214,6 +214,16 @@ candidate of the ray was dropped for lack of space. Otherwise it is
 read, and ``exhausted`` if every entry was dispatched or removed by a hit.
 Retires of different rays may come in any order.
 
+A hit ends its ray early when its distance is below the key of an entry of
+that ray already offered on a dispatch port, and at least ``2 x
+WINDOW_DEPTH + 4`` entries of the ray (20 at depth 8) had not yet been
+offered when the hit was sampled. Entries whose key is greater than an
+earlier hit distance of the ray are not counted. The ray then retires with
+the reason ``aborted``, or ``overflowed`` if it overflowed. If
+``retire_ready`` and every ``isect<n>_ready`` have been high since the hit
+was sampled, the retire transfers no more than 4 cycles after that edge,
+plus 2 cycles for each other retire that transfers in between.
+
 Dispatch (east)
 ---------------
 

@@ -166,7 +166,9 @@ this one has no entries left, while the emit buffer offers one entry per
 cycle to dispatch, nearest first.
 
 A ray is finished once each of its entries has either gone to the emit
-buffer or been removed by the hit filter. A ray with at most
+buffer or been removed by the hit filter. An entry that a hit removes,
+from the window or as it returns from the queue, is marked done as well,
+so no later pass reads it again. A ray with at most
 ``WINDOW_DEPTH`` entries is therefore sorted in one pass, with no empty pass
 after it. The {key, index} pair is unique within a ray, so entries with
 equal keys are emitted once each, in index order.
@@ -202,6 +204,17 @@ threshold's key, which is greater than the hit. The rule must be strict,
 because an unread entry whose key equals the hit distance is still owed to
 the intersectors. If the condition does not hold, the pass goes on with the
 lower distance as its insert filter.
+
+Seen from the ports, the abort is certain once a hit lies below an entry
+already offered and enough entries of the ray wait. That offered entry
+puts the threshold above the hit. Without an eviction, the window, the emit
+buffer, one entry on its way to dispatch and the two entries returned in
+the hit's compare cycle hold at most ``2 x WINDOW_DEPTH + 3`` of the
+entries not yet offered. With one more waiting, the pass is still reading
+or has pushed an entry out. The abort then comes as soon as the context's
+retire output is free, two cycles after the hit is sampled at the earliest.
+The rule and its latency are given in the interface document (Sorter
+interface, Ray retire).
 
 A hit that no context can match is counted and ignored. Hits are never
 written to the ray state, because the context that holds a ray also holds
@@ -305,7 +318,9 @@ is derated by 10%, and every figure that rests on it is an estimate.
        read at the first beat and the take, each port about 54% of cycles.
 
 The macros are accessed for ray events only, and a beat or a hit costs no
-macro access. At 950 beats per 1,000 cycles and an average ray of about 3.5
+macro access. The ray table is read once for each first beat, including the
+first beat of a ray that is then dropped, and written once for each setup
+performed. At 950 beats per 1,000 cycles and an average ray of about 3.5
 beats in the sustained workload, about 270 rays start in 1,000 cycles. Two
 accesses per ray then keep the ray table and each ray state port busy about
 54% of cycles. The banks see at most 1.9 writes per cycle and at least as
@@ -651,6 +666,16 @@ back, 20 cycles after its dispatch. The run reports ``FIGURE
 beats_per_kcycle N``, the number of beats taken per 1,000 cycles in its
 measured window, and N must be at least 950. The same run gives the activity
 for the power and drop analysis of ``func``.
+
+The run also reports how often all four contexts emit in that window. A
+context counts as emitting in a cycle when one of its entries transfers on
+a dispatch port, which with every port ready is the cycle after its emit
+buffer gives the entry up. ``FIGURE all_four_emit_permille`` is the share
+of window cycles in which all four emit. The 500 ns stretch (450 cycles)
+with the most such cycles is reported by its first and last edge
+(``all_four_busiest_start_ns``, ``all_four_busiest_end_ns``) and its share
+(``all_four_busiest_permille``), and the longest unbroken run of them by
+``all_four_longest_cycles`` and its edges.
 
 Sizing
 ------

@@ -188,6 +188,19 @@ module mts_tb;
   int window_starved;
   int context_dispatches[4];
   int run_start_cycle;
+  bit all_four[$];
+  realtime all_four_time[$];
+
+  // Early retire after a hit nearer than an offered entry
+  localparam int ABORT_LIMIT = 4;
+  bit abort_due[int];
+  int abort_hit[int];
+  int abort_retires[int];
+  int retires_seen;
+  int aborts_checked;
+  int abort_latest;
+  int retire_low_cycle;
+  bit assertions_on;
 
   // Ring monitor
   typedef struct {
@@ -554,12 +567,66 @@ module mts_tb;
     held.push_back(item);
   endfunction
 
+  // Expect an early retire when a hit falls below an offered entry while later passes remain
+  // With at most WINDOW_DEPTH entries in the emit buffer and one in flight, 2 x WINDOW_DEPTH + 4 entries
+  // not yet offered leave more than the window holds, so the context is still reading or has evicted.
+  function automatic void check_abort_rule(logic [63:0] data);
+    mts_ray ray;
+    logic [31:0] distance;
+    bit below;
+    int waiting;
+    ray = model.find(int'(data[5:0]), int'(data[7:6]));
+    if (ray == null || ray.state != RAY_COMPLETE || abort_due.exists(ray.id)) return;
+    distance = data[63:32];
+    below = 0;
+    waiting = 0;
+    for (int i = 0; i < ray.count; i++) begin
+      if (ray.offer_cycle[i] >= 0 && ray.offer_cycle[i] <= cycle) begin
+        if (ray.keys[i] > distance) below = 1;
+      end else if (!ray.has_hit || ray.keys[i] <= ray.hit_min) begin
+        waiting++;
+      end
+    end
+    if (below && waiting >= 2 * model.window_depth + 4) begin
+      abort_due[ray.id] = 1;
+      abort_hit[ray.id] = cycle;
+      abort_retires[ray.id] = retires_seen;
+    end
+  endfunction
+
+  // Check the reason and latency of an expected early retire
+  function automatic void check_early_retire(logic [15:0] data);
+    mts_ray ray;
+    int expected;
+    int others;
+    int latency;
+    retires_seen++;
+    ray = model.find(int'(data[5:0]), int'(data[7:6]));
+    if (ray == null || !abort_due.exists(ray.id)) return;
+    others = retires_seen - 1 - abort_retires[ray.id];
+    latency = cycle - abort_hit[ray.id];
+    expected = ray.overflow ? REASON_OVERFLOWED : REASON_ABORTED;
+    aborts_checked++;
+    if (int'(data[15:14]) != expected) begin
+      fail($sformatf("slot %0d retired with reason %0d after a hit below an offered entry at cycle %0d, expected %0d",
+                     ray.slot, data[15:14], abort_hit[ray.id], expected));
+    end
+    if (retire_low_cycle < abort_hit[ray.id] && ready_low_cycle < abort_hit[ray.id]) begin
+      if (latency - 2 * others > abort_latest) abort_latest = latency - 2 * others;
+      if (latency > ABORT_LIMIT + 2 * others) begin
+        fail($sformatf("slot %0d retired %0d cycles after a hit below an offered entry, limit %0d with %0d retires between",
+                       ray.slot, latency, ABORT_LIMIT + 2 * others, others));
+      end
+    end
+  endfunction
+
   // Sample the ports at a rising edge of the core clock
   task automatic core_edge();
     logic [95:0] offered[$];
     int slot;
     hit_t item;
     bit window;
+    logic [3:0] emitting;
     cycle++;
     model.cycle = cycle;
 
@@ -570,6 +637,13 @@ module mts_tb;
       if (reset_low_edges == RESET_GRACE) begin
         model.reset_core();
         for (int s = 0; s < SLOTS; s++) slot_busy[s] = 0;
+
+        // Enable the design's assertions only now, because with random initial values the reset
+        // synchronizer can start released and let them judge state that no reset has reached yet.
+        if (!assertions_on) begin
+          $asserton;
+          assertions_on = 1;
+        end
       end
     end else begin
       reset_low_edges = 0;
@@ -623,6 +697,7 @@ module mts_tb;
     retire_fire = retire_valid === 1'b1 && retire_ready;
     for (int p = 0; p < PORTS; p++) isect_fire[p] = isect_valid[p] === 1'b1 && isect_ready[p];
     if (isect_ready != 4'hF) ready_low_cycle = cycle;
+    if (!retire_ready) retire_low_cycle = cycle;
     if (core_trace) begin
       if (setup_fire) $display("[%0d] setup %h", cycle, setup_data[7:0]);
       if (cand_fire) $display("[%0d] beat %h last %b", cycle, cand_tdata[15:0], cand_tlast);
@@ -670,6 +745,14 @@ module mts_tb;
           if (window_open) context_dispatches[isect_data[p][14:13]]++;
         end
       end
+      if (window_open) begin
+        emitting = 4'd0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (isect_fire[p]) emitting[isect_data[p][14:13]] = 1'b1;
+        end
+        all_four.push_back(emitting == 4'hF);
+        all_four_time.push_back($realtime);
+      end
     end
 
     // Hits sampled at this edge
@@ -678,7 +761,10 @@ module mts_tb;
       if (hit_valid[p]) begin
         item = hit_on_port[p];
         if (item.pair >= 0) outstanding[item.pair]--;
-        if (rst_core_n) model.hit(p, hit_data[p], window);
+        if (rst_core_n) begin
+          check_abort_rule(hit_data[p]);
+          model.hit(p, hit_data[p], window);
+        end
       end
     end
 
@@ -689,6 +775,7 @@ module mts_tb;
         for (int p = 0; p < PORTS; p++) begin
           if (isect_valid[p] === 1'b1 && !isect_fire[p]) offered.push_back(isect_data[p]);
         end
+        check_early_retire(retire_data);
         model.retire(retire_data, offered);
         slot = int'(retire_data[5:0]);
         slot_busy[slot] = 0;
@@ -1019,6 +1106,8 @@ module mts_tb;
       model.note($sformatf("%0d rays closed, %0d dispatched, retired %0d exhausted %0d aborted %0d overflowed",
                            model.rays_closed, model.dispatched_total, model.retired_by_reason[0],
                            model.retired_by_reason[1], model.retired_by_reason[2]));
+      model.note($sformatf("%0d early retires checked, the latest %0d cycles after its hit less 2 per retire between",
+                           aborts_checked, abort_latest));
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", model.errors);
@@ -1140,11 +1229,58 @@ module mts_tb;
       if (context_dispatches[c] == 0) fail($sformatf("context %0d emitted nothing in the workload window", c));
     end
     $display("FIGURE beats_per_kcycle %0d", beats_per_kcycle);
+    report_all_four();
     if (beats_per_kcycle < 950) fail($sformatf("beats_per_kcycle %0d is below 950", beats_per_kcycle));
     if (window_starved > 0) fail("the bench left cand_tvalid low in the workload window");
     feed_rays = 0;
     wait_quiet(20000);
     $display("FIGURE cycles %0d", cycle - run_start_cycle);
+  endtask
+
+  // Cycles of the workload window in which all four contexts emit, and the busiest 500 ns in it
+  // A context emits in a cycle when one of its entries transfers on a dispatch port; every port is ready.
+  task automatic report_all_four();
+    int total;
+    int span;
+    int in_span;
+    int best;
+    int best_start;
+    int run;
+    int longest;
+    int longest_end;
+    total = 0;
+    foreach (all_four[i]) total += all_four[i];
+    span = $rtoi(500.0 / core_period);
+    in_span = 0;
+    best = -1;
+    best_start = 0;
+    for (int i = 0; i < all_four.size(); i++) begin
+      in_span += all_four[i];
+      if (i >= span) in_span -= all_four[i - span];
+      if (i >= span - 1 && in_span > best) begin
+        best = in_span;
+        best_start = i - span + 1;
+      end
+    end
+    run = 0;
+    longest = 0;
+    longest_end = 0;
+    foreach (all_four[i]) begin
+      run = all_four[i] ? run + 1 : 0;
+      if (run > longest) begin
+        longest = run;
+        longest_end = i;
+      end
+    end
+    model.note($sformatf("all four contexts emit in %0d of %0d window cycles; busiest %0d cycles from %0.1f ns: %0d",
+                         total, all_four.size(), span, all_four_time[best_start], best));
+    $display("FIGURE all_four_emit_permille %0d", total * 1000 / all_four.size());
+    $display("FIGURE all_four_busiest_start_ns %0d", $rtoi(all_four_time[best_start]));
+    $display("FIGURE all_four_busiest_end_ns %0d", $rtoi(all_four_time[best_start + span - 1]));
+    $display("FIGURE all_four_busiest_permille %0d", best * 1000 / span);
+    $display("FIGURE all_four_longest_cycles %0d", longest);
+    $display("FIGURE all_four_longest_start_ns %0d", $rtoi(all_four_time[longest_end - longest + 1]));
+    $display("FIGURE all_four_longest_end_ns %0d", $rtoi(all_four_time[longest_end]));
   endtask
 
   // Rays of several passes, equal keys and hits during later passes
@@ -1547,6 +1683,21 @@ module mts_tb;
       wait_quiet(3000);
     end
 
+    // Hit nearer than the head while later passes remain, which must retire the ray early
+    for (int round = 0; round < 8; round++) begin
+      slot = take_slot(epoch);
+      distinct_keys(keys, 32, 2, 250);
+      void'(push_key_ray(slot, epoch, keys, 32'h7F800000));
+      wait_first_offer(slot, epoch, ray);
+      sorted = keys;
+      sorted.sort();
+      step(round);
+      push_hit(round % 4, slot, epoch, key_of(sorted[round / 2]) - 32'd1);
+      wait_quiet(3000);
+      if (ray.retire_reason != REASON_ABORTED) fail($sformatf("hit below the head: slot %0d retired with reason %0d",
+                                                             slot, ray.retire_reason));
+    end
+
     // Offers held with ready low while a nearer hit arrives
     for (int round = 0; round < 6; round++) begin
       slot = take_slot(epoch);
@@ -1942,6 +2093,12 @@ module mts_tb;
     core_trace = $test$plusargs("trace");
     ring_release_wait = 0;
     void'($value$plusargs("ring_release_wait=%d", ring_release_wait));
+    $assertoff;
+    assertions_on = 0;
+    aborts_checked = 0;
+    abort_latest = 0;
+    retire_low_cycle = 0;
+    retires_seen = 0;
     model = new();
     rng = new(longint'(seed));
     cycle = 0;

@@ -3,7 +3,7 @@
 set -eu
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
 period=1.111
 mkdir -p "$build"
@@ -29,7 +29,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 }
 
 # Run every test, or the ones named (tb/run_bench.sh hits errors); RUN_ARGS adds plusargs to every run,
-# such as +verilator+rand+reset+2 for a random start
+# such as +verilator+rand+reset+2 for a random start, and BENCH_BUILD sets the build folder
 passed=0
 failed=0
 start=$(date +%s)
