@@ -18,39 +18,39 @@ edge of ``clk_core`` at which valid and ready are both high. Once a sender
 raises valid, it must hold valid and data until the transfer. A receiver
 may lower ready at any time.
 
-================  =====  =====  ======================================================
-Port              Dir    Bits   Use
-================  =====  =====  ======================================================
-``clk_core``      in     1      core clock, 1.111 ns
-``clk_ring``      in     1      ring clock, 10 ns, asynchronous to ``clk_core``
-``clk_test``      in     1      test clock, 2.5 ns, used in shift only
-``rst_core_n``    in     1      core reset, active low, asynchronous at the port
-``rst_ring_n``    in     1      ring reset, active low, asynchronous at the port
-``cand_tvalid``   in     1      candidate beat valid
-``cand_tready``   out    1      candidate beat ready
-``cand_tdata``    in     256    candidate beat
-``cand_tlast``    in     1      last beat of a ray
-``setup_valid``   in     1      ray setup valid
-``setup_ready``   out    1      ray setup ready
-``setup_data``    in     192    ray setup
-``retire_valid``  out    1      ray retire valid
-``retire_ready``  in     1      ray retire ready
-``retire_data``   out    16     ray retire
-``isect<n>_valid`` out   1      dispatch valid, n = 0 to 3
-``isect<n>_ready`` in    1      dispatch ready
-``isect<n>_data`` out    96     dispatched candidate
-``hit<n>_valid``  in     1      hit return valid, n = 0 to 3 (no ready)
-``hit<n>_data``   in     64     hit return
-``ring_in_valid`` in     1      ring byte valid, on ``clk_ring``
-``ring_in_data``  in     8      ring byte
-``ring_out_valid`` out   1      ring byte valid, on ``clk_ring``
-``ring_out_data`` out    8      ring byte
-``test_mode``     in     1      0 in functional operation
-``scan_en``       in     1      scan enable, 0 in functional operation
-``scan_in``       in     16     scan chain inputs
-``scan_out``      out    16     scan chain outputs
-``scan_phase``    out    2      shift clock divider state
-================  =====  =====  ======================================================
+==================  =====  =====  ======================================================
+Port                Dir    Bits   Use
+==================  =====  =====  ======================================================
+``clk_core``        in     1      core clock, 1.111 ns
+``clk_ring``        in     1      ring clock, 10 ns, asynchronous to ``clk_core``
+``clk_test``        in     1      test clock, 2.5 ns, used in shift only
+``rst_core_n``      in     1      core reset, active low, asynchronous at the port
+``rst_ring_n``      in     1      ring reset, active low, asynchronous at the port
+``cand_tvalid``     in     1      candidate beat valid
+``cand_tready``     out    1      candidate beat ready
+``cand_tdata``      in     256    candidate beat
+``cand_tlast``      in     1      last beat of a ray
+``setup_valid``     in     1      ray setup valid
+``setup_ready``     out    1      ray setup ready
+``setup_data``      in     192    ray setup
+``retire_valid``    out    1      ray retire valid
+``retire_ready``    in     1      ray retire ready
+``retire_data``     out    16     ray retire
+``isect<n>_valid``  out    1      dispatch valid, n = 0 to 3
+``isect<n>_ready``  in     1      dispatch ready
+``isect<n>_data``   out    96     dispatched candidate
+``hit<n>_valid``    in     1      hit return valid, n = 0 to 3 (no ready)
+``hit<n>_data``     in     64     hit return
+``ring_in_valid``   in     1      ring byte valid, on ``clk_ring``
+``ring_in_data``    in     8      ring byte
+``ring_out_valid``  out    1      ring byte valid, on ``clk_ring``
+``ring_out_data``   out    8      ring byte
+``test_mode``       in     1      0 in functional operation
+``scan_en``         in     1      scan enable, 0 in functional operation
+``scan_in``         in     16     scan chain inputs
+``scan_out``        out    16     scan chain outputs
+``scan_phase``      out    2      shift clock divider state
+==================  =====  =====  ======================================================
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. The test
 ports are described in the specification's section on test.
@@ -320,28 +320,28 @@ Registers
 Registers are 32 bits wide and addressed by word. Event counters count
 while ``CONTROL.count_enable`` is 1, wrap at 2^32 and clear on a core reset.
 
-=======  =================  ======  ===============================================
-Address  Name               Access  Contents
-=======  =================  ======  ===============================================
-0x00     ``ID``             RO      0x4D545301
-0x01     ``CONFIG``         RO      bits 3:0 ``WINDOW_DEPTH``, bits 7:4 contexts (4), bits 15:8 slots (64), bits 23:16 entries per ray (32)
-0x02     ``CONTROL``        RW      bit 0 count_enable (1 after reset); writing 1 to bit 1 clears every counter, and bit 1 reads 0
-0x03     ``STATUS``         RO      bits 6:0 slots not idle, bits 11:8 one bit per context holding a ray
-0x10     ``BEATS``          RO      beats transferred on the candidate port
-0x11     ``ENTRIES``        RO      candidates stored as entries
-0x12     ``CANDS_FILTERED`` RO      candidates dropped by the lanes against ``tmax``
-0x13     ``CANDS_OVERFLOW`` RO      candidates dropped beyond the 32nd entry
-0x14     ``BEATS_DROPPED``  RO      rays dropped because the slot was not filling or the epoch differed
-0x15     ``SETUPS``         RO      setups performed
-0x16     ``SETUPS_DROPPED`` RO      setups dropped because the slot was not idle
-0x17     ``HITS``           RO      hits that took effect
-0x18     ``HITS_IGNORED``   RO      hits ignored
-0x19     ``DISPATCHED``     RO      entries transferred on the dispatch ports
-0x1A     ``RETIRED_EXHAUSTED`` RO   rays retired as exhausted
-0x1B     ``RETIRED_ABORTED`` RO     rays retired as aborted
-0x1C     ``RETIRED_OVERFLOWED`` RO  rays retired as overflowed
-0x1D     ``PARITY_ERRORS``  RO      queue entries read with a byte parity error
-=======  =================  ======  ===============================================
+=======  ======================  ======  ===============================================
+Address  Name                    Access  Contents
+=======  ======================  ======  ===============================================
+0x00     ``ID``                  RO      0x4D545301
+0x01     ``CONFIG``              RO      bits 3:0 ``WINDOW_DEPTH``, bits 7:4 contexts (4), bits 15:8 slots (64), bits 23:16 entries per ray (32)
+0x02     ``CONTROL``             RW      bit 0 count_enable (1 after reset); writing 1 to bit 1 clears every counter, and bit 1 reads 0
+0x03     ``STATUS``              RO      bits 6:0 slots not idle, bits 11:8 one bit per context holding a ray
+0x10     ``BEATS``               RO      beats transferred on the candidate port
+0x11     ``ENTRIES``             RO      candidates stored as entries
+0x12     ``CANDS_FILTERED``      RO      candidates dropped by the lanes against ``tmax``
+0x13     ``CANDS_OVERFLOW``      RO      candidates dropped beyond the 32nd entry
+0x14     ``BEATS_DROPPED``       RO      rays dropped because the slot was not filling or the epoch differed
+0x15     ``SETUPS``              RO      setups performed
+0x16     ``SETUPS_DROPPED``      RO      setups dropped because the slot was not idle
+0x17     ``HITS``                RO      hits that took effect
+0x18     ``HITS_IGNORED``        RO      hits ignored
+0x19     ``DISPATCHED``          RO      entries transferred on the dispatch ports
+0x1A     ``RETIRED_EXHAUSTED``   RO      rays retired as exhausted
+0x1B     ``RETIRED_ABORTED``     RO      rays retired as aborted
+0x1C     ``RETIRED_OVERFLOWED``  RO      rays retired as overflowed
+0x1D     ``PARITY_ERRORS``       RO      queue entries read with a byte parity error
+=======  ======================  ======  ===============================================
 
 ``BEATS_DROPPED`` counts once for each dropped ray, on its first beat. A
 counter that sees several events in one cycle adds them all.

@@ -19,20 +19,20 @@ runs to M7 with a quarter of each layer's tracks held back in global
 routing. The eco stage extracts the routed wires, repairs shift hold first
 and then ``func`` setup and hold, and routes the touched nets again.
 
-=====================================  ==================  ==================
-Figure                                 Value               Limit
-=====================================  ==================  ==================
-Cells (no taps, fill or decap)         88,233              100,000
+=====================================  =============================================  ==================
+Figure                                 Value                                          Limit
+=====================================  =============================================  ==================
+Cells (no taps, fill or decap)         88,233                                         100,000
 Cell area                              12,934.3 um2
 Global route overflow                  0 (16 gcell edges over the adjusted capacity)
 Detailed route violations              0
 Antenna violations (router)            0
-Core clock insertion, SS               316.9 ps            350 ps
-Core clock skew, SS / FF               34.3 / 30.4 ps      80 ps
-Shift clock skew, worst                37.9 ps (clk_shift0 at FF)  80 ps
-SLVT share of cells                    11.4%               28%
-Hold buffers, share of cell area       1.4% (2,303 cells)  8%
-=====================================  ==================  ==================
+Core clock insertion, SS               316.9 ps                                       350 ps
+Core clock skew, SS / FF               34.3 / 30.4 ps                                 80 ps
+Shift clock skew, worst                37.9 ps (clk_shift0 at FF)                     80 ps
+SLVT share of cells                    11.4%                                          28%
+Hold buffers, share of cell area       1.4% (2,303 cells)                             8%
+=====================================  =============================================  ==================
 
 The shift clocks' insertion at SS is 376.6, 2,868.6, 5,371.5 and
 7,875.4 ps. Each includes its group's stagger, one ``clk_test`` period

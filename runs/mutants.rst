@@ -16,15 +16,15 @@ interface gave no rule that the ports could check. Survivor 105 is now
 caught, survivor 24 has a check that sign-off does not allow, and survivor
 30 still has no port-level test.
 
-====  ==============================  ===========================  ======================
-No.   Place                           Earlier bench                This bench
-====  ==============================  ===========================  ======================
-4     ``mts_dispatch.sv`` line 62     survived                     survived
-17    ``mts_shift_sticky.sv`` line 22 survived                     survived
-24    ``mts_sram_64x256.sv`` line 15  survived                     survived
-30    ``mts_context.sv`` line 184     survived                     survived
-105   ``mts_context.sv`` line 231     survived                     caught (``hits``, seed 6)
-====  ==============================  ===========================  ======================
+===  ===============================  =============  =========================
+No.  Place                            Earlier bench  This bench
+===  ===============================  =============  =========================
+4    ``mts_dispatch.sv`` line 62      survived       survived
+17   ``mts_shift_sticky.sv`` line 22  survived       survived
+24   ``mts_sram_64x256.sv`` line 15   survived       survived
+30   ``mts_context.sv`` line 184      survived       survived
+105  ``mts_context.sv`` line 231      survived       caught (``hits``, seed 6)
+===  ===============================  =============  =========================
 
 Early retire (105)
 ------------------

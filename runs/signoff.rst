@@ -39,21 +39,21 @@ The worst hold at FF, in both modes, is the scan path from
 Other figures
 -------------
 
-================================  ===============================================================
-Item                              Report line
-================================  ===============================================================
-ir, drop/VDD                      1.2531 % (at most 2.4), 8.77 mV at u_queue.u_bank5.u_macro
-ir, drop/VSS                      2.1906 % (at most 2.4), 15.3 mV at u_ray.u_ray_state.u_macro
-power, total                      85.47 mW on the run test=workload,seed=1, mode func, corner TT
+==================================  ===============================================================
+Item                                Report line
+==================================  ===============================================================
+ir, drop/VDD                        1.2531 % (at most 2.4), 8.77 mV at u_queue.u_bank5.u_macro
+ir, drop/VSS                        2.1906 % (at most 2.4), 15.3 mV at u_ray.u_ray_state.u_macro
+power, total                        85.47 mW on the run test=workload,seed=1, mode func, corner TT
 clocks, port_skew/func/SS/clk_core  0.016746 ns (at most 0.05555), 0 of 12689 port registers over
-coverage, lines                   100 % (at least 90), 996 of 996 covered
-coverage, branches                100 % (at least 90), 355 of 355 covered
-mutants, all                      86.667 % (at least 85), 26 of 30 caught, 2 set aside
-mutants, control                  95 % (at least 70), 19 of 20 caught
-routing, opens                    0 of 91513 signal nets open
-size, cells                       75890 cells (at most 1.5e+05), buffers and ties aside
-goals, bench_beats_per_kcycle     1000 (at least 950)
-================================  ===============================================================
+coverage, lines                     100 % (at least 90), 996 of 996 covered
+coverage, branches                  100 % (at least 90), 355 of 355 covered
+mutants, all                        86.667 % (at least 85), 26 of 30 caught, 2 set aside
+mutants, control                    95 % (at least 70), 19 of 20 caught
+routing, opens                      0 of 91513 signal nets open
+size, cells                         75890 cells (at most 1.5e+05), buffers and ties aside
+goals, bench_beats_per_kcycle       1000 (at least 950)
+==================================  ===============================================================
 
 What the checks left out
 ------------------------

@@ -9,14 +9,14 @@ the sustained rate of 950 beats per 1,000 cycles.
 Synthesis was run on the RTL of commit fd99629 at SS with the flow's
 synthesis script, once for each depth. Counts include the ten macros.
 
-=====  ======  =========  ====================  ==========================
-Depth  Cells   Registers  Area with macros      Workload, beats per kcycle
-=====  ======  =========  ====================  ==========================
-6      68,795  11,801     16,952 um2            902
-7      not synthesized                          961, with slot starvation
-8      76,088  12,737     18,011 um2            1000
-10     83,034  13,801     19,038 um2            not run
-=====  ======  =========  ====================  ==========================
+=====  ===============  =========  ================  ==========================
+Depth  Cells            Registers  Area with macros  Workload, beats per kcycle
+=====  ===============  =========  ================  ==========================
+6      68,795           11,801     16,952 um2        902
+7      not synthesized                               961, with slot starvation
+8      76,088           12,737     18,011 um2        1000
+10     83,034           13,801     19,038 um2        not run
+=====  ===============  =========  ================  ==========================
 
 The workload figures come from the bench's ``workload`` run with the RTL
 default changed in a scratch copy. At depth 6 the block misses the rate by
