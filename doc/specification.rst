@@ -620,7 +620,8 @@ limit of 3% at 1.25 times a mode's power is therefore held as
 Mode     Workload                                         Macro power
 =======  ===============================================  ======================================
 func     the testbench's sustained workload, in the       2.5 mW per bank, 3 mW ray table,
-         window in which all four contexts emit           1.5 mW ray state
+         500 ns in which all four contexts emit most      1.5 mW ray state
+         often (see Throughput)
 shift    one stagger window at a time, with its group's   none, the macros are disabled
          shift power averaged over the window's 2.5 ns
 =======  ===============================================  ======================================
@@ -676,6 +677,14 @@ with the most such cycles is reported by its first and last edge
 (``all_four_busiest_start_ns``, ``all_four_busiest_end_ns``) and its share
 (``all_four_busiest_permille``), and the longest unbroken run of them by
 ``all_four_longest_cycles`` and its edges.
+
+All four contexts emit in the same cycle only in short bursts, because
+each context spends part of every ray reading the queue. With seed 1 they
+do so in 2.6% of the window's cycles, in 5.7% of the busiest 500 ns (5,280
+to 5,778 ns) and for at most 6 cycles in a row. The power and drop analysis
+of ``func`` takes that busiest stretch, which drew 85.57 mW in sign-off's
+power check against 85.47 mW over the whole window (run record "Power
+window and static drop").
 
 Sizing
 ------

@@ -140,14 +140,15 @@ from = ["u_clock.divider_q"]
 to = ["scan_phase"]
 reason = "the shift clock divider is held at zero while test_mode is low, so scan_phase is constant in capture"
 
-# Power workload: the window in which all four contexts emit
-# The workload run opens its measured window 1,500 cycles after its start, at cycle 2,394, and
-# closes it 10,000 cycles later. The cycles are counted from time zero at 1.111 ns.
+# Power workload: the busiest stretch of all four contexts emitting
+# The workload run reports the 500 ns stretch of its measured window in which all four contexts
+# emit most often (figures bench_all_four_busiest_start_ns and _end_ns, edges at 5,280 and
+# 5,778 ns). That stretch drew 85.57 mW against 85.47 mW over the whole window (2,700 to 13,700 ns).
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
-from_ns = 2700
-to_ns = 13700
+from_ns = 5280
+to_ns = 5779
 
 # Bumps on the M9 straps
 # The 50 um bump array starts at (25, 25) um with a VDD bump and alternates in both directions. Each
