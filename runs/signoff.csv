@@ -1,4 +1,11 @@
 name,figure,value
+mts_sorter,bench_all_four_busiest_end_ns,5778
+mts_sorter,bench_all_four_busiest_permille,57
+mts_sorter,bench_all_four_busiest_start_ns,5280
+mts_sorter,bench_all_four_emit_permille,26
+mts_sorter,bench_all_four_longest_cycles,6
+mts_sorter,bench_all_four_longest_end_ns,8115
+mts_sorter,bench_all_four_longest_start_ns,8109
 mts_sorter,bench_beats_per_kcycle,1000
 mts_sorter,bench_cycles,12463
 mts_sorter,cell_area_um2,12934.3
@@ -9,7 +16,7 @@ mts_sorter,exceptions,11
 mts_sorter,hold_slack_ns,0.002525
 mts_sorter,max_delays_ns,1.111
 mts_sorter,period_ns,1.111
-mts_sorter,power_mw,85.4699
+mts_sorter,power_mw,85.575
 mts_sorter,setup_slack_ns,0.01937
 mts_sorter,synth_cells,76536
 mts_sorter,timed_endpoints,66640
