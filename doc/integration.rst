@@ -160,13 +160,16 @@ SDC            the block's constraints for ``func`` and for ``shift``, as
                the timer applied them to the routed block
 IR maps        the static drop of the ``func`` workload and of each shift
                stagger window, for VDD and VSS
-Scan           the chain list in shift order and the scan script's report
+Scan           the chain list in shift order, the scan script's report, and
+               the chain description traced in the routed database (ports,
+               clock, length, polarity, first and last flop of each chain,
+               and every flop with its inversions)
 =============  ==============================================================
 
 The block's constraint files find the register at each clock's mean
 arrival through a procedure of the sign-off installation, which your
-session does not have. The hand-off SDCs are therefore written by the timer after
-it has read the routed design, its parasitics and the mode's constraints at
+session does not have. The hand-off SDCs are therefore written by the timer
+after it has read the routed design, its parasitics and the mode's constraints at
 SS, with that register's clock pin named in every port delay. They keep the
 generated shift clocks, the case analysis of each mode, the port delays and
 the exceptions, and leave out the ports' driving cells. Each SDC is then
@@ -200,26 +203,29 @@ abstract's ports. Note the following when you use them:
   and ``test_mode``).
 
 The chain list gives each chain's flops in shift order from ``scan_in``.
-The stagger and the shift sequence are described in the specification
-(Sorter specification, Test).
+The test team's procedures, the stagger and the tester windows are in the
+scan test guide (Scan test guide), which also explains the chain
+description.
 
 Power
 -----
 
-The ``func`` figure is the full sign-off run's, on the layout of commit
-c2d71d0, over the 11,000 ns window of the sustained workload (bench run
-``workload``, seed 1) in which all four contexts emit, at TT and 0.7 V. The
-memories count with the specification's fixed figures. The ``shift``
-figures come from ``make shift-ir`` on the same layout (DEF checksum
-b049cc7d), from the toggle rates of the scan shift simulation, with each
-group's power averaged over its own 2.5 ns window at 0.63 V. The memories
-are disabled in shift and are left out.
+The ``func`` figure is the release run's (release 1.0, commit 03d3298,
+whose layout is that of commit c2d71d0), over the 500 ns of the sustained
+workload (bench run ``workload``, seed 1, 5,280 to 5,779 ns) in which all
+four contexts emit most often, at TT and 0.7 V. Over the whole measured
+window of 11,000 ns the same layout drew 85.47 mW. The memories count with
+the specification's fixed figures on top of their Liberty power. The
+``shift`` figures come from ``make shift-ir`` on the same layout (DEF
+checksum b049cc7d), from the toggle rates of the scan shift simulation,
+with each group's power averaged over its own 2.5 ns window at 0.63 V. The
+memories are disabled in shift and are left out.
 
 =======================  ==========  ===========================================
 Mode and window          Power (mW)  Parts
 =======================  ==========  ===========================================
-``func``                 85.47       memories 52.66, flops 12.41, logic 11.54,
-                                     clock 8.86
+``func``                 85.57       memories 52.68, flops 12.47, logic 11.55,
+                                     clock 8.87
 ``shift``, group 0       11.15       flops 2.61, logic 7.17, clock 1.38
 ``shift``, group 1       9.42        flops 2.56, logic 5.63, clock 1.23
 ``shift``, group 2       11.49       flops 2.59, logic 7.57, clock 1.33
@@ -242,14 +248,14 @@ bumps at 1.25 times the power.
 Mode                   Rail  Own power        At 1.25x      Left for package and
                                                             bumps, at 1.25x
 =====================  ====  ===============  ============  =======================
-``func``               VDD   8.77 mV, 1.25%   1.57%         1.43% (10.0 mV)
-``func``               VSS   15.33 mV, 2.19%  2.74%         0.26% (1.8 mV)
+``func``               VDD   8.78 mV, 1.25%   1.57%         1.43% (10.0 mV)
+``func``               VSS   15.35 mV, 2.19%  2.74%         0.26% (1.8 mV)
 ``shift``, group 2     VDD   3.85 mV, 0.61%   0.76%         2.24% (14.1 mV)
 ``shift``, group 2     VSS   4.69 mV, 0.74%   0.93%         2.07% (13.0 mV)
 =====================  ====  ===============  ============  =======================
 
-The ``func`` rows are the full sign-off run's on the layout of commit
-c2d71d0, at 0.7 V. The ``shift`` rows are the worst of the four stagger
+The ``func`` rows are the release run's, at 0.7 V (VDD 1.2541%, VSS
+2.1933%). The ``shift`` rows are the worst of the four stagger
 windows in ``make shift-ir`` on the same layout, at 0.63 V. The ``func``
 VSS drop leaves the package little, so a chip that needs more than 0.26%
 for its own VSS path must either take a smaller share for the block or
@@ -272,20 +278,20 @@ again from the maps.
 
 .. figure:: images/ir_func_VDD.png
 
-   VDD drop of the ``func`` workload, full sign-off run on the layout of
-   commit c2d71d0, scale 0 to 10 mV.
+   VDD drop of the ``func`` workload, release run of release 1.0 (commit
+   03d3298, the layout of commit c2d71d0), scale 0 to 10 mV.
 
 .. figure:: images/ir_func_VSS.png
 
-   VSS drop of the ``func`` workload, full sign-off run on the layout of
-   commit c2d71d0, scale 0 to 16 mV.
+   VSS drop of the ``func`` workload, release run of release 1.0 (commit
+   03d3298, the layout of commit c2d71d0), scale 0 to 16 mV.
 
 .. figure:: images/ir_shift_VDD.png
 
-   VDD drop of shift window 2, the worst of the four, ``make shift-ir`` on
-   the layout of commit c2d71d0, scale 0 to 4 mV.
+   VDD drop of shift window 2, the worst of the four, ``make shift-ir`` in
+   the release run, scale 0 to 4 mV.
 
 .. figure:: images/ir_shift_VSS.png
 
-   VSS drop of shift window 2, ``make shift-ir`` on the layout of commit
-   c2d71d0, scale 0 to 5 mV.
+   VSS drop of shift window 2, ``make shift-ir`` in the release run, scale
+   0 to 5 mV.

@@ -70,3 +70,23 @@ clock tree.
      - 0
      - 12,934
      - `Sign-off <signoff.rst>`_
+   * - power and drop on three stretches of the workload
+     - 3c7094e
+     - sign-off's power and ir checks only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Power window and static drop <power_window.rst>`_
+   * - release 1.0 from a clean checkout, release bars
+     - 03d3298
+     - SIGNOFF PASS, both modes, every own check, views
+     - 19.4
+     - 0
+     - 2.5
+     - 0
+     - 0
+     - 12,934
+     - `Release 1.0 <release.rst>`_, `Sign-off <signoff.rst>`_

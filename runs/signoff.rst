@@ -1,23 +1,32 @@
 Sign-off
 ========
 
-The full sign-off (``signoff run signoff/mts_sorter.toml --record -j 8``)
-was run on the layout of commit c2d71d0, with the RTL of commit fd99629 and
-the bench of commit 6538f29. It ended in SIGNOFF PASS after 4,193 s, and
-wrote its figures to ``runs/signoff.csv``. The timing audits of ``func`` and
+The latest full sign-off is the release run of release 1.0: ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of commit 03d3298, with an
+empty build folder (run record Release 1.0). The sign-off command ran with
+its release bars (``signoff run --release -j 8``) on the layout that the
+rebuild gave, which is the layout of commit c2d71d0 byte for byte. It ended
+in SIGNOFF PASS after 3,909 s and compared every figure with
+``runs/signoff.csv``, within 2%. The timing audits of ``func`` and
 ``shift`` at SS took most of that time. The lines below are taken from its
-report.
+report. The sign-off of commit c2d71d0, with the bench of commit 6538f29,
+gave the same slack, and its other figures are in the last column of the
+table of figures.
 
 Verdict
 -------
 
 ::
 
-   SIGNOFF PASS mts_sorter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   figures: bench_beats_per_kcycle=1000 bench_cycles=12463 synth_cells=76536 die_area_um2=35527
-   core_area_um2=33626 cell_area_um2=12934 wire_length_um=7.5684e+05 power_mw=85.47 period_ns=1.111
-   setup_slack_ns=0.01937 hold_slack_ns=0.002525 timed_endpoints=66640 exceptions=11
-   excepted_endpoints=436 max_delays_ns=1.111
+   SIGNOFF PASS mts_sorter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_beats_per_kcycle=1000 bench_all_four_emit_permille=26
+   bench_all_four_busiest_start_ns=5280 bench_all_four_busiest_end_ns=5778
+   bench_all_four_busiest_permille=57 bench_all_four_longest_cycles=6
+   bench_all_four_longest_start_ns=8109 bench_all_four_longest_end_ns=8115 bench_cycles=12463
+   synth_cells=76536 die_area_um2=35527 core_area_um2=33626 cell_area_um2=12934
+   wire_length_um=7.5684e+05 power_mw=85.575 period_ns=1.111 setup_slack_ns=0.01937
+   hold_slack_ns=0.002525 timed_endpoints=66640 exceptions=11 excepted_endpoints=436
+   max_delays_ns=1.111
 
 Slack
 -----
@@ -39,21 +48,25 @@ The worst hold at FF, in both modes, is the scan path from
 Other figures
 -------------
 
-==================================  ===============================================================
-Item                                Report line
-==================================  ===============================================================
-ir, drop/VDD                        1.2531 % (at most 2.4), 8.77 mV at u_queue.u_bank5.u_macro
-ir, drop/VSS                        2.1906 % (at most 2.4), 15.3 mV at u_ray.u_ray_state.u_macro
-power, total                        85.47 mW on the run test=workload,seed=1, mode func, corner TT
-clocks, port_skew/func/SS/clk_core  0.016746 ns (at most 0.05555), 0 of 12689 port registers over
-coverage, lines                     100 % (at least 90), 996 of 996 covered
-coverage, branches                  100 % (at least 90), 355 of 355 covered
-mutants, all                        86.667 % (at least 85), 26 of 30 caught, 2 set aside
-mutants, control                    95 % (at least 70), 19 of 20 caught
-routing, opens                      0 of 91513 signal nets open
-size, cells                         75890 cells (at most 1.5e+05), buffers and ties aside
-goals, bench_beats_per_kcycle       1000 (at least 950)
-==================================  ===============================================================
+==================================  =======================================================================  ==================
+Item                                Release run, report line                                                 Commit c2d71d0
+==================================  =======================================================================  ==================
+ir, drop/VDD                        1.2541 % (at most 2.4), 8.78 mV at u_queue.u_bank5.u_macro               1.2531 %
+ir, drop/VSS                        2.1933 % (at most 2.4), 15.4 mV at u_ray.u_ray_state.u_macro             2.1906 %
+power, total                        85.57 mW on the run test=workload,seed=1, mode func, corner TT           85.47 mW
+power, window                       5,280 to 5,779 ns (busiest 500 ns of all four contexts emitting)         2,700 to 13,700 ns
+clocks, port_skew/func/SS/clk_core  0.016746 ns (at most 0.05555), 0 of 12689 port registers over            same
+coverage, lines                     100 % (at least 90), 996 of 996 covered                                  same
+coverage, branches                  100 % (at least 90), 355 of 355 covered                                  same
+mutants, all                        86.667 % (at least 85), 26 of 30 caught, 2 set aside                     same
+mutants, control                    100 % (at least 70), 20 of 20 caught                                     95 %, 19 of 20
+gatesim                             22 runs, 11 on each netlist, each from three random starts and all ones  20 runs
+routing, opens                      0 of 91513 signal nets open                                              same
+size, cells                         75890 cells (at most 1.5e+05), buffers and ties aside                    same
+goals, bench_beats_per_kcycle       1000 (at least 950)                                                      same
+goals, die_area_um2                 35527 (at most 35528)                                                    not a goal then
+record                              24 of 24 items passed, every figure within 2% of the record              not compared
+==================================  =======================================================================  ==================
 
 What the checks left out
 ------------------------
@@ -77,8 +90,11 @@ on the result are these.
   macros, the power and the drop are estimates.
 - crossings did not search ``shift``, and took the divider crossing into
   ``scan_phase`` as listed without verifying it.
-- mutants 4, 17, 24, 30 and 105 survive. They are the survivors analysed in
-  runs/mutants.rst.
+- mutants 4, 17, 24 and 30 survive. They are analysed in runs/mutants.rst,
+  with the tests that were tried on 24 and 30.
+- the release run drew its DRC windows with the default seed, on the same
+  GDS as the runs of commit bd43535. Whether it drew the same windows as
+  the earlier default draw was not checked.
 
 No check failed, so ``signoff/pending`` and ``tb/pending`` hold no rows.
 

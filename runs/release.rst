@@ -1,0 +1,106 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 03d3298. It holds the RTL frozen at commit fd99629
+and the layout that first passed the full sign-off at commit c2d71d0. The
+changes since that sign-off touch the floorplan's settings, the testbench,
+the power window of the sign-off configuration, the hand-off views and the
+documents. None of them moves a cell or a wire.
+
+Run
+---
+
+The release was run on a clean clone of commit 03d3298 beside the
+project's folder, with its build folder linked to an empty cache folder::
+
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release/build
+   make views BUILD_CACHE=/var/cache/mts/release/build
+
+``make signoff`` rebuilt every stage from synthesis to the GDS, ran the
+sign-off command with its release bars (``signoff run --release -j 8``),
+then every own check and the hand-off views. It took 80 minutes: five for
+synthesis and layout to the GDS, 65 for the sign-off command and ten for
+the own checks and views. The lines below are from its log::
+
+   SIGNOFF PASS mts_sorter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+   check PASS
+   SCAN PASS: 16 chains, 12799 flops
+   result pass
+   all 10 runs passed in the simulator
+   Chains: 16 chains and 12799 flops traced, written to build/views/scan
+   func  SDC: 3 clocks, 0 generated, case analysis on test_mode, 1081 clocked ports
+   shift SDC: 7 clocks, 4 generated, case analysis on scan_en and test_mode, 1080 clocked ports
+   Views: written under build/views
+   make signoff: PASS
+
+The lock check compared the project's limits with the locked copy and
+passed. ``make views`` after it found every view up to date and exited 0.
+``make ir-pictures`` in the same clone then drew the pictures of the
+integration notes from the release run's maps.
+
+The synthesized and routed netlists, the DEF and the GDS came out the same
+files byte for byte as those of the project's own build, which were made by
+the flow of commit c2d71d0 and the GDS merge of commit bd43535 (MD5 of the
+DEF ``c9ace122...``, of the GDS ``8799bd10...``).
+
+A first attempt passed ``--release --record`` to the sign-off command,
+which refused it at once: a release compares its figures with
+``runs/signoff.csv`` and may not write them. The figures that the changes
+moved were therefore recorded first, in a run of their own on the main
+build (``signoff run --only lock,design,bench,power,ir --record``, commit
+03d3298). It wrote the bench's new figures and the power of the new window.
+The release run then compared every figure with that record.
+
+Changes since the sign-off of commit c2d71d0
+--------------------------------------------
+
+- The floorplan takes the frozen die as fixed figures, and the floorplan
+  check fails on any other die. The floorplan's database was the same file
+  before and after the change.
+- The interface now states when a hit must retire its ray early, and the
+  bench checks the reason and the latency. Mutant 105 is caught.
+- The bench switches on the context's assertions once it has applied the
+  core reset, and one run starts from random initial values.
+- The workload run reports how often all four contexts emit, and the
+  ``func`` power window moved to the busiest 500 ns of it (run record
+  Power window and static drop).
+- The hand-off SDCs are written by the timer with every reference
+  resolved, and ``make views`` traces the chain description in the routed
+  database.
+
+Before and after
+----------------
+
+=============================  ================================================  ========================================
+Figure                         Sign-off of c2d71d0                               Release run
+=============================  ================================================  ========================================
+Verdict                        SIGNOFF PASS, 28 passed                           SIGNOFF PASS, release bars, 29 passed
+Not applicable                 frozen, antenna, rebuilt, levels, faults, record  frozen, antenna, rebuilt, levels, faults
+Setup WNS, func SS / shift SS  19.4 / 946.7 ps                                   19.4 / 946.7 ps
+Hold WNS, FF                   2.5 ps                                            2.5 ps
+func power window              2,700 to 13,700 ns                                5,280 to 5,779 ns
+func power                     85.47 mW                                          85.57 mW
+Drop VDD / VSS                 1.2531% / 2.1906%                                 1.2541% / 2.1933%
+Bench runs                     10                                                11 (one from random initial values)
+Mutants caught, all / control  26 of 30 / 19 of 20                               26 of 30 / 20 of 20
+gatesim runs                   20                                                22
+Coverage, lines / branches     100% / 100%                                       100% / 100%
+die_area_um2 goal              not a goal                                        35,527 (at most 35,528)
+Record                         written                                           24 of 24 within 2%
+Own checks                     all pass                                          all pass, same figures
+=============================  ================================================  ========================================
+
+The other figures (cells, areas, wire length, timed endpoints, exceptions)
+are the same in both runs, because the layout is the same.
+
+What was not run or not checked
+-------------------------------
+
+- The release bars sampled DRC in 74 of 368 windows, as the ordinary run
+  does, and LVS traced metal only, because ASAP7 has no LVS deck.
+- Mutants 4, 17, 24 and 30 survive (runs/mutants.rst).
+- The four-state simulation leaves out the random-start bench run, because
+  it starts from unknown values anyway.
+- Nothing in the release bars or in the project's checks runs ATPG or a
+  capture pattern.
