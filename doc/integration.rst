@@ -195,6 +195,12 @@ abstract's ports. Note the following when you use them:
 - Each corner's view is written in a session of its own with that corner's
   cell libraries, because a session with both corners gives the fast view
   slow figures. The memories' typical view serves both corners.
+- The ``shift`` view at FF is written from timing without drivers, in
+  which ``setup_data[139]`` misses hold at the setup skid buffer by
+  5.6 ps against ``clk_shift3``, with no minimum input delay and an ideal
+  edge. With ``BUFx4_ASAP7_75t_L`` on the input, as the block's sign-off
+  assumes, hold passes. Give the functional inputs at least that driver's
+  delay in shift.
 - The model leaves out the exceptions that name ``-to`` or ``-through``
   points, among them the ``scan_phase`` limits, so it can be tighter than
   the block on those ports.

@@ -125,8 +125,11 @@ otherwise. The run records are in `runs/`.
   (doc/test.rst).
 - The hand-off Liberty view of `shift` at FF is written from timing
   without the ports' driving cells, which shows a hold WNS of -5.6 ps.
-  Sign-off, with the specification's drivers, passes hold at 2.5 ps. The
-  path behind the -5.6 ps was not reported.
+  The path is `setup_data[139]` into the setup skid buffer, timed against
+  `clk_shift3` with no minimum input delay and an ideal input edge.
+  Sign-off, with the specification's `BUFx4` driver on every input,
+  passes hold at 2.5 ps. A chip that drives the functional inputs in
+  shift must give them at least that driver's delay.
 
 ## Layout of the repository
 
