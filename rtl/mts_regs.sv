@@ -220,6 +220,19 @@ module mts_regs
     assign counter_q[i] = count_q;
   end
 
+  // Select the addressed counter
+  // Only the 14 counters are decoded, so an address past the last one selects nothing.
+  logic [31:0] counter_data;
+
+  always_comb begin
+    counter_data = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_select == 4'(i)) begin
+        counter_data = counter_q[i];
+      end
+    end
+  end
+
   // Select read data
   logic [31:0] read_data;
 
@@ -229,7 +242,7 @@ module mts_regs
       ADDR_CONFIG: read_data = CONFIG_VALUE;
       ADDR_CONTROL: read_data = {31'd0, count_enable_q};
       ADDR_STATUS: read_data = {20'd0, ctx_busy_q, 1'b0, slots_busy_q};
-      default: read_data = counter_hit ? counter_q[counter_select] : '0;
+      default: read_data = counter_hit ? counter_data : '0;
     endcase
   end
 
