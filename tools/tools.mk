@@ -6,6 +6,9 @@ THREADS ?= 4
 # Synthesis
 SYNTH = gatesyn tools/synth.tcl
 
+# Synthesis with the units kept apart, for the area breakdown
+SYNTH_UNITS = gatesyn tools/breakdown.tcl
+
 # Layout, which takes OpenROAD's command line and Tcl
 LAYOUT = laypnr -exit -no_splash -no_init -threads $(THREADS)
 
