@@ -17,7 +17,7 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 # Files that every layout stage reads
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
-.PHONY: all synth floorplan place equiv check picture early ci-flow ci gate cts route eco gds timing targets \
+.PHONY: all synth breakdown floorplan place equiv check picture early ci-flow ci gate cts route eco gds timing targets \
   scan-shift shift-ir four-state bump-sources signoff views clean FORCE
 .DELETE_ON_ERROR:
 
@@ -50,6 +50,21 @@ build/synth/$(DESIGN).v: build/synth/inputs.sum
 	@grep -E '^(cells|registers|area|worst slack)' build/synth/log.txt
 
 synth: build/synth/$(DESIGN).v
+
+# Area breakdown by unit, from a synthesis with the units kept apart, and flops by register group
+build/breakdown/inputs.sum: $(RTL) tools/breakdown.tcl tools/tools.mk $(SDC) FORCE | build/.exists
+	$(stamp)
+
+build/breakdown/cell_usage_by_unit.txt: build/breakdown/inputs.sum
+	@echo "Stage breakdown $(PARAMETERS)"
+	$(SYNTH_UNITS) build/breakdown "$(PARAMETERS)" $(RTL) > build/breakdown/log.txt 2>&1 || { tail -30 build/breakdown/log.txt; exit 1; }
+
+build/synth/register_groups.txt: build/synth/$(DESIGN).v flow/register_groups.py
+	python3 flow/register_groups.py $< $@
+
+breakdown: build/breakdown/cell_usage_by_unit.txt build/synth/register_groups.txt
+	@awk '/^=== / { unit = $$2 } / cells$$/ && unit != "" { printf "unit %-28s %7d cells %10.1f um2\n", unit, $$1, $$2; unit = "" }' $<
+	@head -12 build/synth/register_groups.txt
 
 # Layout stages, each on the checkpoint of the one before
 # A stage runs flow/STAGE.tcl, which reads build/PREVIOUS/ and writes build/STAGE/.
