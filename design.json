@@ -24,6 +24,7 @@
     "rtl/mts_skid.sv",
     "rtl/mts_slab_add.sv",
     "rtl/mts_slab_align.sv",
+    "rtl/mts_slope.sv",
     "rtl/mts_sorter.sv",
     "rtl/mts_sram_256x64.sv",
     "rtl/mts_sram_64x256.sv",

@@ -17,7 +17,7 @@ module mts_context
   input  logic [EPOCH_W-1:0]             take_epoch,
   input  logic [COUNT_W-1:0]             take_count,
   input  logic                           take_overflow,
-  input  logic [KEY_W-1:0]               take_tmax,
+  input  logic [DIST_W-1:0]              take_tmax,
 
   output logic [ENTRIES-1:0]             read_want,
   output logic [SLOT_W-1:0]              read_slot,
@@ -25,17 +25,18 @@ module mts_context
   input  logic [1:0][INDEX_W-1:0]        grant_index,
   input  logic [1:0]                     rd_valid,
   input  logic [1:0][INDEX_W-1:0]        rd_index,
-  input  logic [1:0][KEY_W-1:0]          rd_key,
+  input  logic [1:0][SORT_KEY_W-1:0]     rd_key,
   input  logic [1:0][HANDLE_W-1:0]       rd_handle,
 
   input  logic [PORTS-1:0]               hit_valid,
   input  logic [PORTS-1:0][SLOT_W-1:0]   hit_slot,
   input  logic [PORTS-1:0][EPOCH_W-1:0]  hit_epoch,
-  input  logic [PORTS-1:0][KEY_W-1:0]    hit_dist,
+  input  logic [PORTS-1:0][DIST_W-1:0]   hit_dist,
+  input  logic [PORTS-1:0][PORTS-1:0]    hit_first,
   output logic [PORTS-1:0]               hit_match,
 
   output logic                           emit_valid,
-  output logic [68:0]                    emit_data,
+  output logic [EMIT_W-1:0]              emit_data,
   input  logic                           emit_accept,
 
   output logic                           ret_valid,
@@ -68,14 +69,13 @@ module mts_context
   logic [EPOCH_W-1:0]        window_epoch;
   logic [COUNT_W-1:0]        window_count;
   logic                      window_overflow;
-  logic [KEY_W-1:0]          window_hit;
-  logic [ENTRIES-1:0]        count_mask;
+  logic [DIST_W-1:0]         window_hit;
   logic [ENTRIES-1:0]        finished;
   logic [ENTRIES-1:0]        want;
   logic [OUTSTANDING_W-1:0]  outstanding;
   logic                      evicted;
   logic                      threshold_valid;
-  logic [KEY_W-1:0]          threshold_key;
+  logic [SORT_KEY_W-1:0]     threshold_key;
 
   // Emit part state
   logic [SLOT_W-1:0]         emit_slot;
@@ -109,7 +109,39 @@ module mts_context
 
   assign hit_match = window_match | emit_match;
 
+  // Pick each part's nearest matching hit, ties going to the lower port
+  // An entry is beyond some matching hit exactly when it is beyond the nearest one, so each entry
+  // needs one compare.
+  logic [PORTS-1:0]  window_pick;
+  logic [PORTS-1:0]  emit_pick;
+  logic              window_near_valid;
+  logic              emit_near_valid;
+  logic [DIST_W-1:0] window_near;
+  logic [DIST_W-1:0] emit_near;
+
+  always_comb begin
+    window_near = '0;
+    emit_near = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      window_pick[p] = window_match[p];
+      emit_pick[p] = emit_match[p];
+      for (int q = 0; q < PORTS; q++) begin
+        if (q != p) begin
+          window_pick[p] = window_pick[p] & (~window_match[q] | hit_first[p][q]);
+          emit_pick[p] = emit_pick[p] & (~emit_match[q] | hit_first[p][q]);
+        end
+      end
+      window_near = window_near | ({DIST_W{window_pick[p]}} & hit_dist[p]);
+      emit_near = emit_near | ({DIST_W{emit_pick[p]}} & hit_dist[p]);
+    end
+  end
+
+  assign window_near_valid = |window_match;
+  assign emit_near_valid = |emit_match;
+
   // Filter returned entries against the held and the new hits
+  // The returns compare against each hit in parallel with the slot match, because the insert select
+  // waits for this result.
   logic [1:0][PORTS-1:0] return_beyond;
   logic [1:0]            return_far;
   logic [1:0]            insert_valid;
@@ -118,9 +150,9 @@ module mts_context
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int p = 0; p < PORTS; p++) begin
-        return_beyond[k][p] = window_match[p] & (rd_key[k] > hit_dist[p]);
+        return_beyond[k][p] = window_match[p] & ({1'b0, rd_key[k]} > hit_dist[p]);
       end
-      return_far[k] = (rd_key[k] > window_hit) | (|return_beyond[k]);
+      return_far[k] = ({1'b0, rd_key[k]} > window_hit) | (|return_beyond[k]);
       insert_valid[k] = rd_valid[k] & reading & ~return_far[k];
       reject[k] = rd_valid[k] & reading & return_far[k];
     end
@@ -130,7 +162,7 @@ module mts_context
   logic                          window_clear;
   logic [DEPTH-1:0]              window_valid;
   logic [DEPTH-1:0]              window_kill;
-  logic [DEPTH-1:0][KEY_W-1:0]   window_key;
+  logic [DEPTH-1:0][SORT_KEY_W-1:0] window_key;
   logic [DEPTH-1:0][INDEX_W-1:0] window_index;
   logic [DEPTH-1:0][HANDLE_W-1:0] window_handle;
   logic                          window_evict;
@@ -146,8 +178,8 @@ module mts_context
     .insert_key    (rd_key),
     .insert_index  (rd_index),
     .insert_handle (rd_handle),
-    .hit_match     (window_match),
-    .hit_dist      (hit_dist),
+    .hit_valid     (window_near_valid),
+    .hit_dist      (window_near),
     .valid         (window_valid),
     .kill          (window_kill),
     .key           (window_key),
@@ -227,7 +259,7 @@ module mts_context
   assign emit_free = ~emit_any & (~emit_final | emit_retire);
   assign retire_open = ~ret_valid & ~emit_retire_want;
   assign emit_has_window = emit_same & emit_any;
-  assign hit_below_threshold = threshold_valid & (window_hit < threshold_key);
+  assign hit_below_threshold = threshold_valid & (window_hit < {1'b0, threshold_key});
   assign abort = hit_below_threshold & ~emit_has_window & retire_open & (reading | (done & evicted));
   assign direct_retire = done & ~evicted & ~window_any & ~emit_has_window & retire_open;
   assign hand_over = done & ~evicted & ~window_any & emit_has_window;
@@ -284,7 +316,7 @@ module mts_context
             state <= WINDOW_IDLE;
           end else if (next_pass) begin
             state <= WINDOW_READ;
-            want <= count_mask & ~(finished | window_mask);
+            want <= mask_below(window_count) & ~(finished | window_mask);
           end
         end
         default: begin
@@ -319,7 +351,7 @@ module mts_context
 
   // Keep the largest moved entry as the pass threshold
   logic [DEPTH-1:0] window_last;
-  logic [KEY_W-1:0] last_key;
+  logic [SORT_KEY_W-1:0] last_key;
 
   always_comb begin
     last_key = '0;
@@ -329,7 +361,7 @@ module mts_context
       end else begin
         window_last[j] = window_survive[j] & ~window_survive[j+1];
       end
-      last_key = last_key | ({KEY_W{window_last[j]}} & window_key[j]);
+      last_key = last_key | ({SORT_KEY_W{window_last[j]}} & window_key[j]);
     end
   end
 
@@ -340,30 +372,11 @@ module mts_context
   end
 
   // Keep the nearest hit of the window's ray
-  // Each matching hit is compared with the held distance and the other hits in parallel, ties going to the lower port.
-  logic [PORTS-1:0]   nearest;
-  logic [KEY_W-1:0]   nearest_dist;
-
-  always_comb begin
-    nearest_dist = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      nearest[p] = window_match[p] & (hit_dist[p] < window_hit);
-      for (int q = 0; q < PORTS; q++) begin
-        if (q < p) begin
-          nearest[p] = nearest[p] & (~window_match[q] | (hit_dist[p] < hit_dist[q]));
-        end else if (q > p) begin
-          nearest[p] = nearest[p] & (~window_match[q] | (hit_dist[p] <= hit_dist[q]));
-        end
-      end
-      nearest_dist = nearest_dist | ({KEY_W{nearest[p]}} & hit_dist[p]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (take_valid) begin
       window_hit <= take_tmax;
-    end else if (|nearest) begin
-      window_hit <= nearest_dist;
+    end else if (window_near_valid & (window_near < window_hit)) begin
+      window_hit <= window_near;
     end
   end
 
@@ -382,12 +395,11 @@ module mts_context
       window_epoch <= take_epoch;
       window_count <= take_count;
       window_overflow <= take_overflow;
-      count_mask <= mask_below(take_count);
     end
   end
 
   // Emit buffer
-  logic [KEY_W-1:0]    head_key;
+  logic [SORT_KEY_W-1:0] head_key;
   logic [INDEX_W-1:0]  head_index;
   logic [HANDLE_W-1:0] head_handle;
 
@@ -402,8 +414,8 @@ module mts_context
     .load_key    (window_key),
     .load_index  (window_index),
     .load_handle (window_handle),
-    .hit_match   (emit_match),
-    .hit_dist    (hit_dist),
+    .hit_valid   (emit_near_valid),
+    .hit_dist    (emit_near),
     .accept      (emit_accept),
     .any         (emit_any),
     .head_key    (head_key),

@@ -6,7 +6,7 @@ module mts_dispatch
   input  logic                            rst,
 
   input  logic [CONTEXTS-1:0]             emit_valid,
-  input  logic [CONTEXTS-1:0][68:0]       emit_data,
+  input  logic [CONTEXTS-1:0][EMIT_W-1:0] emit_data,
   output logic [CONTEXTS-1:0]             emit_accept,
 
   output logic [PORTS-1:0]                isect_valid,
@@ -18,14 +18,14 @@ module mts_dispatch
   output logic [PORTS-1:0]                hit_valid,
   output logic [PORTS-1:0][SLOT_W-1:0]    hit_slot,
   output logic [PORTS-1:0][EPOCH_W-1:0]   hit_epoch,
-  output logic [PORTS-1:0][KEY_W-1:0]     hit_dist,
+  output logic [PORTS-1:0][DIST_W-1:0]    hit_dist,
+  output logic [PORTS-1:0][PORTS-1:0]     hit_first,
 
   output logic [2:0]                      ev_dispatched
 );
 
   localparam int CONTEXT_W = $clog2(CONTEXTS);
   localparam int RANK_W = $clog2(CONTEXTS + 1);
-  localparam int EMIT_W = 69;
   localparam int OFFER_W = EMIT_W + CONTEXT_W;
 
   // Register the hit returns
@@ -41,7 +41,21 @@ module mts_dispatch
     for (int p = 0; p < PORTS; p++) begin
       hit_slot[p] <= hit_in_data[p][5:0];
       hit_epoch[p] <= hit_in_data[p][7:6];
-      hit_dist[p] <= hit_in_data[p][63:32];
+      hit_dist[p] <= hit_in_data[p][63:64-DIST_W];
+    end
+  end
+
+  // Order the registered hits by distance, ties going to the lower port
+  // The contexts pick their nearest matching hit from this order, so the compares are made once here.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        if (q < p) begin
+          hit_first[p][q] = hit_dist[p] < hit_dist[q];
+        end else begin
+          hit_first[p][q] = hit_dist[p] <= hit_dist[q];
+        end
+      end
     end
   end
 
@@ -136,7 +150,8 @@ module mts_dispatch
   // Format the dispatched candidates
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      isect_data[p] = {24'd0, port_offer[p][68:45], port_offer[p][44:13], 1'b0, port_offer[p][OFFER_W-1:EMIT_W], port_offer[p][12:0]};
+      isect_data[p] = {24'd0, port_offer[p][EMIT_W-1:EMIT_W-HANDLE_W], 1'b0, port_offer[p][EMIT_W-HANDLE_W-1:13], 8'd0,
+                       1'b0, port_offer[p][OFFER_W-1:EMIT_W], port_offer[p][12:0]};
     end
   end
 

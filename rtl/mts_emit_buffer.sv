@@ -10,36 +10,32 @@ module mts_emit_buffer
 
   input  logic                           load,
   input  logic [DEPTH-1:0]               load_valid,
-  input  logic [DEPTH-1:0][KEY_W-1:0]    load_key,
+  input  logic [DEPTH-1:0][SORT_KEY_W-1:0] load_key,
   input  logic [DEPTH-1:0][INDEX_W-1:0]  load_index,
   input  logic [DEPTH-1:0][HANDLE_W-1:0] load_handle,
 
-  input  logic [PORTS-1:0]               hit_match,
-  input  logic [PORTS-1:0][KEY_W-1:0]    hit_dist,
+  input  logic                           hit_valid,
+  input  logic [DIST_W-1:0]              hit_dist,
 
   input  logic                           accept,
   output logic                           any,
-  output logic [KEY_W-1:0]               head_key,
+  output logic [SORT_KEY_W-1:0]          head_key,
   output logic [INDEX_W-1:0]             head_index,
   output logic [HANDLE_W-1:0]            head_handle
 );
 
   logic [DEPTH-1:0]               valid;
   logic [DEPTH-1:0]               head;
-  logic [DEPTH-1:0][KEY_W-1:0]    key;
+  logic [DEPTH-1:0][SORT_KEY_W-1:0] key;
   logic [DEPTH-1:0][INDEX_W-1:0]  index;
   logic [DEPTH-1:0][HANDLE_W-1:0] handle;
 
-  // Compare every hit against every entry
-  logic [DEPTH-1:0][PORTS-1:0] beyond;
-  logic [DEPTH-1:0]            kill;
+  // Compare the nearest matching hit against every entry
+  logic [DEPTH-1:0] kill;
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        beyond[j][p] = hit_match[p] & (key[j] > hit_dist[p]);
-      end
-      kill[j] = |beyond[j];
+      kill[j] = hit_valid & ({1'b0, key[j]} > hit_dist);
     end
   end
 
@@ -68,7 +64,7 @@ module mts_emit_buffer
     head_index = '0;
     head_handle = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      head_key = head_key | ({KEY_W{head[j]}} & key[j]);
+      head_key = head_key | ({SORT_KEY_W{head[j]}} & key[j]);
       head_index = head_index | ({INDEX_W{head[j]}} & index[j]);
       head_handle = head_handle | ({HANDLE_W{head[j]}} & handle[j]);
     end
@@ -77,7 +73,7 @@ module mts_emit_buffer
   // Hold the entries, each behind its own gate
   for (genvar j = 0; j < DEPTH; j++) begin : g_entry
     logic                entry_clk;
-    logic [KEY_W-1:0]    key_q;
+    logic [SORT_KEY_W-1:0] key_q;
     logic [INDEX_W-1:0]  index_q;
     logic [HANDLE_W-1:0] handle_q;
 

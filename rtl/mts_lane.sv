@@ -8,18 +8,23 @@ module mts_lane
   input  logic                in_valid,
   input  logic                in_box_valid,
   input  logic [BOX_W-1:0]    in_box,
-  input  logic [15:0]         in_subtri,
   input  logic [7:0]          in_scale,
-  input  logic [3*RF_W-1:0]   in_s,
-  input  logic [3*RF_W-1:0]   in_o,
   input  logic [3*RF_W-1:0]   in_inv,
-  input  logic [KEY_W-1:0]    in_tmax,
   input  logic [TAG_W-1:0]    in_tag,
+
+  input  logic [2:0][7:0]     align_exponent_a,
+  input  logic [2:0][7:0]     align_exponent_b,
+  input  logic [2:0]          align_zero,
+  input  logic [2:0][31:0]    product,
+  input  logic [2:0]          product_negative,
+  input  logic [2:0]          product_zero,
+  input  logic [23:0]         limit,
+
   output logic                out_valid,
   output logic                out_keep,
   output logic                out_filtered,
-  output logic [KEY_W-1:0]    out_key,
-  output logic [HANDLE_W-1:0] out_handle,
+  output logic [SORT_KEY_W-1:0] out_key,
+  output logic [7:0]          out_box_id,
   output logic [TAG_W-1:0]    out_tag
 );
 
@@ -36,33 +41,19 @@ module mts_lane
   logic [STAGES:1] stage_clk;
   logic [STAGES:1] stage_enable;
 
-  // Carried fields
-  logic [HANDLE_W-1:0] handle1_q;
-  logic [HANDLE_W-1:0] handle2_q;
-  logic [HANDLE_W-1:0] handle3_q;
-  logic [HANDLE_W-1:0] handle4_q;
-  logic [HANDLE_W-1:0] handle5_q;
-  logic [23:0]         limit1_q;
-  logic [23:0]         limit2_q;
-  logic [23:0]         limit3_q;
-  logic [23:0]         limit4_q;
+  // Carried box number
+  logic [7:0] box_id1_q;
+  logic [7:0] box_id2_q;
+  logic [7:0] box_id3_q;
+  logic [7:0] box_id4_q;
+  logic [7:0] box_id5_q;
 
   // Per axis datapath
-  logic [2:0]                  diff_sign_q;
-  logic [2:0][9:0]             diff_exponent_q;
-  logic [2:0][20:0]            diff_magnitude_q;
-  logic [2:0]                  diff_up_q;
   logic [2:0]                  step_sign_q;
   logic [2:0]                  step_zero_q;
   logic [2:0][9:0]             step_exponent_q;
   logic [2:0][23:0]            step_magnitude_q;
-  logic [2:0][RF_W-1:0]        inverse1_q;
-  logic [2:0][RF_W-1:0]        diff_q;
   logic [2:0][RF_W-1:0]        step_q;
-  logic [2:0][RF_W-1:0]        inverse2_q;
-  logic [2:0][31:0]            product_q;
-  logic [2:0]                  product_negative_q;
-  logic [2:0]                  product_zero_q;
   logic [2:0]                  product_high_q;
   logic [2:0]                  product_top_q;
   logic [2:0]                  product_low_q;
@@ -77,18 +68,11 @@ module mts_lane
   logic [22:0]                 distance_q;
 
   // Combinational results
-  logic [2:0]                  diff_sign;
-  logic [2:0][9:0]             diff_exponent;
-  logic [2:0][20:0]            diff_magnitude;
   logic [2:0]                  step_sign;
   logic [2:0]                  step_zero;
   logic [2:0][9:0]             step_exponent;
   logic [2:0][23:0]            step_magnitude;
-  logic [2:0][RF_W-1:0]        diff;
   logic [2:0][RF_W-1:0]        step;
-  logic [2:0][31:0]            product;
-  logic [2:0]                  product_negative;
-  logic [2:0]                  product_zero;
   logic [2:0]                  product_high;
   logic [2:0]                  product_top;
   logic [2:0]                  product_low;
@@ -129,56 +113,39 @@ module mts_lane
     end
   end
 
-  // Carry the handle and the hit distance limit
-  // Only bits 31:8 of tmax matter, because a key has its low byte clear.
+  // Carry the box number
   always_ff @(posedge stage_clk[1]) begin
-    handle1_q <= {in_subtri, in_box[7:0]};
-    limit1_q <= in_tmax[31:8];
+    box_id1_q <= in_box[7:0];
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    handle2_q <= handle1_q;
-    limit2_q <= limit1_q;
+    box_id2_q <= box_id1_q;
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    handle3_q <= handle2_q;
-    limit3_q <= limit2_q;
+    box_id3_q <= box_id2_q;
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    handle4_q <= handle3_q;
-    limit4_q <= limit3_q;
+    box_id4_q <= box_id3_q;
   end
 
   always_ff @(posedge stage_clk[5]) begin
-    handle5_q <= handle4_q;
+    box_id5_q <= box_id4_q;
   end
 
   for (genvar a = 0; a < 3; a++) begin : g_axis
 
-    logic [RF_W-1:0] origin;
-    logic [RF_W-1:0] start;
     logic [RF_W-1:0] inverse;
     logic            inverse_negative;
     logic [7:0]      count_base;
 
-    assign start = in_s[a*RF_W +: RF_W];
-    assign origin = in_o[a*RF_W +: RF_W];
     assign inverse = in_inv[a*RF_W +: RF_W];
     assign inverse_negative = inverse[RF_W-1];
 
-    // Stage 1: pick the box face, align s - o, multiply q by the scaled inverse
+    // Stage 1: pick the box face, multiply q by the scaled inverse
     // The exit face is qmax + 1, whose increment is left to the multiplier.
     assign count_base = inverse_negative ? in_box[32 + 8*a +: 8] : in_box[8 + 8*a +: 8];
-
-    mts_rf_add_align u_diff_align (
-      .a         (start),
-      .b         ({~origin[RF_W-1], origin[RF_W-2:0]}),
-      .sign      (diff_sign[a]),
-      .exponent  (diff_exponent[a]),
-      .magnitude (diff_magnitude[a])
-    );
 
     mts_rf_int_mul u_step_mul (
       .count_base      (count_base),
@@ -192,29 +159,13 @@ module mts_lane
     );
 
     always_ff @(posedge stage_clk[1]) begin
-      diff_sign_q[a] <= diff_sign[a];
-      diff_exponent_q[a] <= diff_exponent[a];
-      diff_magnitude_q[a] <= diff_magnitude[a];
-      diff_up_q[a] <= inverse_negative;
       step_sign_q[a] <= step_sign[a];
       step_zero_q[a] <= step_zero[a];
       step_exponent_q[a] <= step_exponent[a];
       step_magnitude_q[a] <= step_magnitude[a];
-      inverse1_q[a] <= inverse;
     end
 
-    // Stage 2: round d outward and C down
-    mts_rf_round #(
-      .WIDTH (21)
-    ) u_diff_round (
-      .sign      (diff_sign_q[a]),
-      .round_up  (diff_up_q[a]),
-      .zero      (1'b0),
-      .exponent  (diff_exponent_q[a]),
-      .magnitude (diff_magnitude_q[a]),
-      .result    (diff[a])
-    );
-
+    // Stage 2: round C down
     mts_rf_round #(
       .WIDTH (24)
     ) u_step_round (
@@ -227,24 +178,14 @@ module mts_lane
     );
 
     always_ff @(posedge stage_clk[2]) begin
-      diff_q[a] <= diff[a];
       step_q[a] <= step[a];
-      inverse2_q[a] <= inverse1_q[a];
     end
 
-    // Stage 3: multiply d by the inverse, align C to the product frame
-    mts_rf_mul u_slope_mul (
-      .a       (diff_q[a]),
-      .b       (inverse2_q[a]),
-      .sign    (product_negative[a]),
-      .zero    (product_zero[a]),
-      .product (product[a])
-    );
-
+    // Stage 3: align C to the frame of the shared product d x inverse
     mts_slab_align u_slab_align (
-      .product_exponent_a (diff_q[a][22:15]),
-      .product_exponent_b (inverse2_q[a][22:15]),
-      .product_zero       (product_zero[a]),
+      .product_exponent_a (align_exponent_a[a]),
+      .product_exponent_b (align_exponent_b[a]),
+      .product_zero       (align_zero[a]),
       .addend             (step_q[a]),
       .product_high       (product_high[a]),
       .product_top        (product_top[a]),
@@ -257,9 +198,6 @@ module mts_lane
     );
 
     always_ff @(posedge stage_clk[3]) begin
-      product_q[a] <= product[a];
-      product_negative_q[a] <= product_negative[a];
-      product_zero_q[a] <= product_zero[a];
       product_high_q[a] <= product_high[a];
       product_top_q[a] <= product_top[a];
       product_low_q[a] <= product_low[a];
@@ -272,9 +210,9 @@ module mts_lane
 
     // Stage 4: round A down and add C
     mts_slab_add u_slab_add (
-      .product          (product_q[a]),
-      .product_negative (product_negative_q[a]),
-      .product_zero     (product_zero_q[a]),
+      .product          (product[a]),
+      .product_negative (product_negative[a]),
+      .product_zero     (product_zero[a]),
       .product_high     (product_high_q[a]),
       .product_top      (product_top_q[a]),
       .product_low      (product_low_q[a]),
@@ -305,7 +243,7 @@ module mts_lane
       .result    (slab[a])
     );
 
-    assign below[a] = (limit4_q[23] == 1'b1) | (slab[a][22:0] <= limit4_q[22:0]);
+    assign below[a] = (limit[23] == 1'b1) | (slab[a][22:0] <= limit[22:0]);
 
   end
 
@@ -341,8 +279,8 @@ module mts_lane
   assign out_valid = valid_q[STAGES];
   assign out_keep = keep_q;
   assign out_filtered = filtered_q;
-  assign out_key = {1'b0, distance_q, 8'd0};
-  assign out_handle = handle5_q;
+  assign out_key = distance_q;
+  assign out_box_id = box_id5_q;
   assign out_tag = tag_q[STAGES];
 
 endmodule

@@ -11,9 +11,18 @@ package mts_pkg;
   localparam int PORTS = 4;
   localparam int BANKS = 8;
   localparam int KEY_W = 32;
+
+  // Bits of a key and of a distance that can decide a compare
+  // A key has bit 31 and its low byte clear, so key > d and d < key depend only on key[30:8] and d[31:8].
+  localparam int SORT_KEY_W = 23;
+  localparam int DIST_W = 24;
+
   localparam int HANDLE_W = 24;
   localparam int RF_W = 24;
   localparam int BOX_W = 56;
+
+  // Emitted entry: {handle, key[30:8], index, epoch, slot}
+  localparam int EMIT_W = HANDLE_W + SORT_KEY_W + INDEX_W + EPOCH_W + SLOT_W;
 
   // Beat tag carried through the lanes: {drop, last, first, epoch, slot}
   localparam int TAG_W = 11;

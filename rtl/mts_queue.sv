@@ -9,7 +9,7 @@ module mts_queue
   input  logic                                   in_valid,
   input  logic [TAG_W-1:0]                       in_tag,
   input  logic [1:0]                             in_keep,
-  input  logic [1:0][KEY_W-1:0]                  in_key,
+  input  logic [1:0][SORT_KEY_W-1:0]             in_key,
   input  logic [1:0][HANDLE_W-1:0]               in_handle,
 
   output logic                                   complete_valid,
@@ -23,7 +23,7 @@ module mts_queue
   output logic [CONTEXTS-1:0][1:0][INDEX_W-1:0]  grant_index,
   output logic [CONTEXTS-1:0][1:0]               rd_valid,
   output logic [CONTEXTS-1:0][1:0][INDEX_W-1:0]  rd_index,
-  output logic [CONTEXTS-1:0][1:0][KEY_W-1:0]    rd_key,
+  output logic [CONTEXTS-1:0][1:0][SORT_KEY_W-1:0] rd_key,
   output logic [CONTEXTS-1:0][1:0][HANDLE_W-1:0] rd_handle,
 
   output logic [1:0]                             ev_entries,
@@ -34,6 +34,17 @@ module mts_queue
   localparam int BANK_W = $clog2(BANKS);
   localparam int ENTRY_W = KEY_W + HANDLE_W;
   localparam int PARITY_W = ENTRY_W / 8;
+  localparam int STORE_W = PARITY_W - 1 + HANDLE_W + SORT_KEY_W;
+
+  // Keep the word bits that can be nonzero
+  // A key has bit 31 and its low byte clear, so byte 0, its parity bit and the spare bit are zero.
+  function automatic logic [STORE_W-1:0] pack_word(input logic [63:0] word);
+    return {word[62:57], word[55:32], word[30:8]};
+  endfunction
+
+  function automatic logic [63:0] unpack_word(input logic [STORE_W-1:0] bits);
+    return {1'b0, bits[52:47], 1'b0, bits[46:23], 1'b0, bits[22:0], 8'd0};
+  endfunction
 
   // Split the beat tag
   logic              tag_drop;
@@ -95,7 +106,7 @@ module mts_queue
       entry_bank[k] = entry_index[k][BANK_W-1:0] + tag_slot[BANK_W-1:0];
       entry_select[k] = {BANKS{store[k]}} & (BANKS'(1) << entry_bank[k]);
       entry_row[k] = {tag_slot, entry_index[k][INDEX_W-1:BANK_W]};
-      entry_data[k] = {in_handle[k], in_key[k]};
+      entry_data[k] = {in_handle[k], 1'b0, in_key[k], 8'd0};
       for (int i = 0; i < PARITY_W; i++) begin
         entry_parity[k][i] = ^entry_data[k][8 * i +: 8];
       end
@@ -125,16 +136,16 @@ module mts_queue
       .gclk        (write_clk[k])
     );
 
-    logic [7:0]  row;
-    logic [63:0] word;
+    logic [7:0]         row;
+    logic [STORE_W-1:0] word;
 
     always_ff @(posedge write_clk[k]) begin
       row <= entry_row[k];
-      word <= entry_word[k];
+      word <= pack_word(entry_word[k]);
     end
 
     assign write_row[k] = row;
-    assign write_word[k] = word;
+    assign write_word[k] = unpack_word(word);
   end
 
   // Count stored and dropped entries
@@ -242,13 +253,13 @@ module mts_queue
       .gclk        (bank_clk[b])
     );
 
-    logic [63:0] wdata;
+    logic [STORE_W-1:0] wdata;
 
     always_ff @(posedge bank_clk[b]) begin
-      wdata <= access_word[b];
+      wdata <= pack_word(access_word[b]);
     end
 
-    assign bank_wdata[b] = wdata;
+    assign bank_wdata[b] = unpack_word(wdata);
   end
 
   // Queue banks
@@ -456,13 +467,13 @@ module mts_queue
         .gclk        (input_clk[c][k])
       );
 
-      logic [INDEX_W-1:0]  index;
-      logic [KEY_W-1:0]    key;
-      logic [HANDLE_W-1:0] handle;
+      logic [INDEX_W-1:0]    index;
+      logic [SORT_KEY_W-1:0] key;
+      logic [HANDLE_W-1:0]   handle;
 
       always_ff @(posedge input_clk[c][k]) begin
         index <= staged_index[c][k];
-        key <= cross_data[c][k][KEY_W-1:0];
+        key <= cross_data[c][k][KEY_W-2:KEY_W-1-SORT_KEY_W];
         handle <= cross_data[c][k][ENTRY_W-1:KEY_W];
       end
 

@@ -29,7 +29,7 @@ module mts_ray_ctrl
   output logic [EPOCH_W-1:0]             take_epoch,
   output logic [COUNT_W-1:0]             take_count,
   output logic                           take_overflow,
-  output logic [KEY_W-1:0]               take_tmax,
+  output logic [DIST_W-1:0]              take_tmax,
   input  logic [CONTEXTS-1:0]            ret_valid,
   input  logic [CONTEXTS-1:0][15:0]      ret_data,
   output logic [CONTEXTS-1:0]            ret_accept,
@@ -412,7 +412,7 @@ module mts_ray_ctrl
     take_epoch <= ray_state_data[EPOCH_LSB+:EPOCH_W];
     take_count <= ray_state_data[COUNT_LSB+:COUNT_W];
     take_overflow <= ray_state_data[OVERFLOW_BIT];
-    take_tmax <= ray_state_data[KEY_W-1:0];
+    take_tmax <= ray_state_data[KEY_W-1:KEY_W-DIST_W];
   end
 
   assign take_valid = take_valid_q;

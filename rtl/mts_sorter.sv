@@ -101,7 +101,7 @@ module mts_sorter
   logic [EPOCH_W-1:0]              take_epoch;
   logic [COUNT_W-1:0]              take_count;
   logic                            take_overflow;
-  logic [KEY_W-1:0]                take_tmax;
+  logic [DIST_W-1:0]               take_tmax;
   logic [CONTEXTS-1:0]             ret_valid;
   logic [CONTEXTS-1:0][15:0]       ret_data;
   logic [CONTEXTS-1:0]             ret_accept;
@@ -194,57 +194,98 @@ module mts_sorter
     .ev_beat_dropped    (ev_beat_dropped)
   );
 
+  // Slope stage shared by both lanes
+  logic [2:0][7:0]  align_exponent_a;
+  logic [2:0][7:0]  align_exponent_b;
+  logic [2:0]       align_zero;
+  logic [2:0][31:0] product;
+  logic [2:0]       product_negative;
+  logic [2:0]       product_zero;
+  logic [23:0]      limit;
+  logic [15:0]      entry_subtri;
+
+  mts_slope u_slope (
+    .clk              (clk_group[0]),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .in_valid         (lane_valid),
+    .in_subtri        (lane_subtri),
+    .in_s             (lane_s),
+    .in_o             (lane_o),
+    .in_inv           (lane_inv),
+    .in_tmax          (lane_tmax),
+    .align_exponent_a (align_exponent_a),
+    .align_exponent_b (align_exponent_b),
+    .align_zero       (align_zero),
+    .product          (product),
+    .product_negative (product_negative),
+    .product_zero     (product_zero),
+    .limit            (limit),
+    .subtri           (entry_subtri)
+  );
+
   // Entry lanes
   logic [1:0]                 entry_valid;
   logic [1:0]                 entry_keep;
   logic [1:0]                 entry_filtered;
-  logic [1:0][KEY_W-1:0]      entry_key;
+  logic [1:0][SORT_KEY_W-1:0] entry_key;
+  logic [1:0][7:0]            entry_box_id;
   logic [1:0][HANDLE_W-1:0]   entry_handle;
   logic [1:0][TAG_W-1:0]      entry_tag;
 
   mts_lane u_lane0 (
-    .clk          (clk_group[0]),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .in_valid     (lane_valid),
-    .in_box_valid (lane_box_valid[0]),
-    .in_box       (lane_box[0]),
-    .in_subtri    (lane_subtri),
-    .in_scale     (lane_scale),
-    .in_s         (lane_s),
-    .in_o         (lane_o),
-    .in_inv       (lane_inv),
-    .in_tmax      (lane_tmax),
-    .in_tag       (lane_tag),
-    .out_valid    (entry_valid[0]),
-    .out_keep     (entry_keep[0]),
-    .out_filtered (entry_filtered[0]),
-    .out_key      (entry_key[0]),
-    .out_handle   (entry_handle[0]),
-    .out_tag      (entry_tag[0])
+    .clk              (clk_group[0]),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .in_valid         (lane_valid),
+    .in_box_valid     (lane_box_valid[0]),
+    .in_box           (lane_box[0]),
+    .in_scale         (lane_scale),
+    .in_inv           (lane_inv),
+    .in_tag           (lane_tag),
+    .align_exponent_a (align_exponent_a),
+    .align_exponent_b (align_exponent_b),
+    .align_zero       (align_zero),
+    .product          (product),
+    .product_negative (product_negative),
+    .product_zero     (product_zero),
+    .limit            (limit),
+    .out_valid        (entry_valid[0]),
+    .out_keep         (entry_keep[0]),
+    .out_filtered     (entry_filtered[0]),
+    .out_key          (entry_key[0]),
+    .out_box_id       (entry_box_id[0]),
+    .out_tag          (entry_tag[0])
   );
 
   mts_lane u_lane1 (
-    .clk          (clk_group[1]),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .in_valid     (lane_valid),
-    .in_box_valid (lane_box_valid[1]),
-    .in_box       (lane_box[1]),
-    .in_subtri    (lane_subtri),
-    .in_scale     (lane_scale),
-    .in_s         (lane_s),
-    .in_o         (lane_o),
-    .in_inv       (lane_inv),
-    .in_tmax      (lane_tmax),
-    .in_tag       (lane_tag),
-    .out_valid    (entry_valid[1]),
-    .out_keep     (entry_keep[1]),
-    .out_filtered (entry_filtered[1]),
-    .out_key      (entry_key[1]),
-    .out_handle   (entry_handle[1]),
-    .out_tag      (entry_tag[1])
+    .clk              (clk_group[1]),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .in_valid         (lane_valid),
+    .in_box_valid     (lane_box_valid[1]),
+    .in_box           (lane_box[1]),
+    .in_scale         (lane_scale),
+    .in_inv           (lane_inv),
+    .in_tag           (lane_tag),
+    .align_exponent_a (align_exponent_a),
+    .align_exponent_b (align_exponent_b),
+    .align_zero       (align_zero),
+    .product          (product),
+    .product_negative (product_negative),
+    .product_zero     (product_zero),
+    .limit            (limit),
+    .out_valid        (entry_valid[1]),
+    .out_keep         (entry_keep[1]),
+    .out_filtered     (entry_filtered[1]),
+    .out_key          (entry_key[1]),
+    .out_box_id       (entry_box_id[1]),
+    .out_tag          (entry_tag[1])
   );
+
+  // Form each entry's handle from the subtriangle header and the box number
+  assign entry_handle[0] = {entry_subtri, entry_box_id[0]};
+  assign entry_handle[1] = {entry_subtri, entry_box_id[1]};
 
   // Queue store
   logic [CONTEXTS-1:0][ENTRIES-1:0]            read_want;
@@ -253,7 +294,7 @@ module mts_sorter
   logic [CONTEXTS-1:0][1:0][INDEX_W-1:0]       grant_index;
   logic [CONTEXTS-1:0][1:0]                    rd_valid;
   logic [CONTEXTS-1:0][1:0][INDEX_W-1:0]       rd_index;
-  logic [CONTEXTS-1:0][1:0][KEY_W-1:0]         rd_key;
+  logic [CONTEXTS-1:0][1:0][SORT_KEY_W-1:0]    rd_key;
   logic [CONTEXTS-1:0][1:0][HANDLE_W-1:0]      rd_handle;
   logic [1:0]                                  ev_entries;
   logic [1:0]                                  ev_overflow;
@@ -287,12 +328,13 @@ module mts_sorter
 
   // Dispatch and east-edge hit registers
   logic [CONTEXTS-1:0]                 emit_valid;
-  logic [CONTEXTS-1:0][68:0]           emit_data;
+  logic [CONTEXTS-1:0][EMIT_W-1:0]    emit_data;
   logic [CONTEXTS-1:0]                 emit_accept;
   logic [PORTS-1:0]                    hit_valid;
   logic [PORTS-1:0][SLOT_W-1:0]        hit_slot;
   logic [PORTS-1:0][EPOCH_W-1:0]       hit_epoch;
-  logic [PORTS-1:0][KEY_W-1:0]         hit_dist;
+  logic [PORTS-1:0][DIST_W-1:0]        hit_dist;
+  logic [PORTS-1:0][PORTS-1:0]         hit_first;
   logic [CONTEXTS-1:0][PORTS-1:0]      hit_match;
   logic [PORTS-1:0]                    hit_taken;
   logic [PORTS-1:0]                    isect_valid;
@@ -322,6 +364,7 @@ module mts_sorter
     .hit_slot      (hit_slot),
     .hit_epoch     (hit_epoch),
     .hit_dist      (hit_dist),
+    .hit_first     (hit_first),
     .ev_dispatched (ev_dispatched)
   );
 
@@ -354,6 +397,7 @@ module mts_sorter
       .hit_slot      (hit_slot),
       .hit_epoch     (hit_epoch),
       .hit_dist      (hit_dist),
+      .hit_first     (hit_first),
       .hit_match     (hit_match[c]),
       .emit_valid    (emit_valid[c]),
       .emit_data     (emit_data[c]),

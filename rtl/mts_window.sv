@@ -10,32 +10,27 @@ module mts_window
 
   input  logic                           clear,
   input  logic [1:0]                     insert_valid,
-  input  logic [1:0][KEY_W-1:0]          insert_key,
+  input  logic [1:0][SORT_KEY_W-1:0]     insert_key,
   input  logic [1:0][INDEX_W-1:0]        insert_index,
   input  logic [1:0][HANDLE_W-1:0]       insert_handle,
 
-  input  logic [PORTS-1:0]               hit_match,
-  input  logic [PORTS-1:0][KEY_W-1:0]    hit_dist,
+  input  logic                           hit_valid,
+  input  logic [DIST_W-1:0]              hit_dist,
 
   output logic [DEPTH-1:0]               valid,
   output logic [DEPTH-1:0]               kill,
-  output logic [DEPTH-1:0][KEY_W-1:0]    key,
+  output logic [DEPTH-1:0][SORT_KEY_W-1:0] key,
   output logic [DEPTH-1:0][INDEX_W-1:0]  index,
   output logic [DEPTH-1:0][HANDLE_W-1:0] handle,
   output logic                           evict
 );
 
-  localparam int ORDER_W = KEY_W + INDEX_W;
+  localparam int ORDER_W = SORT_KEY_W + INDEX_W;
 
-  // Compare every hit against every entry
-  logic [DEPTH-1:0][PORTS-1:0] beyond;
-
+  // Compare the nearest matching hit against every entry
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        beyond[j][p] = hit_match[p] & (key[j] > hit_dist[p]);
-      end
-      kill[j] = valid[j] & (|beyond[j]);
+      kill[j] = valid[j] & hit_valid & ({1'b0, key[j]} > hit_dist);
     end
   end
 
@@ -65,10 +60,10 @@ module mts_window
   // Order the two inserts
   logic [DEPTH-1:0]    ahead_low;
   logic [DEPTH-1:0]    ahead_high;
-  logic [KEY_W-1:0]    low_key;
+  logic [SORT_KEY_W-1:0] low_key;
   logic [INDEX_W-1:0]  low_index;
   logic [HANDLE_W-1:0] low_handle;
-  logic [KEY_W-1:0]    high_key;
+  logic [SORT_KEY_W-1:0] high_key;
   logic [INDEX_W-1:0]  high_index;
   logic [HANDLE_W-1:0] high_handle;
 
@@ -113,16 +108,16 @@ module mts_window
 
   // Build the next contents
   logic [DEPTH-1:0]               next_valid;
-  logic [DEPTH-1:0][KEY_W-1:0]    next_key;
+  logic [DEPTH-1:0][SORT_KEY_W-1:0] next_key;
   logic [DEPTH-1:0][INDEX_W-1:0]  next_index;
   logic [DEPTH-1:0][HANDLE_W-1:0] next_handle;
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       next_valid[j] = (take_keep[j] & survive[j]) | take_low[j] | take_high[j];
-      next_key[j] = ({KEY_W{take_keep[j]}} & key[j])
-                  | ({KEY_W{take_low[j]}} & low_key)
-                  | ({KEY_W{take_high[j]}} & high_key);
+      next_key[j] = ({SORT_KEY_W{take_keep[j]}} & key[j])
+                  | ({SORT_KEY_W{take_low[j]}} & low_key)
+                  | ({SORT_KEY_W{take_high[j]}} & high_key);
       next_index[j] = ({INDEX_W{take_keep[j]}} & index[j])
                     | ({INDEX_W{take_low[j]}} & low_index)
                     | ({INDEX_W{take_high[j]}} & high_index);
@@ -131,13 +126,13 @@ module mts_window
                      | ({HANDLE_W{take_high[j]}} & high_handle);
       if (j >= 1) begin
         next_valid[j] = next_valid[j] | (take_shift1[j] & survive[j-1]);
-        next_key[j] = next_key[j] | ({KEY_W{take_shift1[j]}} & key[j-1]);
+        next_key[j] = next_key[j] | ({SORT_KEY_W{take_shift1[j]}} & key[j-1]);
         next_index[j] = next_index[j] | ({INDEX_W{take_shift1[j]}} & index[j-1]);
         next_handle[j] = next_handle[j] | ({HANDLE_W{take_shift1[j]}} & handle[j-1]);
       end
       if (j >= 2) begin
         next_valid[j] = next_valid[j] | (take_shift2[j] & survive[j-2]);
-        next_key[j] = next_key[j] | ({KEY_W{take_shift2[j]}} & key[j-2]);
+        next_key[j] = next_key[j] | ({SORT_KEY_W{take_shift2[j]}} & key[j-2]);
         next_index[j] = next_index[j] | ({INDEX_W{take_shift2[j]}} & index[j-2]);
         next_handle[j] = next_handle[j] | ({HANDLE_W{take_shift2[j]}} & handle[j-2]);
       end
@@ -161,7 +156,7 @@ module mts_window
   // Hold the entries, each behind its own gate
   for (genvar j = 0; j < DEPTH; j++) begin : g_entry
     logic                entry_clk;
-    logic [KEY_W-1:0]    key_q;
+    logic [SORT_KEY_W-1:0] key_q;
     logic [INDEX_W-1:0]  index_q;
     logic [HANDLE_W-1:0] handle_q;
 

@@ -75,6 +75,30 @@ names = [
 reason = "the triangle handle of each hit return, which the interface passes to the sorter unused"
 
 [[allow]]
+what = "unread_input"
+names = [
+  "hit0_data[32]", "hit0_data[33]", "hit0_data[34]", "hit0_data[35]", "hit0_data[36]", "hit0_data[37]",
+  "hit0_data[38]", "hit0_data[39]", "hit1_data[32]", "hit1_data[33]", "hit1_data[34]", "hit1_data[35]",
+  "hit1_data[36]", "hit1_data[37]", "hit1_data[38]", "hit1_data[39]", "hit2_data[32]", "hit2_data[33]",
+  "hit2_data[34]", "hit2_data[35]", "hit2_data[36]", "hit2_data[37]", "hit2_data[38]", "hit2_data[39]",
+  "hit3_data[32]", "hit3_data[33]", "hit3_data[34]", "hit3_data[35]", "hit3_data[36]", "hit3_data[37]",
+  "hit3_data[38]", "hit3_data[39]",
+]
+reason = "the low byte of each hit distance, which cannot decide a compare with a key, because every key has its low byte clear"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "isect0_data[16]", "isect0_data[17]", "isect0_data[18]", "isect0_data[19]", "isect0_data[20]", "isect0_data[21]",
+  "isect0_data[22]", "isect0_data[23]", "isect0_data[47]", "isect1_data[16]", "isect1_data[17]", "isect1_data[18]",
+  "isect1_data[19]", "isect1_data[20]", "isect1_data[21]", "isect1_data[22]", "isect1_data[23]", "isect1_data[47]",
+  "isect2_data[16]", "isect2_data[17]", "isect2_data[18]", "isect2_data[19]", "isect2_data[20]", "isect2_data[21]",
+  "isect2_data[22]", "isect2_data[23]", "isect2_data[47]", "isect3_data[16]", "isect3_data[17]", "isect3_data[18]",
+  "isect3_data[19]", "isect3_data[20]", "isect3_data[21]", "isect3_data[22]", "isect3_data[23]", "isect3_data[47]",
+]
+reason = "bit 31 and the low byte of the ordered key, which are 0 for every key"
+
+[[allow]]
 what = "constant_output"
 names = [
   "isect0_data[15]", "isect0_data[72]", "isect0_data[73]", "isect0_data[74]", "isect0_data[75]", "isect0_data[76]",
