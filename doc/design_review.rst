@@ -210,3 +210,155 @@ outcomes follow.
      - Fixed. A ray retires early only when the hit distance is strictly
        less than the threshold's key.
      - multipass
+
+Review of the area recovery
+---------------------------
+
+The changes of release 1.1 (nearest-hit compare, narrowed keys and
+distances, the shared slope stage, and the decode of the count mask) were
+reviewed before their RTL was written, in the same way, by a reviewer who
+had no part in them and read only the requirements, the specification and
+the proposed change. The cases below were worked by hand. Two faults were
+fixed in the change before the RTL was written, and one finding changed
+the RTL after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - A1
+     - A hit arrives in the cycle that two entries return and the abort is
+       decided. Hits 0x40900040 and 0x40900080 for the window's ray, returns
+       0x40900000 and 0x40A00000, threshold 0x40800000. Both designs insert
+       the first return, reject the second, keep the held distance at bits
+       0x409000 and do not abort. With a hit at 0x407FFFFF both abort in the
+       same cycle.
+     - none
+     - No fault.
+     - hits, multipass
+   * - A2
+     - Two hits with equal distances, hits that differ only in the low
+       byte, the window and the emit buffer holding different rays, a stale
+       epoch, and a hit equal to a key. Each gives the same invalidations,
+       inserts and held distance as before. A hit that matches nothing must
+       invalidate nothing, although the select then gives 0.
+     - none
+     - No fault. Invalidation, rejection and the held-distance update all
+       require a matching hit.
+     - hits
+   * - A3
+     - Compare count. Each context had 76 compares of 32 bits. The change
+       as reviewed gave 19 of 24 bits. The first synthesis put the select in
+       series with the returned entries' compare, on the insert path, which
+       missed by 327 ps at synthesis.
+     - none
+     - The returned entries compare against each hit again, in parallel
+       with the slot match, which gives 27 compares per context and a worst
+       synthesis slack of -172 ps on an unchanged path.
+     - synthesis report, placement timing
+   * - A4
+     - The hit path gains the slot match and select ahead of the entry
+       compare, but a hit distance bit drives about 20 loads instead of 93.
+     - none
+     - No fault. The budget row for the hit path now names the select.
+     - placement and sign-off timing
+   * - A5
+     - The change put the pairwise hit compares ahead of the hit
+       registers, which breaks the rule that every data input is registered
+       next to its pin and adds an unbudgeted path from ``hit<n>_data``.
+     - medium
+     - Fixed before the RTL was written. The order is computed from the
+       registered hits in the compare cycle.
+     - port budget check in sign-off, hits
+   * - A6
+     - Rays of 9, 20 and 32 entries with hits between passes, including a
+       hit whose high bits equal the threshold key's.
+     - none
+     - No fault. The {key, index} order keeps its sense, since both sides
+       lose the same constant bits.
+     - multipass, hits
+   * - A7
+     - With the context input registers narrowed, a parity fault in key
+       bit 0 would not be counted if the check sat behind them.
+     - medium
+     - Settled. Parity is checked on the full staged word beside the bank,
+       before the context input registers, as before. The specification now
+       says where.
+     - errors
+   * - A8
+     - Tying the parity bit of byte 0 is correct only if byte 0 holds key
+       bits 7:0.
+     - low
+     - The specification gives the bank word's bit layout.
+     - workload (no parity fault counted)
+   * - A9
+     - A parity fault in key bit 31 or in bits 7:0 changed the order or the
+       dispatched key before, and now changes only the count.
+     - low
+     - Accepted. The interface defines only the count, and the
+       specification states the effect. No bench run can place a fault
+       inside a bank, so this case is not simulated.
+     - not covered
+   * - A10
+     - Two lane writes and four contexts reading in one cycle.
+     - none
+     - No fault. Arbitration and latency do not depend on the key width.
+     - backpressure, workload
+   * - A11
+     - Held distance and threshold differing only in the low byte, and a
+       maximum distance with bit 31 set or a nonzero low byte.
+     - none
+     - No fault. Reason and latency of the retire are unchanged.
+     - hits, multipass
+   * - A12
+     - A core reset alone while a beat is in the slope stage and in lanes
+       of two clock groups, and a beat in the first cycle after the reset.
+     - none
+     - No fault. The slope stage holds only data behind its reset valid
+       pipeline. It is given clock group 0 in the units table.
+     - core_reset
+   * - A13
+     - A ring reset alone, and a register read in flight.
+     - none
+     - No fault.
+     - ring_reset
+   * - A14
+     - A beat with box 0 invalid and box 1 valid after a beat with another
+       ``s``. A slope stage loaded by lane 0's box valid would give lane 1
+       the previous beat's terms.
+     - medium
+     - Fixed before the RTL was written. The slope stage loads on every
+       valid beat.
+     - lanes
+   * - A15
+     - The last beat of one ray followed by the first beat of the next, with
+       opposite signs of the inverse direction.
+     - none
+     - No fault. Both lanes take the shared terms of their own beat, and the
+       alignment uses the shared stage 2 registers as before.
+     - lanes, workload
+   * - A16
+     - The rule that a candidate beyond a hit leaves a port within 5 cycles.
+     - none
+     - No fault. No register was added on the hit path.
+     - every run
+   * - A17
+     - Negative, zero, infinite and NaN-like distances. The narrowed forms
+       hold for ``key > d`` and ``d < key`` only. ``key < d`` fails for key
+       0x41200000 against 0x41200080.
+     - none
+     - No fault. Every compare of a key with a distance is written in one
+       of the two safe forms.
+     - hits, lanes
+   * - A18
+     - The decode of the count mask is exact only if the register had no
+       lag behind ``window_count``. Unmapped register addresses must read 0.
+     - none
+     - No fault. Both were loaded by the same take. The counter select is
+       now in range and unmapped addresses read 0.
+     - every run, ring, errors

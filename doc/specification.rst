@@ -39,12 +39,21 @@ port to the queue banks the pipeline is two candidates wide.
        words once per ray, at its first beat, keeping them for the rest of
        the ray.
      - 2
+   * - ``u_slope``
+     - ``mts_slope``
+     - group 0
+     - Computes the terms of the beat that do not depend on the box, once
+       for both lanes: ``s - o`` with its outward rounding and its product
+       with the inverse direction. Carries the ray's maximum distance and
+       the subtriangle header beside them.
+     - 5, fixed
    * - ``u_lane0``, ``u_lane1``
      - ``mts_lane``
      - group 0, 1
-     - Dequantizes one box, computes its entry distance and key, and drops
-       the candidate if the key is beyond the ray's maximum distance.
-     - 4 or 5, fixed
+     - Dequantizes one box, adds its face term to the shared slope terms,
+       forms the entry distance and key, and drops the candidate if the
+       key is beyond the ray's maximum distance.
+     - 5, fixed
    * - ``u_queue``
      - ``mts_queue``
      - group 1
@@ -122,6 +131,17 @@ interface, Entry distance). A lane drops a candidate whose key is greater
 than the ray's maximum distance from the setup. Hits are not seen by the
 lanes, because a ray gets hits only once its filling has ended.
 
+The first product depends only on the beat and the ray, never on the box,
+so it is computed once per beat in the shared slope stage (``u_slope``).
+There, stage 1 aligns ``s - o``, stage 2 rounds it outward, and stage 3
+multiplies it by the inverse direction. Each lane computes the face term of
+its own box in stages 1 and 2, aligns it to the frame of the shared product
+in stage 3 from the shared stage 2 registers, adds the shared product in
+stage 4, and rounds, takes the largest axis and compares with the maximum
+distance in stage 5. The shared stage loads on every valid beat, whichever
+of its boxes are valid, so both lanes always see the terms of their own
+beat.
+
 Queue store
 -----------
 
@@ -137,7 +157,24 @@ register and restarts it at the ray's first beat. Box 0 of a beat takes the
 next index before box 1. A candidate that would be the 33rd entry or later
 is dropped and counted, and the ray is marked overflowed. Each entry word
 holds the key, the handle and an even parity bit for each of its seven data
-bytes. An entry read with a parity fault is counted.
+bytes.
+
+=======  ==================================================
+Bits     Field
+=======  ==================================================
+31:0     key (bit 31 and bits 7:0 are always 0)
+55:32    handle
+62:56    even parity of bytes 0 to 6 (bit 56 covers bits 7:0)
+63       spare, written 0
+=======  ==================================================
+
+The write registers keep only the bits that can be nonzero, and the macro
+pins of the constant bits are tied to 0. The read side stages all 63 used
+bits beside the bank and checks every byte's parity there, before the
+context input registers. An entry read with a parity fault is counted and
+still delivered. A context keeps only key bits 30:8, so a fault in key bit
+31 or in bits 7:0 changes the count but not the order or the dispatched
+key.
 
 A bank has one port, and the eight banks carry at most eight accesses per
 cycle. Writes come first. The contexts share the remaining banks in
@@ -186,7 +223,19 @@ Each hit return is registered at the east edge in ``u_dispatch``. One cycle
 later the registered slot, epoch and distance are compared with every entry
 held in the windows and emit buffers of all four contexts, alongside that
 cycle's insert compare. Each part matches a hit against the slot and epoch
-of its own ray. A matching hit does three things:
+of its own ray. ``u_dispatch`` orders the four registered distances once,
+ties going to the lower port, and each part picks the nearest of its
+matching hits from that order. An entry is beyond some matching hit exactly
+when it is beyond the nearest one, so each held entry needs a single
+compare. The two returned entries compare against each hit separately, in
+parallel with the slot match, because the insert select waits for them.
+
+Keys and distances are compared on bits 30:8 of the key and bits 31:8 of
+the distance. A key has bit 31 and its low byte clear, so ``key > d`` and
+``d < key`` give the same result on these bits as on all 32, for every
+32-bit distance ``d``. The contexts, the hit registers and the dispatch
+port registers hold only these bits, and the port rebuilds the key with
+its constant bits. A matching hit does three things:
 
 - It invalidates the entries of the part whose key is greater than the hit
   distance. The surviving entries stay a sorted prefix of the list.
@@ -394,8 +443,14 @@ Each shift group has a clock mux (``u_clock.u_group_mux<g>``,
 included. The ring client's mux (``u_clock.u_ring_mux``) passes
 ``clk_shift0`` under the same condition and ``clk_ring`` otherwise. Because
 ``scan_en`` may change only with ``clk_core``, ``clk_ring`` and ``clk_test``
-held low, a mux never changes its selection while an input is high. Below
-the muxes, the clock gates (``mts_clock_gate``) have their test enable tied
+held low, a mux never changes its selection while an input is high. The
+same rule holds for ``test_mode``, which may change only while
+``clk_core``, ``clk_ring`` and ``clk_test`` are stopped low. ``test_mode``
+reaches every group mux's select and the divider's hold, so it reaches the
+clock pins of the registers by paths that act against each other, and
+synthesis warns of a possible pulse. With every clock input low,
+both inputs of each mux are low and the shift clock gates are closed, so
+no pulse can form. Below the muxes, the clock gates (``mts_clock_gate``) have their test enable tied
 to ``scan_en``. Each register bank that holds a window, a buffer or a
 pipeline stage is clocked through one.
 
@@ -645,7 +700,8 @@ Path                                                             Budget
 Bank access to the staging register (218 ps, 240 ps derated)     300 ps
 Staging register through the bank select to the context input    600 ps
 Hit register to all window and emit buffer entries, through      900 ps
-slot match, 32-bit compare, invalidation and insert select
+slot match, nearest-hit select, 24-bit compare, invalidation
+and insert select
 One stage of lane arithmetic                                     900 ps
 ===============================================================  ======
 
@@ -698,3 +754,12 @@ nearest 50,000 cells but sustains only 902 beats per 1,000 cycles, and
 depth 7 reaches 961 only with every slot busy. The block therefore uses
 depth 8, the smallest depth that sustains the stated rate. The run records
 give the figures.
+
+Release 1.1 keeps depth 8 and recovers area where the breakdown of the 1.0
+netlist showed work done twice or bits that cannot change a result. Each
+held entry compares once against its part's nearest matching hit instead
+of against all four hits. Keys and distances keep only the bits that can
+decide a compare. The terms of a beat that do not depend on its box are
+computed once for both lanes. Synthesis then gives 60,300 cells and 11,182
+flip-flops, against 76,546 and 12,801 for release 1.0, with the same
+behaviour at every port in every cycle (run record "Area recovery").
