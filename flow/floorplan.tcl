@@ -125,6 +125,28 @@ foreach row [list [lrange $banks 0 3] [lrange $banks 4 7]] {
   add_keep_out $block $dbu [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]
 }
 
+# Keep the ring client's flops above the ray state, near the corner pins, across a tile column boundary
+# The ring client's flops form one scan domain that is tied to group 0, so the scan script cannot
+# move them. Split over two tile columns, neither tile holds more than the scan rule's 64 of them.
+# The channel between the ray state and the banks has no rows, since it is narrower than a tapped row.
+set state_box [$ray_state getBBox]
+set ring_left [expr {$scan_tile - $ring_half_width}]
+set ring_right [expr {$scan_tile + $ring_half_width}]
+set ring_bottom [expr {[$state_box yMax] / double($dbu) + $macro_halo}]
+set ring_top [expr {$ring_bottom + $ring_height}]
+set ring_region [odb::dbRegion_create $block ring_client]
+$ring_region setRegionType EXCLUSIVE
+odb::dbBox_create $ring_region [expr {round($ring_left * $dbu)}] [expr {round($ring_bottom * $dbu)}] \
+  [expr {round($ring_right * $dbu)}] [expr {round($ring_top * $dbu)}]
+set ring_group [odb::dbGroup_create $ring_region ring_client]
+foreach inst [$block getInsts] {
+  if {[string match u_ring.* [$inst getName]]} {
+    $ring_group addInst $inst
+  }
+}
+puts [format "Floorplan: ring client region %.2f %.2f %.2f %.2f, %d cells" $ring_left $ring_bottom $ring_right $ring_top \
+  [llength [$ring_group getInsts]]]
+
 # Pins by edge
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }
