@@ -588,6 +588,14 @@ not the utilization, set the outline.
      - Clock and reset ports, the test clock divider and shift clock gates,
        the ring client and the scan ports.
 
+The ring client's flops form one clock domain tied to group 0, which the
+scan script cannot move to another group. Left to the placer, they gather
+in a single tile near the registers that they talk to, over the tile rule
+of the Test section. The floorplan therefore keeps them in a region of 12 um
+by 6 um just above the ray state, near their corner pins and centred on the
+boundary between the first two tile columns, so that each tile holds about
+half of them.
+
 A row of four banks with its three gaps is 4 x 16.72 + 3 x 5 = 81.9 um wide,
 which sets the middle band. Nothing is placed in the 5 um gaps, since rows
 that narrow cannot get tap cells. Other rows next to a macro have a tap

@@ -1,6 +1,53 @@
 Mutants
 =======
 
+Release 1.1
+-----------
+
+Sign-off's mutant check was run on the RTL of commit bee3921, the area
+recovery, with the bench of release 1.0, which is locked for this release
+(``signoff run signoff/mts_sorter.toml --only
+lock,design,bench,coverage,mutants -j 4``). It caught 25 of 30 mutants
+over all modules, against a bar of 26, and 20 of 20 in control logic. Two
+more (14 and 24) were set aside by the tool as changing only scan mode.
+Lock, design, bench and coverage passed, with 100% of 1,029 lines and 360
+branches covered. A second run with ``patience = 6`` in a scratch copy of
+the configuration gave the same five survivors, so none of them is a proof
+that ran out of time at the default patience.
+
+The draw follows the RTL's text, and the new RTL moved it. Survivors 25
+and 30 are the survivors 24 and 30 of release 1.0. The other three are new
+draws.
+
+===  =======================================  ===========================================
+No.  Place                                    Change
+===  =======================================  ===========================================
+3    ``mts_dispatch.sv`` line 76              bit 1 of ``d - pointer`` stuck at 0 in the
+                                              round-robin rank of one context
+15   ``mts_shift_sticky.sv`` line 22,         the product's sticky bit set at a shift of
+     ``u_lane1`` slab add                     17 or more
+19   ``mts_rf_add_align.sv`` line 42,         bit 6 of the alignment distance cleared when
+     ``u_slope``                              the origin's exponent leads by 64 or more
+25   ``mts_sram_64x256.sv`` line 15           the ray table enabled in every cycle
+30   ``mts_context.sv`` line 216              entries removed by a hit not marked done, so
+                                              a later pass reads them again
+===  =======================================  ===========================================
+
+Survivor 19 changes a key only when the ray origin's exponent exceeds the
+subtriangle origin's by 64 to 83 or by 192 to 211, which no bench run
+draws. Survivor 3 changes
+the rank only for some pointer values and sets of emitting contexts, which
+the bench did not meet. Survivor 15 acts only where the aligned product
+lies below the addend's kept bits, like survivor 17 of release 1.0.
+Survivors 25 and 30 change only the work done, as described below for
+release 1.0. Each needs a bench run that the locked bench does not have, so
+the miss is listed in ``tb/pending`` with its figure and cause. These
+reasons were worked from the RTL and were not confirmed by applying each
+mutant by hand.
+
+Release 1.0
+-----------
+
 Sign-off's mutant check was run again on the frozen RTL of commit fd99629
 with the bench of this change (``signoff run signoff/mts_sorter.toml
 --only lock,design,bench,coverage,mutants -j 4``). It caught 26 of 30
