@@ -592,8 +592,8 @@ The ring client's flops form one clock domain tied to group 0, which the
 scan script cannot move to another group. Left to the placer, they gather
 in a single tile near the registers that they talk to, over the tile rule
 of the Test section. The floorplan therefore keeps them in a region of 12 um
-by 6 um just above the ray state, near their corner pins and centred on the
-boundary between the first two tile columns, so that each tile holds about
+by 6 um against the west core edge in the south-west corner, centred on the
+boundary between the first two tile rows, so that each tile holds about
 half of them.
 
 A row of four banks with its three gaps is 4 x 16.72 + 3 x 5 = 81.9 um wide,

@@ -125,15 +125,13 @@ foreach row [list [lrange $banks 0 3] [lrange $banks 4 7]] {
   add_keep_out $block $dbu [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]
 }
 
-# Keep the ring client's flops above the ray state, near the corner pins, across a tile column boundary
+# Keep the ring client's flops in the south-west corner, across a tile row boundary
 # The ring client's flops form one scan domain that is tied to group 0, so the scan script cannot
-# move them. Split over two tile columns, neither tile holds more than the scan rule's 64 of them.
-# The channel between the ray state and the banks has no rows, since it is narrower than a tapped row.
-set state_box [$ray_state getBBox]
-set ring_left [expr {$scan_tile - $ring_half_width}]
-set ring_right [expr {$scan_tile + $ring_half_width}]
-set ring_bottom [expr {[$state_box yMax] / double($dbu) + $macro_halo}]
-set ring_top [expr {$ring_bottom + $ring_height}]
+# move them. Split over two tile rows, neither tile holds more than the scan rule's 64 of them.
+set ring_left $core_left
+set ring_right [expr {$core_left + $ring_width}]
+set ring_bottom [expr {$scan_tile - $ring_height / 2.0}]
+set ring_top [expr {$scan_tile + $ring_height / 2.0}]
 set ring_region [odb::dbRegion_create $block ring_client]
 $ring_region setRegionType EXCLUSIVE
 odb::dbBox_create $ring_region [expr {round($ring_left * $dbu)}] [expr {round($ring_bottom * $dbu)}] \

@@ -33,8 +33,8 @@ set bank_gap 5.0
 set lane_channel 15.0
 set ray_state_offset 15.0
 
-# Ring client region, centred on the first tile column boundary above the ray state
-set ring_half_width 6.0
+# Ring client region against the west core edge, centred on the first tile row boundary
+set ring_width 12.0
 set ring_height 6.0
 
 set pin_layer_horizontal M4
