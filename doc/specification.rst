@@ -553,7 +553,8 @@ west and 2.16 um north and south. This outline was frozen with the RTL.
 The floorplan now takes the die as fixed figures and no longer derives it
 from the netlist, so the abstract keeps its size through any later change
 of the logic. The floorplan check fails on a die other than 223.02 um by
-159.30 um and reports the utilization against the frozen core. The bank
+159.30 um and reports the utilization against the frozen core. Release 1.1
+keeps this outline, and its smaller netlist fills 47.2% of the core. The bank
 rows set a lower bound on the core height, because two rows of 42 um and a
 corridor of about 40 um need 124 um.
 At 1.4:1 that is a core of about 174 um by 124 um, which the formula gives

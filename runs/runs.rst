@@ -90,3 +90,43 @@ clock tree.
      - 0
      - 12,934
      - `Release 1.0 <release.rst>`_, `Sign-off <signoff.rst>`_
+   * - synthesis of the area recovery
+     - bee3921
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,727 with macros
+     - `Area recovery <area_recovery.rst>`_ (60,300 cells, 76,546 before)
+   * - first layout of the area recovery
+     - bee3921
+     - eco stage, GDS; floorplan and scan check failed
+     - 15.7
+     - 0
+     - 3.7
+     - 0
+     - 0
+     - 
+     - `Area recovery <area_recovery.rst>`_ (ring client's 108 flops in one tile)
+   * - ring client region above the ray state
+     - 2857624
+     - eco stage, GDS; placement setup WNS -72.3 ps
+     - 3.3
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 9,742 placed
+     - `Area recovery <area_recovery.rst>`_
+   * - ring client region in the south-west corner
+     - ad64c7f
+     - eco stage, GDS; placement setup WNS -44.3 ps
+     - 4.6
+     - 0
+     - 4.3
+     - 0
+     - 0
+     - 9,742 placed
+     - `Area recovery <area_recovery.rst>`_
