@@ -195,18 +195,22 @@ abstract's ports. Note the following when you use them:
 - Each corner's view is written in a session of its own with that corner's
   cell libraries, because a session with both corners gives the fast view
   slow figures. The memories' typical view serves both corners.
-- The ``shift`` view at FF is written from timing without drivers, in
-  which ``setup_data[139]`` misses hold at the setup skid buffer by
-  5.6 ps against ``clk_shift3``, with no minimum input delay and an ideal
-  edge. With ``BUFx4_ASAP7_75t_L`` on the input, as the block's sign-off
-  assumes, hold passes. Give the functional inputs at least that driver's
-  delay in shift.
+- The views at FF are written from timing without drivers, with no
+  minimum input delay and an ideal edge. In that timing the setup skid
+  buffer misses hold by 0.9 ps in ``func`` (``setup_data[158]`` into
+  ``u_ray.u_setup_skid.tail_data[150]``, against ``clk_core``) and by
+  1.1 ps in ``shift`` (``setup_data[150]`` into ``tail_data[142]``,
+  against ``clk_shift3``). With ``BUFx4_ASAP7_75t_L`` on the input, as the
+  block's sign-off assumes, hold passes in both modes (3.85 ps at FF).
+  Give every functional input at least that driver's delay.
 - The model leaves out the exceptions that name ``-to`` or ``-through``
   points, among them the ``scan_phase`` limits, so it can be tighter than
   the block on those ports.
-- The 243 ports with no arc are the 100 dispatch bits that are tied low
-  and the 143 unread inputs (the reserved candidate, setup and hit bits,
-  and ``test_mode``).
+- The 311 ports with no arc in the ``func`` views are the 136 dispatch
+  bits that are tied low and the 175 unread inputs (the reserved
+  candidate, setup and hit bits, and ``test_mode``). The ``shift`` views
+  have 314, because the mode's case analysis also cuts ``clk_core``,
+  ``clk_ring`` and ``scan_en`` off from every register.
 
 The chain list gives each chain's flops in shift order from ``scan_in``.
 The test team's procedures, the stagger and the tester windows are in the
@@ -216,26 +220,25 @@ description.
 Power
 -----
 
-The ``func`` figure is the release run's (release 1.0, commit 03d3298,
-whose layout is that of commit c2d71d0), over the 500 ns of the sustained
-workload (bench run ``workload``, seed 1, 5,280 to 5,779 ns) in which all
-four contexts emit most often, at TT and 0.7 V. Over the whole measured
-window of 11,000 ns the same layout drew 85.47 mW. The memories count with
-the specification's fixed figures on top of their Liberty power. The
-``shift`` figures come from ``make shift-ir`` on the same layout (DEF
-checksum b049cc7d), from the toggle rates of the scan shift simulation,
-with each group's power averaged over its own 2.5 ns window at 0.63 V. The
-memories are disabled in shift and are left out.
+The ``func`` figure is that of the sign-off run of commit 6e8b7fb (layout
+of commit ad64c7f), over the 500 ns of the sustained workload (bench run
+``workload``, seed 1, 5,280 to 5,779 ns) in which all four contexts emit
+most often, at TT and 0.7 V. The memories count with the specification's
+fixed figures on top of their Liberty power. The ``shift`` figures come
+from ``make shift-ir`` on the same layout (DEF checksum 3d082670), from the
+toggle rates of the scan shift simulation, with each group's power averaged
+over its own 2.5 ns window at 0.63 V. The memories are disabled in shift
+and are left out.
 
 =======================  ==========  ===========================================
 Mode and window          Power (mW)  Parts
 =======================  ==========  ===========================================
-``func``                 85.57       memories 52.68, flops 12.47, logic 11.55,
-                                     clock 8.87
-``shift``, group 0       11.15       flops 2.61, logic 7.17, clock 1.38
-``shift``, group 1       9.42        flops 2.56, logic 5.63, clock 1.23
-``shift``, group 2       11.49       flops 2.59, logic 7.57, clock 1.33
-``shift``, group 3       11.51       flops 2.56, logic 7.62, clock 1.33
+``func``                 81.06       memories 52.66, flops 10.81, logic 9.48,
+                                     clock 8.10
+``shift``, group 0       6.96        flops 2.14, logic 3.51, clock 1.31
+``shift``, group 1       10.06       flops 2.12, logic 6.73, clock 1.21
+``shift``, group 2       8.44        flops 2.10, logic 5.13, clock 1.21
+``shift``, group 3       7.19        flops 2.08, logic 3.94, clock 1.17
 =======================  ==========  ===========================================
 
 IR budget
@@ -254,18 +257,19 @@ bumps at 1.25 times the power.
 Mode                   Rail  Own power        At 1.25x      Left for package and
                                                             bumps, at 1.25x
 =====================  ====  ===============  ============  =======================
-``func``               VDD   8.78 mV, 1.25%   1.57%         1.43% (10.0 mV)
-``func``               VSS   15.35 mV, 2.19%  2.74%         0.26% (1.8 mV)
-``shift``, group 2     VDD   3.85 mV, 0.61%   0.76%         2.24% (14.1 mV)
-``shift``, group 2     VSS   4.69 mV, 0.74%   0.93%         2.07% (13.0 mV)
+``func``               VDD   8.75 mV, 1.25%   1.56%         1.44% (10.1 mV)
+``func``               VSS   13.91 mV, 1.99%  2.48%         0.52% (3.6 mV)
+``shift``, group 1     VDD   3.32 mV, 0.53%   0.66%         2.34% (14.8 mV)
+``shift``, group 1     VSS   3.61 mV, 0.57%   0.72%         2.28% (14.4 mV)
 =====================  ====  ===============  ============  =======================
 
-The ``func`` rows are the release run's, at 0.7 V (VDD 1.2541%, VSS
-2.1933%). The ``shift`` rows are the worst of the four stagger
-windows in ``make shift-ir`` on the same layout, at 0.63 V. The ``func``
-VSS drop leaves the package little, so a chip that needs more than 0.26%
-for its own VSS path must either take a smaller share for the block or
-have the block's grid strengthened.
+The ``func`` rows are those of the sign-off run of commit 6e8b7fb
+(layout of commit ad64c7f), at 0.7 V (VDD 1.2496%, VSS 1.9869%). The
+``shift`` rows are the worst of the four stagger windows in
+``make shift-ir`` on the same layout, at 0.63 V. The ``func`` VSS drop
+leaves the package little, so a chip that needs more than 0.52% for its own
+VSS path must either take a smaller share for the block or have the block's
+grid strengthened.
 
 The block expects one bump array on a 50 um pitch over it, with VDD and VSS
 alternating in both directions and a VDD bump at (25, 25) um from the die's
@@ -284,20 +288,20 @@ again from the maps.
 
 .. figure:: images/ir_func_VDD.png
 
-   VDD drop of the ``func`` workload, release run of release 1.0 (commit
-   03d3298, the layout of commit c2d71d0), scale 0 to 10 mV.
+   VDD drop of the ``func`` workload, sign-off run of commit 6e8b7fb
+   (layout of commit ad64c7f), scale 0 to 10 mV.
 
 .. figure:: images/ir_func_VSS.png
 
-   VSS drop of the ``func`` workload, release run of release 1.0 (commit
-   03d3298, the layout of commit c2d71d0), scale 0 to 16 mV.
+   VSS drop of the ``func`` workload, sign-off run of commit 6e8b7fb
+   (layout of commit ad64c7f), scale 0 to 15 mV.
 
 .. figure:: images/ir_shift_VDD.png
 
-   VDD drop of shift window 2, the worst of the four, ``make shift-ir`` in
-   the release run, scale 0 to 4 mV.
+   VDD drop of shift window 1, the worst of the four, ``make shift-ir`` on
+   the layout of commit ad64c7f, scale 0 to 4 mV.
 
 .. figure:: images/ir_shift_VSS.png
 
-   VSS drop of shift window 2, ``make shift-ir`` in the release run, scale
-   0 to 5 mV.
+   VSS drop of shift window 1, ``make shift-ir`` on the layout of commit
+   ad64c7f, scale 0 to 4 mV.

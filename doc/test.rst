@@ -1,8 +1,8 @@
 Scan test guide
 ===============
 
-The sorter ``mts_sorter`` has full scan. Its 12,799 scan flops form sixteen
-chains of 798 to 801 flops, and every register of the block is on a chain
+The sorter ``mts_sorter`` has full scan. Its 11,180 scan flops form sixteen
+chains of 696 to 701 flops, and every register of the block is on a chain
 except the two registers of the test clock divider. The block derives four
 shift clocks of 100 MHz from your 400 MHz ``clk_test``. Each shifts one
 group of four chains, and the four rise 2.5 ns apart, so that only a quarter
@@ -84,10 +84,10 @@ shift edge is ``E`` + 10 ns.
 The shift constraints give each scan port 4.0 ns of the shift clock's
 10 ns, and ``scan_phase`` 1.0 ns of the 2.5 ns of ``clk_test``. Each budget
 is taken against the clock at the registers, which the shift clocks reach
-340 to 377 ps after the ``clk_test`` port at SS and 215 to 253 ps after it
+340 to 390 ps after the ``clk_test`` port at SS and 215 to 249 ps after it
 at FF (``make targets`` on the eco layout). The divider's registers see
-``clk_test`` 29 ps after the port at SS. The windows below hold at both
-corners.
+``clk_test`` 26 ps after the port at SS in the full sign-off run. The
+windows below hold at both corners.
 
 ==================  ========================  ================================  ====================================
 Port                Clock in the constraints  Budget (max, min)                 Window at the tester, from ``E``
@@ -99,7 +99,7 @@ Port                Clock in the constraints  Budget (max, min)                 
 
 For ``scan_phase``, ``E`` is every rising edge of ``clk_test``. In the
 routed timing of the ``shift`` mode (``make timing``), ``scan_phase`` is
-valid 265 ps after the edge at SS, well inside its budget.
+valid 247 ps after the edge at SS, well inside its budget.
 
 In capture the ``func`` constraints time ``scan_en``, ``scan_in``,
 ``scan_out`` and ``scan_phase`` with 500 ps each against ``clk_core``. The
@@ -110,8 +110,8 @@ Load and unload
 ~~~~~~~~~~~~~~~
 
 Each round of four ``clk_test`` cycles shifts every chain by one flop. The
-longest chain has 801 flops, so 801 rounds (3,204 ``clk_test`` cycles, or
-8.01 us) load a new pattern into every chain and unload the one before it
+longest chain has 701 flops, so 701 rounds (2,804 ``clk_test`` cycles, or
+7.01 us) load a new pattern into every chain and unload the one before it
 at the same time.
 
 After a capture, ``scan_out[k]`` already shows the last flop of chain ``k``
@@ -119,7 +119,7 @@ before the first shift edge. Strobe it once after entering shift and before
 edge ``E`` of its group, and then once in each window after an edge of its
 group. For a chain of ``L`` flops, the strobe after the ``j``-th edge of
 the group shows the flop at position ``L - j``, counted from ``scan_in`` as
-in the flop table. A chain shorter than 801 flops gets more shifts than it
+in the flop table. A chain shorter than 701 flops gets more shifts than it
 has flops, so pad the start of its load with as many bits as it is short.
 Those bits leave it at the end of the unload, after its captured bits.
 
@@ -170,8 +170,9 @@ Leaving shift and capture
 
 In capture every group's clock mux passes ``clk_core`` and the ring
 client's mux passes ``clk_ring``. The chain table lists the capture clock
-of every flop. The ring client's flops (110 in the current layout, in
-chains 0 and 1) capture on ``clk_ring``, and every other flop on
+of every flop. The ring client's 108 flops and the two flops of the ring
+reset synchronizer (the first 110 flops of chain 0 in the current layout)
+capture on ``clk_ring``, and every other flop on
 ``clk_core``. Pulse one of the two clocks at a time, because the
 constraints time the crossings between them only as asynchronous paths. With ``scan_en`` low, the clock gates follow the
 functional enables held in the chains, so a gated register captures only if
@@ -223,11 +224,11 @@ against the chain list. Its latest run gave these results
 ==========================================  ==================================================
 Item                                        Result
 ==========================================  ==================================================
-Links traced against the chain list          12,815, through 1,148 buffers and inverters
-Chains                                      16 of 16 pass, 818 to 821 bits checked each, no mismatch
-Scan flops                                  12,799
-Shifts per group                            1,618 (twice the longest chain plus 16), seed 1
-``scan_phase`` before every edge             the group of that edge, at all 6,472 edges
+Links traced against the chain list          11,196, through 871 buffers and inverters
+Chains                                      16 of 16 pass, 718 to 723 bits checked each, no mismatch
+Scan flops                                  11,180
+Shifts per group                            1,418 (twice the longest chain plus 16), seed 1
+``scan_phase`` before every edge             the group of that edge, at all 5,672 edges
 ``scan_out`` moves outside its window        none
 ==========================================  ==================================================
 
@@ -236,12 +237,12 @@ releases the resets, stops every clock low, raises ``test_mode`` and then
 ``scan_en``, and shifts. At each of these steps it checks that every clock
 is low.
 The chain description traces the routed database on its own and finds the
-same 1,148 buffers and inverters.
+same 871 buffers and inverters.
 
 The latest ``make timing`` on the eco layout gave the ``shift`` mode a
-setup WNS of 944.0 ps at SS and a hold WNS of 3.1 ps at FF, with the
-router's extraction. The latest ``make shift-ir`` found at most 0.93% static
-drop in any 2.5 ns stagger window (group 2, VSS, at 1.25 times the window's
+setup WNS of 964.1 ps at SS and a hold WNS of 4.3 ps at FF, with the
+router's extraction. The latest ``make shift-ir`` found at most 0.72% static
+drop in any 2.5 ns stagger window (group 1, VSS, at 1.25 times the window's
 power) against 3%.
 
 The following were not run:

@@ -262,3 +262,61 @@ Routed hold WNS, FF (func / shift)     3.7 / 3.7 ps      6.5 / 3.3 ps      4.7 /
 Core clock insertion                   not measured      343.1 ps          315.9 ps
 Crowded tiles                          1                 0                 0
 =====================================  ================  ================  ================
+
+Sign-off and before and after
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on the layout of commit ad64c7f
+ended in SIGNOFF OPEN: 27 checks passed and the mutant check is open, as
+``tb/pending`` lists (run record Mutants). Every own check passed and
+``make views`` wrote every view. The record is in ``runs/signoff.csv``
+(commit 6e8b7fb), and the report's lines are in the run record Sign-off.
+
+The table compares release 1.0 (commit 03d3298, its release run and
+``make targets``) with this run. Sign-off's figures come from its report;
+the others from the make target named in the row.
+
+====================================  ========================  ========================
+Figure                                Release 1.0               Release 1.1 layout
+====================================  ========================  ========================
+Cells at synthesis (sign-off)         76,536                    60,290
+Flip-flops                            12,801                    11,182
+Routed cells without taps and fill    88,233                    68,756
+Cell area, routed                     12,934 um2                10,186 um2
+Utilization, sign-off (routed)        60.8%                     52.6%
+Utilization, ``make check``           54.18%                    47.24%
+Power, ``func`` window (TT)           85.57 mW                  81.06 mW
+Static drop VDD / VSS, ``func``       1.2541% / 2.1933%         1.2496% / 1.9869%
+Worst shift window drop (1.25x)       0.93%                     0.72%
+Setup WNS, SS, ``func`` / ``shift``   19.4 / 946.7 ps           10.7 / 968.0 ps
+Hold WNS, FF, ``func`` / ``shift``    2.5 / 2.5 ps              3.9 / 3.9 ps
+Hold WNS, SS, ``func`` / ``shift``    20.2 / 17.7 ps            11.9 / 11.9 ps
+Core clock insertion                  316.9 ps                  315.9 ps
+Core clock skew SS / FF               34.3 / 30.4 ps            35.5 / 32.1 ps
+Worst shift clock skew                37.9 ps                   35.5 ps
+Chain lengths                         798 to 801 flops          696 to 701 flops
+SLVT share of cells                   11.4%                     10.2%
+Hold buffers, share of cell area      1.4%                      1.3% (1,654 cells)
+Wire length                           756,836 um                582,713 um
+CI (``.ci/run`` on a clean clone)     938 s                     690 s
+====================================  ========================  ========================
+
+The CI time of release 1.1 was measured beside a running sign-off, so it
+is if anything high. Setup at ``func`` SS has less slack than in release
+1.0, and its worst path moved from the ready input of dispatch to the
+slope stage's first stage (``u_gather.lane_s`` into the alignment of
+``s - o``), which now drives both lanes. The routed cell area fell by 21%,
+close to the 21% of the cells at synthesis.
+
+What was not done
+-----------------
+
+The breakdown shows further waste that this release leaves in place:
+gather's stage B (208 flops that only wait for the macros, which would
+need the ray table read one cycle earlier), the one-hot bank numbers of
+the queue's read tracking (192 flops where 72 would do), and an inverter
+behind most flip-flops, which comes from the kit's scan flop and the
+netlist's rule of true register polarity. Each of the first two saves a
+few hundred cells and touches a timed macro path or the queue's read
+crossbar, so they were left for a later change. The block remains about
+10,000 cells above the plan's 50,000.

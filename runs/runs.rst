@@ -130,3 +130,13 @@ clock tree.
      - 0
      - 9,742 placed
      - `Area recovery <area_recovery.rst>`_
+   * - full sign-off of the release 1.1 layout, recorded
+     - ad64c7f
+     - SIGNOFF OPEN (mutants listed), every own check, views
+     - 10.7
+     - 0
+     - 3.9
+     - 0
+     - 0
+     - 10,186
+     - `Sign-off <signoff.rst>`_, `Area recovery <area_recovery.rst>`_

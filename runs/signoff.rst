@@ -1,6 +1,66 @@
 Sign-off
 ========
 
+The latest full sign-off is ``make signoff SIGNOFF_ARGS=--record`` on the
+main build at commit ad64c7f, the area recovery of release 1.1. The
+sign-off command (``signoff run --record -j 8``) ended in SIGNOFF OPEN
+after 3,158 s: every check passed but the mutant check, which stands in
+``tb/pending`` (run record Mutants). It wrote its figures to
+``runs/signoff.csv`` (commit 6e8b7fb). Every own check of ``make signoff``
+passed and ``make views`` wrote every view, but ``make signoff`` reports
+FAIL, because it passes only on SIGNOFF PASS. The sections after this one
+keep the sign-off of release 1.0.
+
+Release 1.1 layout
+------------------
+
+::
+
+   SIGNOFF OPEN mts_sorter (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  mutants      1 of 2 items passed, 1340 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   figures: synth_cells=60290 die_area_um2=35527 core_area_um2=33626 cell_area_um2=10186
+   wire_length_um=5.8271e+05 power_mw=81.056 period_ns=1.111 setup_slack_ns=0.010744
+   hold_slack_ns=0.00385 timed_endpoints=58362 exceptions=11 excepted_endpoints=376
+
+=====  ======  ==========  =========  ====================================================
+Mode   Corner  Setup (ps)  Hold (ps)  Worst setup path
+=====  ======  ==========  =========  ====================================================
+func   SS      10.7        11.9       ``u_gather.lane_s[63]`` to ``u_slope`` stage 1
+func   TT      149.3       9.0        ``isect3_ready`` to ``u_dispatch.pointer[1]``
+func   FF      222.6       3.9        ``isect3_ready`` to ``u_dispatch.pointer[1]``
+shift  SS      968.0       11.9       ``rst_core_n`` to the core reset synchronizer
+shift  TT      1,018.8     9.0
+shift  FF      1,043.4     3.9
+=====  ======  ==========  =========  ====================================================
+
+The worst hold at FF, in both modes, is the scan path from
+``g_context[3].u_context.emit_same`` into the scan input of an emit buffer
+entry of the same context.
+
+==================================  ==============================================================  ============
+Item                                Report line                                                     Release 1.0
+==================================  ==============================================================  ============
+ir, drop/VDD                        1.2496 % (at most 2.4), 8.75 mV at u_queue.u_bank5.u_macro      1.2541 %
+ir, drop/VSS                        1.9869 % (at most 2.4), 13.9 mV at u_ray.u_ray_state.u_macro    2.1933 %
+power, total                        81.06 mW on the run test=workload,seed=1, mode func, corner TT  85.57 mW
+size, cells                         59850 cells (at most 1.5e+05), buffers and ties aside           75,890
+clocks, port_skew/func/SS/clk_core  0.02098 ns (at most 0.05555), 0 of 11070 port registers over    0.016746 ns
+coverage, lines and branches        100 % of 1029 lines and of 360 branches                         996 and 355
+mutants, all                        83.333 % (at least 85), 25 of 30 caught                         26 of 30
+mutants, control                    20 of 20                                                        20 of 20
+rtl, random points                  181 of 34973 compare points rest on 20000 random cycles         658 of 39830
+drc, deck                           74 of the die's 368 windows, 0 violations                       74 of 368
+==================================  ==============================================================  ============
+
+The power window is the same as in release 1.0 (5,280 to 5,779 ns of the
+``workload`` run, seed 1), since the bench gave the same figures cycle for
+cycle. The VSS drop fell from 2.19% to 1.99% with the power, and the
+worst point is still beside the ray state memory.
+
+Release 1.0
+-----------
+
 The latest full sign-off is the release run of release 1.0: ``make signoff
 SIGNOFF_ARGS=--release`` on a clean checkout of commit 03d3298, with an
 empty build folder (run record Release 1.0). The sign-off command ran with
