@@ -1,5 +1,55 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 6e8b7fb. It holds the RTL of the area recovery,
+frozen at commit bee3921, the layout scripts of commit ad64c7f and the
+sign-off record of that layout. It is not signed off, because the
+mutant check misses its bar with the locked bench (run record Mutants).
+
+The release was run on a clean clone of commit 6e8b7fb at
+``/work/mts_release11``, beside the project's folder, so that the lock
+check compared the locked files, with its build folder linked to an empty
+cache folder::
+
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release11/build
+   make views BUILD_CACHE=/var/cache/mts/release11/build
+
+``make signoff`` rebuilt every stage from synthesis to the GDS in three
+minutes, ran the sign-off command with its release bars (``signoff run
+--release -j 8``) for 52 minutes, and then ran every own check and wrote
+the views in four. It took 59 minutes in all. The lines below are from its
+log::
+
+   SIGNOFF FAIL mts_sorter (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 1268 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   check PASS
+   SCAN PASS: 16 chains, 11180 flops
+   result pass
+   all 10 runs passed in the simulator
+   Views: written under build/views
+   make signoff: FAIL
+
+Under the release bars nothing may stay open, so the mutant check that
+``tb/pending`` lists fails the run, and ``make signoff`` reports FAIL. No
+other check failed. The lock check compared the project's locked files
+(limits, bench, model) with the locked copies and passed, and the record
+check found every figure within 2% of ``runs/signoff.csv``. Every own
+check passed, and ``make views`` after it found every view up to date and
+exited 0.
+
+The synthesized and routed netlists, the DEF and the GDS came out the same
+files byte for byte as those of the project's own build of commit ad64c7f,
+on which the recorded sign-off ran (MD5 of the DEF ``a8f9c5fe...``, of
+the GDS ``7e1be2f5...``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 03d3298. It holds the RTL frozen at commit fd99629
 and the layout that first passed the full sign-off at commit c2d71d0. The
@@ -8,7 +58,7 @@ the power window of the sign-off configuration, the hand-off views and the
 documents. None of them moves a cell or a wire.
 
 Run
----
+~~~
 
 The release was run on a clean clone of commit 03d3298 beside the
 project's folder, with its build folder linked to an empty cache folder::
@@ -53,7 +103,7 @@ build (``signoff run --only lock,design,bench,power,ir --record``, commit
 The release run then compared every figure with that record.
 
 Changes since the sign-off of commit c2d71d0
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The floorplan takes the frozen die as fixed figures, and the floorplan
   check fails on any other die. The floorplan's database was the same file
@@ -70,7 +120,7 @@ Changes since the sign-off of commit c2d71d0
   database.
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 =============================  ================================================  ========================================
 Figure                         Sign-off of c2d71d0                               Release run
@@ -95,7 +145,7 @@ The other figures (cells, areas, wire length, timed endpoints, exceptions)
 are the same in both runs, because the layout is the same.
 
 What was not run or not checked
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The release bars sampled DRC in 74 of 368 windows, as the ordinary run
   does, and LVS traced metal only, because ASAP7 has no LVS deck.

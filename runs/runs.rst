@@ -89,7 +89,7 @@ clock tree.
      - 0
      - 0
      - 12,934
-     - `Release 1.0 <release.rst>`_, `Sign-off <signoff.rst>`_
+     - `Releases <release.rst>`_, `Sign-off <signoff.rst>`_
    * - synthesis of the area recovery
      - bee3921
      - synthesis
@@ -140,3 +140,13 @@ clock tree.
      - 0
      - 10,186
      - `Sign-off <signoff.rst>`_, `Area recovery <area_recovery.rst>`_
+   * - release 1.1 from a clean checkout, release bars
+     - 6e8b7fb
+     - SIGNOFF FAIL on mutants alone (28 passed), every own check, views
+     - 10.7
+     - 0
+     - 3.9
+     - 0
+     - 0
+     - 10,186
+     - `Releases <release.rst>`_, `Mutants <mutants.rst>`_

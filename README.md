@@ -11,34 +11,74 @@ by four staggered shift clocks.
 
 ![Routed sorter](doc/images/layout.png)
 
-The picture shows the routed design of release 1.0, which is the layout of
-commit c2d71d0: the ray table at the north-west, the ray state on the south
-edge beside the lanes, the eight queue banks in two rows in the middle
-band, and the contexts and dispatch toward the east edge.
+The picture shows the routed design of release 1.1, the layout of commit
+ad64c7f: the ray table at the north-west, the ray state on the south edge
+beside the lanes, the eight queue banks in two rows in the middle band, and
+the contexts and dispatch toward the east edge.
 
 ## Status
 
-**Release 1.0 is commit 03d3298** (tag `v1.0`). `make signoff
-SIGNOFF_ARGS=--release` ran on a clean checkout of that commit with an empty
-build folder. It rebuilt the design from synthesis to GDS and gave
-**SIGNOFF PASS** under the sign-off command's release bars, with 29 checks
-passed and every figure within 2% of `runs/signoff.csv`. Every own check
-passed, and `make views` wrote the hand-off views (runs/release.rst). The
-rebuilt netlists, DEF and GDS are the same files byte for byte as those of
-the layout that first passed the full sign-off (commit c2d71d0, with the
-GDS merge of commit bd43535). No check failed, so `signoff/pending` and
-`tb/pending` hold no rows. CI (`.ci/run` on a clean clone, empty home
-folder) passed at commit 03d3298 in 938 s. The commits after 03d3298
-change only documents, run records and the pictures of the IR maps.
+**Release 1.1 is commit 6e8b7fb. It is not signed off.** It recovers area
+inside the outline of release 1.0 with the same behaviour at every port in
+every cycle: 60,290 cells at synthesis against 76,536, and 11,182
+flip-flops against 12,801 (runs/area_recovery.rst). Its full sign-off,
+`make signoff SIGNOFF_ARGS=--record` at commit ad64c7f, ended in
+**SIGNOFF OPEN**: 27 checks passed, and the mutant check caught 25 of 30
+mutants against a bar of 26 (runs/signoff.rst, runs/mutants.rst). The bench
+is locked as it was for release 1.0, so the miss stands in `tb/pending`
+with its figure and cause and was not answered with a better test. Every
+own check passed and `make views` wrote every view.
 
-The RTL is frozen at commit fd99629, where it last changed. The outline was
-frozen with it and stands in the locked limits as a goal (`die_area_um2` at
-most 35,528). The floorplan takes the die of 223.02 um by 159.30 um
-(35,527 um2) as fixed figures, around a core of 216.97 um by 154.98 um
-(33,626 um2), and `make check` fails on any other die. Later RTL changes
-need a reason from a report, a review or a failing test.
+The release run, `make signoff SIGNOFF_ARGS=--release` and `make views`
+on a clean checkout of commit 6e8b7fb with an empty build folder, rebuilt
+the same netlists, DEF and GDS byte for byte and gave **SIGNOFF FAIL**
+with 28 checks passed (the lock compared, every figure within 2% of
+`runs/signoff.csv`) and the mutant check failed, since the release bars
+allow nothing open (runs/release.rst). Every own check passed and every
+view was written. CI (`.ci/run` on a clean clone, empty home folder)
+passed at commit ad64c7f in 690 s. The commits after it change only the
+sign-off record and documents.
 
-The sign-off report gives five checks as not applicable, for these reasons.
+**Release 1.0 is commit 03d3298** and is signed off: its release run gave
+SIGNOFF PASS under the release bars (runs/release.rst). To rebuild it,
+check out that commit in a folder of its own and run `make signoff
+SIGNOFF_ARGS=--release BUILD_CACHE=<an empty folder>`. Without
+`BUILD_CACHE` a fresh checkout links `build/` to `/var/cache/mts/build`,
+which the current build uses. No tag names either release.
+
+The RTL is frozen again at commit bee3921, where it last changed. The
+outline of release 1.0 is kept: the die of 223.02 um by 159.30 um
+(35,527 um2, the locked goal `die_area_um2` at most 35,528) around a core
+of 216.97 um by 154.98 um, with the same macro placement, pin edges, bump
+array and grid. `make check` reports the utilization against that core,
+47.24% for release 1.1.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Cells at synthesis (sign-off's count) | 76,536 | 60,290 |
+| Flip-flops | 12,801 | 11,182 |
+| Cell area, routed | 12,934 um2 | 10,186 um2 |
+| Utilization, `make check` / sign-off routed | 54.18% / 60.8% | 47.24% / 52.6% |
+| Power, `func` window | 85.57 mW | 81.06 mW |
+| Static drop VDD / VSS, `func` | 1.25% / 2.19% | 1.25% / 1.99% |
+| Setup WNS, SS, `func` / `shift` | 19.4 / 946.7 ps | 10.7 / 968.0 ps |
+| Hold WNS, FF, `func` / `shift` | 2.5 / 2.5 ps | 3.9 / 3.9 ps |
+| Hold WNS, SS, `func` / `shift` | 20.2 / 17.7 ps | 11.9 / 11.9 ps |
+| Core clock insertion, skew SS / FF | 316.9 ps, 34.3 / 30.4 ps | 315.9 ps, 35.5 / 32.1 ps |
+| Worst shift clock skew | 37.9 ps | 35.5 ps |
+| Chain lengths | 798 to 801 flops | 696 to 701 flops |
+| SLVT share, hold buffers | 11.4%, 1.4% of cell area | 10.2%, 1.3% of cell area |
+| Mutants, all / control logic | 26 of 30 / 20 of 20 | 25 of 30 / 20 of 20 |
+| CI (`.ci/run`, clean clone) | 938 s | 690 s |
+
+Release 1.0's figures come from its release run and `make targets` on its
+layout, release 1.1's from the recorded sign-off of commit ad64c7f and the
+make targets on that layout. The CI time of release 1.1 was measured at
+commit ad64c7f beside a running sign-off.
+
+The sign-off report gives five checks as not applicable, for these reasons
+(a recorded run gives `record` as not applicable too, since it writes the
+record instead of comparing with it).
 
 | Check | Reason given by the report |
 |---|---|
@@ -48,73 +88,82 @@ The sign-off report gives five checks as not applicable, for these reasons.
 | levels | no macro is a hardened block with a GDS and no netlist, since the block is flat and its macros are SRAMs |
 | faults | no `[[fault]]` is listed for this run |
 
-Every figure below comes from the release run unless the row says
-otherwise. The run records are in `runs/`.
+Every figure below comes from the recorded sign-off of commit ad64c7f or
+the named make target on its layout. The run records are in `runs/`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Full sign-off, both modes, every group, release bars | SIGNOFF PASS, 29 passed, 5 not applicable | runs/signoff.rst |
-| Setup at SS with OCV and uncertainty, `func` / `shift` | 19.4 ps / 946.7 ps | runs/signoff.rst |
-| Hold at SS and FF, both modes | 2.5 ps worst (FF, both modes) | runs/signoff.rst |
-| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.25%, VSS 2.19% at 85.57 mW, over the busiest 500 ns of all four contexts emitting | runs/signoff.rst, runs/power_window.rst |
-| Coverage at least 90% of lines and branches | 100% of 996 lines and 355 branches, with the listed exclusions | runs/signoff.rst |
-| Mutants | 26 of 30 caught, 20 of 20 in control logic | runs/signoff.rst, runs/mutants.rst |
+| Full sign-off, both modes, every group | SIGNOFF OPEN, 27 passed, mutants open | runs/signoff.rst |
+| Setup at SS with OCV and uncertainty, `func` / `shift` | 10.7 ps / 968.0 ps | runs/signoff.rst |
+| Hold at SS and FF, both modes | 3.9 ps worst (FF, both modes) | runs/signoff.rst |
+| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.25%, VSS 1.99% at 81.06 mW, over the busiest 500 ns of all four contexts emitting | runs/signoff.rst, runs/power_window.rst |
+| Coverage at least 90% of lines and branches | 100% of 1,029 lines and 360 branches, with the listed exclusions | runs/signoff.rst |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 25 of 30 (open, `tb/pending`), 20 of 20 | runs/mutants.rst |
 | Outline frozen with the RTL (goal) | 35,527 um2, 223.02 x 159.30 um | runs/signoff.rst, `make check` |
-| Setup and hold, router's extraction | `func` SS setup 11.1 ps, FF hold 3.1 ps; `shift` SS setup 944.0 ps, FF hold 3.1 ps | `make timing` on the layout of commit c2d71d0, runs/first_full_pass.rst |
-| Core clock insertion at most 350 ps, skew at most 80 ps | 316.9 ps, skew 34.3 ps (SS) and 30.4 ps (FF) | `make targets` |
-| Shift clock skew at most 80 ps | 37.9 ps worst (`clk_shift0` at FF) | `make targets` |
-| Static drop of each shift window, at most 3% at 1.25 times its power | 0.93% worst (group 2, VSS) | `make shift-ir` |
-| SLVT at most 28% of cells | 11.4% | `make targets` |
-| Hold buffers under 8% of cell area | 1.4% (2,303 cells) | `make targets` |
-| Sixteen chains, four per shift clock, within 2% | 798 to 801 flops (0.38%), groups 3,195 to 3,204 | `make check` |
-| Every chain shifts, entered from capture with clocks low | SCAN PASS, 16 chains, 12,799 flops, 12,815 links traced against the chain list, eco netlist | `make scan-shift` |
-| Chain and stagger description for the test team | 16 chains traced in the routed database, 1,148 buffers and inverters, same as the chain list | `make views`, doc/test.rst |
+| Setup and hold, router's extraction | `func` SS setup 4.6 ps, FF hold 4.7 ps; `shift` SS setup 964.1 ps, FF hold 4.3 ps | `make timing` |
+| Core clock insertion at most 350 ps, skew at most 80 ps | 315.9 ps, skew 35.5 ps (SS) and 32.1 ps (FF) | `make targets` |
+| Shift clock skew at most 80 ps | 35.5 ps worst (`clk_shift1` at SS) | `make targets` |
+| Static drop of each shift window, at most 3% at 1.25 times its power | 0.72% worst (group 1, VSS) | `make shift-ir` |
+| SLVT at most 28% of cells | 10.2% | `make targets` |
+| Hold buffers under 8% of cell area | 1.3% (1,654 cells) | `make targets` |
+| Sixteen chains, four per shift clock, within 2% | 696 to 701 flops (0.72%), groups 2,785 to 2,804 | `make check` |
+| Every chain shifts, entered from capture with clocks low | SCAN PASS, 16 chains, 11,180 flops, 11,196 links traced against the chain list, eco netlist | `make scan-shift` |
+| Chain and stagger description for the test team | 16 chains traced in the routed database, same as the chain list | `make views`, doc/test.rst |
 | No unknown control output after reset, four-state | all 10 runs pass (the random-start run is left out) | `make four-state` |
-| Floorplan utilization against the frozen core | 54.18% at the first synthesis | `make check` |
 | Sustained rate, at least 950 beats per 1,000 cycles | 1000 | bench `workload` |
 | Beyond-hit candidate leaves no more than 5 cycles after the hit | held by a bench assertion in every run | bench |
 | Early retire after a hit below an offered entry | reason and latency checked against the model in every run (at most 4 cycles plus 2 per retire between) | bench |
-| About 50,000 cells | 76,536 cells at synthesis (sign-off's count), 88,233 routed without taps or fill | runs/window_depth.rst, runs/signoff.rst |
+| About 50,000 cells | 60,290 cells at synthesis (sign-off's count), 68,756 routed without taps or fill | runs/area_recovery.rst, runs/signoff.rst |
 
 ## Open items and known weaknesses
 
-- The block has 76,536 cells at synthesis against the planned 50,000.
-  Depth 8 is the smallest window depth that meets the sustained rate
-  (runs/window_depth.rst). The locked limit of 100,000 cells holds.
-- Mutants 24 and 30 survive and change only the work done. Mutant 24 reads
-  the ray table on every cycle. A bench monitor on the macro's enables
-  caught it, but sign-off's design check does not allow the bench to reach
-  inside the design, so the monitor was taken out. Mutant 30 reads entries
-  that a hit removed again in a later pass. No port or counter shows the
-  extra reads, and the cycles they cost are hidden by the contexts'
-  contention for the banks (runs/mutants.rst). Mutants 4 and 17 cannot
-  change an output.
-- The VSS drop, 2.19% against 2.4%, keeps the smaller margin. Its cause is
+- The mutant check is open: 25 of 30 caught against 26. The new RTL moved
+  the draw, and three new draws survive beside two of release 1.0's
+  survivors. Mutant 19 changes a key only when the ray origin's exponent
+  leads the subtriangle origin's by 64 or more, and mutant 3 changes the
+  dispatch rank only for pointer values and sets of emitting contexts that
+  no run meets. Mutant 15 sets the sticky bit of a lane's product alignment
+  at shifts of 17 or more. Mutants
+  25 (the ray table read in every cycle) and 30 (entries removed by a hit
+  read again in a later pass) change only the work done. The bench of
+  release 1.0 is locked for this release, so no run was added
+  (runs/mutants.rst).
+- The block has 60,290 cells at synthesis, still about 10,000 over the
+  planned 50,000. Gather's stage B, the one-hot bank numbers of the queue's
+  read tracking, and an inverter behind most flip-flops (the kit's scan flop
+  has only an inverted output) are left (runs/area_recovery.rst). The
+  locked limit of 100,000 cells holds.
+- Sign-off times hold at FF with the same RC rules as at SS, since one set
+  serves both corners, so hold at FF is not timed with minimum-RC wires.
+  The FF hold WNS is 3.9 ps in both modes on top of the specification's 8
+  ps hold uncertainty. A scratch estimate with every resistance and
+  capacitance of the router's extraction scaled to 80% moved the FF hold
+  WNS from 4.7 to 4.0 ps in `func` and from 4.3 to 1.0 ps in `shift`, so
+  the uncertainty is still untouched there.
+- Setup at `func` SS passes with 10.7 ps, less than release 1.0's 19.4 ps.
+  The worst path runs from gather into the slope stage's alignment of
+  `s - o`, which now feeds both lanes.
+- The VSS drop, 1.99% against 2.4%, keeps the smaller margin. Its cause is
   the bump pattern, not the grid. The ray state memory draws the most
-  current 11 um from a VDD bump and 44 um from the nearest VSS bump, and
-  with the bump sites exchanged the two rails swap their drops
-  (runs/power_window.rst). At 1.25 times the power this leaves 0.26% of
+  current 11 um from a VDD bump and 44 um from the nearest VSS bump
+  (runs/power_window.rst). At 1.25 times the power this leaves 0.52% of
   the 3% for the chip's own VSS path (doc/integration.rst).
 - All four contexts emit together in only 2.6% of the workload's window,
   and never for more than 6 cycles in a row. The `func` power window is
-  the busiest 500 ns of it, which drew 0.12% more than the whole window. A
-  stretch at the start of the window drew 86.02 mW, 0.5% more, with a
-  lower VSS drop.
-- Sign-off's RTL check is not a full proof. 658 of 39,830 compare points
+  the busiest 500 ns of it.
+- Sign-off's RTL check is not a full proof. 181 of 34,973 compare points
   rested on 20,000 random cycles.
-- Sign-off's DRC ran the deck on 74 of the die's 368 windows, and two
-  further draws of 74 passed too, so part of the die was never checked.
-  Its LVS traces metal to the cells' pins without extracting devices,
-  since ASAP7 has no LVS deck (runs/signoff.rst).
+- Sign-off's DRC ran the deck on 74 of the die's 368 windows, so part of
+  the die was never checked. Its LVS traces metal to the cells' pins
+  without extracting devices, since ASAP7 has no LVS deck
+  (runs/signoff.rst).
 - The crossing of the test clock divider into `scan_phase` is listed as
   static with a reason and is not verified by sign-off. Gray coding,
   pulse widths and the stability of the ring handshake's data are left to
   the bench (`ring`, `core_reset`, `ring_reset`).
 - The four-state check of control outputs can miss an unreset register
   that reaches an output only through `if` conditions, which the
-  simulator takes as false when unknown. A register planted without its
-  reset in the ring client was caught by the `hits` run's scoreboard but
-  not by the unknown-output check (runs/own_checks.rst).
+  simulator takes as false when unknown (runs/own_checks.rst).
 - The macros' Liberty views are typical only, so every timing figure on a
   path to or from a macro is an estimate, derated by 10%. The macros'
   power in the workload is the specification's fixed figure per macro.
@@ -123,13 +172,17 @@ otherwise. The run records are in `runs/`.
 - No ATPG was run and no capture pattern exists, so the fault coverage of
   the scan chains is not known. No simulation leaves shift or captures
   (doc/test.rst).
-- The hand-off Liberty view of `shift` at FF is written from timing
-  without the ports' driving cells, which shows a hold WNS of -5.6 ps.
-  The path is `setup_data[139]` into the setup skid buffer, timed against
-  `clk_shift3` with no minimum input delay and an ideal input edge.
-  Sign-off, with the specification's `BUFx4` driver on every input,
-  passes hold at 2.5 ps. A chip that drives the functional inputs in
-  shift must give them at least that driver's delay.
+- The hand-off Liberty views at FF are written from timing without the
+  ports' driving cells, which shows a hold WNS of -0.9 ps in `func`
+  (`setup_data[158]` into the setup skid buffer, against `clk_core`) and
+  -1.1 ps in `shift` (`setup_data[150]`, against `clk_shift3`), with no
+  minimum input delay and an ideal input edge. Sign-off, with the
+  specification's `BUFx4` driver on every input, passes hold at 3.9 ps. A
+  chip must give the functional inputs at least that driver's delay.
+- The synthesis log warns 21 times that a change of `test_mode` reaches a
+  clock pin by two opposing paths. The clocking rule of the specification
+  makes them safe, since `test_mode` changes only with every clock stopped
+  low (tools/synth_log.rst).
 
 ## Layout of the repository
 
@@ -160,6 +213,7 @@ changes.
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
+| `make breakdown` | cells and area by unit from a synthesis with the units kept apart, and flip-flops by register group |
 | `make place` | floorplan, grid, scan, placement and report in `build/detail_place/` |
 | `make cts`, `make route`, `make eco` | clock trees, routing and the timing ECO, each in its own folder |
 | `make gds` | GDS of the eco stage, `build/eco/mts_sorter.gds` |
