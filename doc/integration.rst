@@ -220,7 +220,7 @@ description.
 Power
 -----
 
-The ``func`` figure is that of the sign-off run of commit 6e8b7fb (layout
+The ``func`` figure is that of the release run of commit 6e8b7fb (layout
 of commit ad64c7f), over the 500 ns of the sustained workload (bench run
 ``workload``, seed 1, 5,280 to 5,779 ns) in which all four contexts emit
 most often, at TT and 0.7 V. The memories count with the specification's
@@ -263,7 +263,7 @@ Mode                   Rail  Own power        At 1.25x      Left for package and
 ``shift``, group 1     VSS   3.61 mV, 0.57%   0.72%         2.28% (14.4 mV)
 =====================  ====  ===============  ============  =======================
 
-The ``func`` rows are those of the sign-off run of commit 6e8b7fb
+The ``func`` rows are those of the release run of commit 6e8b7fb
 (layout of commit ad64c7f), at 0.7 V (VDD 1.2496%, VSS 1.9869%). The
 ``shift`` rows are the worst of the four stagger windows in
 ``make shift-ir`` on the same layout, at 0.63 V. The ``func`` VSS drop
@@ -288,12 +288,12 @@ again from the maps.
 
 .. figure:: images/ir_func_VDD.png
 
-   VDD drop of the ``func`` workload, sign-off run of commit 6e8b7fb
+   VDD drop of the ``func`` workload, release run of commit 6e8b7fb
    (layout of commit ad64c7f), scale 0 to 10 mV.
 
 .. figure:: images/ir_func_VSS.png
 
-   VSS drop of the ``func`` workload, sign-off run of commit 6e8b7fb
+   VSS drop of the ``func`` workload, release run of commit 6e8b7fb
    (layout of commit ad64c7f), scale 0 to 15 mV.
 
 .. figure:: images/ir_shift_VDD.png
