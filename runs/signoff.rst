@@ -53,6 +53,17 @@ rtl, random points                  181 of 34973 compare points rest on 20000 ra
 drc, deck                           74 of the die's 368 windows, 0 violations                       74 of 368
 ==================================  ==============================================================  ============
 
+Sign-off notes that one set of RC rules serves the slow and the fast
+corner, so hold at FF is timed with the same wires as at SS. To see how
+much minimum-RC wires could take, the router's extraction of this layout
+(``make timing``) was copied with every resistance and capacitance scaled
+to 80%, and hold was timed at FF with that copy in a scratch session of the
+timer (the eco database, the mode's constraints, the FF libraries). The
+worst FF hold moved from 4.7 to 4.0 ps in ``func`` and from 4.3 to 1.0 ps
+in ``shift``, so the 8 ps hold uncertainty of the constraints was not
+touched. The script was not kept in the project, and the scale of 80% is
+an assumption, not a corner of the kit, which has none.
+
 The power window is the same as in release 1.0 (5,280 to 5,779 ns of the
 ``workload`` run, seed 1), since the bench gave the same figures cycle for
 cycle. The VSS drop fell from 2.19% to 1.99% with the power, and the

@@ -122,12 +122,11 @@ the named make target on its layout. The run records are in `runs/`.
   survivors. Mutant 19 changes a key only when the ray origin's exponent
   leads the subtriangle origin's by 64 or more, and mutant 3 changes the
   dispatch rank only for pointer values and sets of emitting contexts that
-  no run meets. Mutant 15 sets the sticky bit of a lane's product alignment
-  at shifts of 17 or more. Mutants
-  25 (the ray table read in every cycle) and 30 (entries removed by a hit
-  read again in a later pass) change only the work done. The bench of
-  release 1.0 is locked for this release, so no run was added
-  (runs/mutants.rst).
+  no run meets. Mutant 15 sets the sticky bit of a lane's product
+  alignment at shifts of 17 or more. Mutants 25 (the ray table read in
+  every cycle) and 30 (entries removed by a hit read again in a later
+  pass) change only the work done. The bench of release 1.0 is locked for
+  this release, so no run was added (runs/mutants.rst).
 - The block has 60,290 cells at synthesis, still about 10,000 over the
   planned 50,000. Gather's stage B, the one-hot bank numbers of the queue's
   read tracking, and an inverter behind most flip-flops (the kit's scan flop
@@ -139,7 +138,7 @@ the named make target on its layout. The run records are in `runs/`.
   ps hold uncertainty. A scratch estimate with every resistance and
   capacitance of the router's extraction scaled to 80% moved the FF hold
   WNS from 4.7 to 4.0 ps in `func` and from 4.3 to 1.0 ps in `shift`, so
-  the uncertainty is still untouched there.
+  the uncertainty is still untouched there (runs/signoff.rst).
 - Setup at `func` SS passes with 10.7 ps, less than release 1.0's 19.4 ps.
   The worst path runs from gather into the slope stage's alignment of
   `s - o`, which now feeds both lanes.
