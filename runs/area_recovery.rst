@@ -298,11 +298,11 @@ Chain lengths                         798 to 801 flops          696 to 701 flops
 SLVT share of cells                   11.4%                     10.2%
 Hold buffers, share of cell area      1.4%                      1.3% (1,654 cells)
 Wire length                           756,836 um                582,713 um
-CI (``.ci/run`` on a clean clone)     938 s                     690 s
+CI (``.ci/run`` on a clean clone)     938 s                     640 s
 ====================================  ========================  ========================
 
-The CI time of release 1.1 was measured beside a running sign-off, so it
-is if anything high. Setup at ``func`` SS has less slack than in release
+The CI time of release 1.1 was measured at commit c0e585e on an otherwise
+idle machine. At commit ad64c7f, beside a running sign-off, it was 690 s. Setup at ``func`` SS has less slack than in release
 1.0, and its worst path moved from the ready input of dispatch to the
 slope stage's first stage (``u_gather.lane_s`` into the alignment of
 ``s - o``), which now drives both lanes. The routed cell area fell by 21%,

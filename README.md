@@ -36,8 +36,8 @@ with 28 checks passed (the lock compared, every figure within 2% of
 `runs/signoff.csv`) and the mutant check failed, since the release bars
 allow nothing open (runs/release.rst). Every own check passed and every
 view was written. CI (`.ci/run` on a clean clone, empty home folder)
-passed at commit ad64c7f in 690 s. The commits after it change only the
-sign-off record and documents.
+passed at commit ad64c7f in 690 s and at commit c0e585e in 640 s. The
+commits after ad64c7f change only the sign-off record and documents.
 
 **Release 1.0 is commit 03d3298** and is signed off: its release run gave
 SIGNOFF PASS under the release bars (runs/release.rst). To rebuild it,
@@ -69,12 +69,13 @@ array and grid. `make check` reports the utilization against that core,
 | Chain lengths | 798 to 801 flops | 696 to 701 flops |
 | SLVT share, hold buffers | 11.4%, 1.4% of cell area | 10.2%, 1.3% of cell area |
 | Mutants, all / control logic | 26 of 30 / 20 of 20 | 25 of 30 / 20 of 20 |
-| CI (`.ci/run`, clean clone) | 938 s | 690 s |
+| CI (`.ci/run`, clean clone) | 938 s | 640 s |
 
 Release 1.0's figures come from its release run and `make targets` on its
 layout, release 1.1's from the recorded sign-off of commit ad64c7f and the
 make targets on that layout. The CI time of release 1.1 was measured at
-commit ad64c7f beside a running sign-off.
+commit c0e585e on an otherwise idle machine (690 s at commit ad64c7f beside
+a running sign-off).
 
 The sign-off report gives five checks as not applicable, for these reasons
 (a recorded run gives `record` as not applicable too, since it writes the
