@@ -17,7 +17,7 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 # Files that every layout stage reads
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
-.PHONY: all synth breakdown floorplan place equiv check picture early ci-flow ci gate cts route eco gds timing targets \
+.PHONY: all synth breakdown floorplan place equiv check picture early survivors ci-flow ci gate cts route eco gds timing targets \
   scan-shift shift-ir four-state bump-sources signoff views clean FORCE
 .DELETE_ON_ERROR:
 
@@ -415,6 +415,11 @@ views: $(VIEW_CHECKS) $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc $
 # Four-state simulation of every bench run, which fails on an unknown control output after reset
 four-state:
 	$(MAKE) -f tools/sim.mk sim SIM_BUILD=build/four_state
+
+# Survivors of the mutant draw applied by hand to copies of the RTL, each run through every bench
+# run, and the proof for survivor 15 (runs/mutants.rst); the summary is build/survivors/summary.txt
+survivors: | build/.exists
+	tests/survivors/run.sh
 
 # Early sign-off on the placed design
 early: build/detail_place/$(DESIGN).def

@@ -82,7 +82,8 @@
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=backpressure +seed=10",
-      "+test=hits +seed=11 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=hits +seed=11 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=arbitration +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -202,6 +202,16 @@ module mts_tb;
   int retire_low_cycle;
   bit assertions_on;
 
+  // Dispatch arbitration as seen at the ports
+  // Ports that were free at the last edge (no offer, or an offer that transferred) show what was loaded into them
+  // at that edge. arbitration_loads counts loading cycles by pointer and set of contexts loaded, and
+  // arbitration_full counts those in which every free port was loaded while another port still held its offer.
+  int arbitration_pointer;
+  bit [3:0] free_last;
+  int arbitration_cycles;
+  int arbitration_loads[4][16];
+  int arbitration_full[4][4];
+
   // Ring monitor
   typedef struct {
     logic [7:0] data;
@@ -521,6 +531,107 @@ module mts_tb;
     end
   endfunction
 
+  // Queue one ray whose origin lies far from its subtriangle origins on one axis
+  // The exponents of o and s differ by 56 to 90 or by 184 to 220, the origin's or the subtriangle's being the
+  // larger, around the gaps at which s - o shifts the smaller operand out of its alignment window. The inverse
+  // puts the product A near the range of keys, and each beat's scale puts q x B up to 40 binades below A.
+  function automatic void push_far_ray(int slot, int epoch);
+    logic [71:0] origin;
+    logic [71:0] inverse;
+    logic [71:0] sub_origin;
+    logic [55:0] box[2];
+    bit far;
+    bit origin_leads;
+    bit origin_negative;
+    bit d_negative;
+    int axis;
+    int big;
+    int gap;
+    int origin_exponent;
+    int inverse_exponent;
+    int scale;
+    int beats;
+    int setup_number;
+    axis = rng.range(0, 2);
+    far = rng.chance(40);
+    origin_leads = rng.chance(70);
+    big = far ? rng.range(221, 255) : rng.range(91, 255);
+    if (rng.chance(15)) big = 255;
+    gap = far ? rng.range(184, 220) : rng.range(56, 90);
+    origin_exponent = origin_leads ? big : big - gap;
+    origin_negative = rng.chance(50);
+    d_negative = origin_leads ? !origin_negative : rng.chance(50);
+    inverse_exponent = 254 - big + rng.range(-6, 20);
+    if (inverse_exponent < 1) inverse_exponent = 1;
+    if (inverse_exponent > 254) inverse_exponent = 254;
+    origin = 72'd0;
+    inverse = 72'd0;
+    origin[24*axis +: 24] = {origin_negative, 8'(origin_exponent), 15'(rng.next())};
+    inverse[24*axis +: 24] = {rng.chance(85) ? d_negative : !d_negative, 8'(inverse_exponent), 15'(rng.next())};
+    setup_number = push_setup(make_setup(slot, epoch, origin, inverse, 32'h7F800000));
+    beats = rng.range(1, 3);
+    for (int i = 0; i < beats; i++) begin
+      // With the origin leading, each beat draws its own gap; otherwise s holds the larger exponent
+      sub_origin = 72'd0;
+      if (origin_leads) begin
+        gap = far ? rng.range(184, 220) : rng.range(56, 90);
+        if (gap > big - 1) gap = big - 1;
+        sub_origin[24*axis +: 24] = {rng.chance(50), 8'(big - gap), 15'(rng.next())};
+      end else begin
+        sub_origin[24*axis +: 24] = {rng.chance(85) ? d_negative : !d_negative, 8'(big), 15'(rng.next())};
+      end
+      scale = big - 8 - rng.range(0, 40);
+      if (scale < 0) scale = 0;
+      for (int b = 0; b < 2; b++) box[b] = 56'(rng.bits64());
+      push_beat(make_beat(slot, epoch, 1, 1, 16'(rng.next()), 8'(scale), sub_origin, box[0], box[1]),
+                i == beats - 1, i == 0 ? setup_number : -1, i == 0);
+    end
+  endfunction
+
+  // Queue one ray whose slab sum takes an exact product from a step 15 to 21 binades above it
+  // With s = 0 the product A = -o x inv is exact, and significands of 1, 1.25, 1.5 and 1.75 leave the low bits of
+  // the rounded product clear. A power-of-two q makes C = q x B a power of two times the inverse's significand,
+  // so that C - |A| can sit just below a binade edge, where a borrow from the product's sticky bit would show.
+  function automatic logic [14:0] edge_fraction();
+    case (rng.range(0, 4))
+      0: return 15'h0000;
+      1: return 15'h2000;
+      2: return 15'h4000;
+      3: return 15'h6000;
+      default: return 15'(rng.next());
+    endcase
+  endfunction
+
+  function automatic void push_edge_ray(int slot, int epoch);
+    logic [71:0] origin;
+    logic [71:0] inverse;
+    logic [55:0] box[2];
+    int axis;
+    int origin_exponent;
+    int q;
+    int q_log;
+    int scale;
+    int setup_number;
+    axis = rng.range(0, 2);
+    origin_exponent = rng.range(100, 150);
+    origin = 72'd0;
+    inverse = 72'd0;
+    origin[24*axis +: 24] = {1'b0, 8'(origin_exponent), edge_fraction()};
+    inverse[24*axis +: 24] = {1'b0, 8'(rng.range(100, 150)), edge_fraction()};
+    setup_number = push_setup(make_setup(slot, epoch, origin, inverse, 32'h7F800000));
+    for (int i = 0; i < 3; i++) begin
+      q_log = rng.range(0, 7);
+      q = rng.chance(70) ? (1 << q_log) : rng.range(1 << q_log, (2 << q_log) - 1);
+      scale = origin_exponent + rng.range(15, 21) - q_log;
+      for (int b = 0; b < 2; b++) begin
+        box[b] = 56'(rng.bits64());
+        box[b][8 + 8*axis +: 8] = 8'(q);
+      end
+      push_beat(make_beat(slot, epoch, 1, 1, 16'(rng.next()), 8'(scale), 72'd0, box[0], box[1]), i == 2,
+                i == 0 ? setup_number : -1, i == 0);
+    end
+  endfunction
+
   function automatic int pick_size(int mode);
     if (mode == 0) return rng.chance(85) ? rng.range(1, 8) : rng.range(9, 32);
     if (mode == 1) return rng.chance(5) ? rng.range(33, 48) : rng.range(0, 32);
@@ -621,6 +732,68 @@ module mts_tb;
   endfunction
 
   // Sample the ports at a rising edge of the core clock
+  // Dispatch arbitration (Sorter interface, Dispatch): the ports that were free at the last edge were loaded
+  // lowest first, with candidates of distinct contexts in round-robin order from the pointer, which then moves
+  // past the context loaded last. Which contexts held a candidate is not visible, so a context passed over
+  // cannot be told from one that had nothing to offer.
+  function automatic void check_arbitration();
+    int loaded;
+    int free_ports;
+    int empty_port;
+    int context_number;
+    int distance;
+    int last_distance;
+    int last_context;
+    logic [3:0] contexts;
+    loaded = 0;
+    free_ports = 0;
+    empty_port = -1;
+    last_distance = -1;
+    last_context = 0;
+    contexts = 4'd0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!free_last[p]) continue;
+      free_ports++;
+      if (isect_valid[p] !== 1'b1) begin
+        if (empty_port < 0) empty_port = p;
+        continue;
+      end
+      context_number = int'(isect_data[p][14:13]);
+      if (empty_port >= 0) begin
+        fail($sformatf("port %0d loaded context %0d while free port %0d below it stayed empty", p, context_number,
+                       empty_port));
+      end
+      distance = (context_number - arbitration_pointer + CONTEXTS) % CONTEXTS;
+      if (distance <= last_distance) begin
+        fail($sformatf("port %0d loaded context %0d after context %0d in one cycle, pointer at %0d", p,
+                       context_number, last_context, arbitration_pointer));
+      end
+      last_distance = distance;
+      last_context = context_number;
+      contexts[context_number] = 1'b1;
+      loaded++;
+    end
+    if (loaded == 0) return;
+    arbitration_cycles++;
+    arbitration_loads[arbitration_pointer][contexts]++;
+    if (loaded == free_ports && free_ports < PORTS) arbitration_full[arbitration_pointer][free_ports]++;
+    arbitration_pointer = (last_context + 1) % CONTEXTS;
+  endfunction
+
+  // Pointer and context-set pairs and full loads reached so far
+  function automatic void arbitration_reach(output int sets, output int full);
+    sets = 0;
+    full = 0;
+    for (int p = 0; p < CONTEXTS; p++) begin
+      for (int c = 1; c < 16; c++) begin
+        if (arbitration_loads[p][c] > 0) sets++;
+      end
+      for (int f = 1; f < PORTS; f++) begin
+        if (arbitration_full[p][f] > 0) full++;
+      end
+    end
+  endfunction
+
   task automatic core_edge();
     logic [95:0] offered[$];
     int slot;
@@ -637,6 +810,7 @@ module mts_tb;
       if (reset_low_edges == RESET_GRACE) begin
         model.reset_core();
         for (int s = 0; s < SLOTS; s++) slot_busy[s] = 0;
+        arbitration_pointer = 0;
 
         // Enable the design's assertions only now, because with random initial values the reset
         // synchronizer can start released and let them judge state that no reset has reached yet.
@@ -723,7 +897,11 @@ module mts_tb;
                        retire_data));
       end
     end
+
+    // Arbitration of the offers loaded at the last edge
+    if (reset_low_edges <= RESET_GRACE) check_arbitration();
     for (int p = 0; p < PORTS; p++) begin
+      free_last[p] = isect_valid[p] !== 1'b1 || isect_fire[p];
       previous_valid[p] = isect_valid[p] === 1'b1;
       previous_fire[p] = isect_fire[p];
       previous_data[p] = isect_data[p];
@@ -1101,6 +1279,8 @@ module mts_tb;
   endtask
 
   task automatic finish_test();
+    int sets;
+    int full;
     check_registers();
     if (model.errors == 0) begin
       model.note($sformatf("%0d rays closed, %0d dispatched, retired %0d exhausted %0d aborted %0d overflowed",
@@ -1108,6 +1288,9 @@ module mts_tb;
                            model.retired_by_reason[1], model.retired_by_reason[2]));
       model.note($sformatf("%0d early retires checked, the latest %0d cycles after its hit less 2 per retire between",
                            aborts_checked, abort_latest));
+      arbitration_reach(sets, full);
+      model.note($sformatf("%0d arbitration loads checked: %0d of 60 pointer and context sets, %0d of 12 full loads",
+                           arbitration_cycles, sets, full));
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", model.errors);
@@ -1412,6 +1595,56 @@ module mts_tb;
       push_step_ray(slot, epoch);
     end
     wait_quiet(20000);
+
+    // Origins far from the subtriangle origins, and exact products just below a step
+    for (int r = 0; r < 96; r++) begin
+      int slot;
+      int epoch;
+      if (!allocate(slot, epoch)) begin
+        wait_quiet(5000);
+        void'(allocate(slot, epoch));
+      end
+      if (r % 3 == 2) push_edge_ray(slot, epoch);
+      else push_far_ray(slot, epoch);
+    end
+    wait_quiet(20000);
+  endtask
+
+  // Dispatch arbitration under changing back-pressure on the dispatch ports
+  // Every 8 to 60 cycles the ports' ready chance and a mask of ports held not ready change, so that one to four
+  // ports are free while the contexts hold candidates in many combinations.
+  task automatic test_arbitration();
+    int sets;
+    int full;
+    model.ordered_ports = 1;
+    hit_one_in = 6;
+    hit_delay_low = 1;
+    hit_delay_high = 30;
+    hit_spread = 32'h00400000;
+    hit_below_percent = 20;
+    feed_style = 0;
+    feed_size_mode = 0;
+    feed_lookahead = 48;
+    feed_rays = 700;
+    while (feed_rays > 0) begin
+      case (rng.range(0, 4))
+        0: isect_ready_percent = 15;
+        1: isect_ready_percent = 35;
+        2: isect_ready_percent = 60;
+        3: isect_ready_percent = 85;
+        default: isect_ready_percent = 100;
+      endcase
+      isect_block = rng.chance(35) ? 4'(rng.next()) : 4'h0;
+      step(rng.range(8, 60));
+    end
+    isect_block = 4'h0;
+    isect_ready_percent = 100;
+    wait_quiet(20000);
+    arbitration_reach(sets, full);
+    if (sets < 60 || full < 12) begin
+      fail($sformatf("arbitration reached %0d of 60 pointer and context-set pairs and %0d of 12 full loads", sets,
+                     full));
+    end
   endtask
 
   // Error cases and the setup and first-beat conflict
@@ -2146,6 +2379,13 @@ module mts_tb;
       next_epoch[s] = rng.range(0, 3);
     end
     for (int i = 0; i < 256; i++) outstanding[i] = 0;
+    arbitration_pointer = 0;
+    free_last = 4'hF;
+    arbitration_cycles = 0;
+    for (int p = 0; p < CONTEXTS; p++) begin
+      for (int c = 0; c < 16; c++) arbitration_loads[p][c] = 0;
+      for (int f = 0; f < PORTS; f++) arbitration_full[p][f] = 0;
+    end
     start_up();
     case (test_name)
       "workload": test_workload();
@@ -2157,6 +2397,7 @@ module mts_tb;
       "ring": test_ring();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "arbitration": test_arbitration();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet(20000);
