@@ -256,6 +256,19 @@ ready, the entries of one ray leave in the order emitted. When some ports
 are not ready, entries of one ray on different ports may leave out of order,
 but each port transfers its own entries of one ray in ascending order.
 
+Each context offers at most one entry in each cycle, and the ports share
+out the contexts' entries as follows. A port is free at an edge of
+``clk_core`` when it holds no offer or its offer transfers at that edge. At
+each edge the free ports are loaded lowest port first, each with an entry
+of a different context, until the free ports or the contexts with an entry
+run out. The contexts are served in round-robin order, 0, 1, 2, 3 and back
+to 0, starting with the context after the one loaded last, which is the one
+on the highest port loaded at the last edge that loaded any port. After a
+core reset the order starts with context 0. A context with an entry to offer
+is therefore loaded before any other context is loaded twice. Which
+context emits a ray's entries is shown in the context field, so these rules
+can be checked at the ports.
+
 Hit return (east)
 -----------------
 
@@ -383,6 +396,7 @@ Second ray for one setup of a slot            dropped like a ray for a slot that
 First beat while its slot's setup is pending  the beat waits until the setup is performed
 33rd and later entry of a ray                 dropped, counted in ``CANDS_OVERFLOW``, reason ``overflowed``
 Lanes and contexts on one queue bank          the lanes' writes go first; the contexts share the rest, so read order is free
+More contexts with entries than free ports    free ports loaded lowest first, contexts in round-robin order after the one loaded last
 Setup write and first-beat read, ray table    the read goes first, unless the beat waits for that setup
 Ring access while the core is in reset        error response, access not performed
 Equal keys within one ray                     ordered by entry index

@@ -534,6 +534,48 @@ stopped low before ``scan_en`` falls. The project's scan shift simulation
 enters shift from capture in this way and shifts a pattern through every
 chain, in and out, in full.
 
+Testbench runs
+~~~~~~~~~~~~~~
+
+The testbench drives the ports from the interface document alone and judges
+only what the ports show. Its model computes every key with the RF24 rules
+of the interface and follows each ray from setup to retire. In every run it
+checks each dispatched entry's key, handle and order, the hit rules, the
+hold of offers, the count and reason of every retire and the latency of
+early retires, the dispatch arbitration (Sorter interface, Dispatch), and at
+the end every counter and ``STATUS`` through the ring. Twelve runs make up
+the list that sign-off and CI run.
+
+================  ========  ===============================================================
+Run               Seed      Stimulus
+================  ========  ===============================================================
+``workload``      1         the sustained workload of Throughput, with its rate figure
+``multipass``     2         rays of several passes, equal keys, hits during later passes
+``backpressure``  3, 10     random valid and ready on every port, reserved fields scrambled
+``lanes``         4         RF24 corner values; step products that round on one low bit;
+                            ray origins 56 to 90 and 184 to 220 binades from the
+                            subtriangle origins, either one the larger, both signs; exact
+                            products taken from a step 15 to 21 binades above them
+``errors``        5         dropped setups and beats, second rays, overflow, empty rays,
+                            stale hits, slot reuse, first beat right after its setup
+``hits``          6, 11     hits in one cycle, timing sweeps, early retires, held offers;
+                            seed 11 starts from random initial values
+``ring``          7         every register, counters, clear and count enable, forwarding
+``core_reset``    8         core resets during traffic and during ring accesses
+``ring_reset``    9         ring resets of 8 to 16 ring cycles in the middle of a ring read,
+                            during core traffic, two with a stray byte after the release
+``arbitration``   12        the ports' ready chance and a set of ports held not ready
+                            change every 8 to 60 cycles
+================  ========  ===============================================================
+
+The ``arbitration`` run fails unless it loads ports at every pointer value
+with every set of contexts (60 pairs) and, for each pointer, fills one, two
+and three free ports while another port holds its offer. Which contexts
+hold an entry is not visible at the ports, so the bench cannot tell a
+context passed over from one that had nothing to offer. It checks the order
+of the contexts loaded in each cycle against the pointer that the loads
+themselves imply.
+
 Floorplan
 ---------
 
@@ -770,6 +812,6 @@ netlist showed work done twice or bits that cannot change a result. Each
 held entry compares once against its part's nearest matching hit instead
 of against all four hits. Keys and distances keep only the bits that can
 decide a compare. The terms of a beat that do not depend on its box are
-computed once for both lanes. Synthesis then gives 60,300 cells and 11,182
-flip-flops, against 76,546 and 12,801 for release 1.0, with the same
+computed once for both lanes. Synthesis then gives 60,290 standard cells
+and 11,182 flip-flops, against 76,536 and 12,801 for release 1.0, with the same
 behaviour at every port in every cycle (run record "Area recovery").

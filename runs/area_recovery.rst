@@ -1,8 +1,9 @@
 Area recovery
 =============
 
-Release 1.0 synthesizes to 76,546 cells and 12,801 flip-flops, against the
-plan's 50,000 cells and 7,000 flip-flops. This record measures where the
+Release 1.0 synthesizes to 76,546 cells in the synthesis report, which counts
+the ten macros (76,536 standard cells as sign-off counts them), and 12,801
+flip-flops, against the plan's 50,000 cells and 7,000 flip-flops. This record measures where the
 cells and the flip-flops of that netlist go, names each change that the
 measurement justified, and gives the figures before and after.
 
@@ -13,8 +14,9 @@ Measurement of release 1.0
 (``tools/breakdown.tcl``, same libraries, cells and register policy as the
 flow) and lists the flip-flops of the flow's flat netlist by register group
 (``flow/register_groups.py``). Kept borders stop some optimization, so the
-unit figures add up to 81,073 cells where the flat netlist has 76,546. The
-flip-flop counts are the flat netlist's own.
+unit figures add up to 81,073 cells where the flat netlist has 76,546, both
+in the synthesis report's count with the macros. The flip-flop counts are
+the flat netlist's own.
 
 ==============================  ======  =========  ======  =========================
 Unit                            Cells   Area, um2  Flops   Plan, cells
@@ -198,11 +200,15 @@ with the units kept apart (``make breakdown``). Release 1.0 is commit
 ==============================  =============  =============
 Figure                          Release 1.0    Commit bee3921
 ==============================  =============  =============
-Cells (sign-off's count)        76,546         60,300
+Cells, synthesis report         76,546         60,300
 Flip-flops                      12,801         11,182
 Cell area with macros, um2      18,061         15,727
 Worst slack at synthesis, ps    -194           -172
 ==============================  =============  =============
+
+The synthesis report counts the ten macros as cells. Sign-off counts
+standard cells only: 76,536 in release 1.0's record and 60,290 in release
+1.1's (run record Sign-off).
 
 ==============================  ======  ======  ======  ======
 Unit (units kept apart)         Cells           Flops

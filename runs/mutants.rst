@@ -1,6 +1,158 @@
 Mutants
 =======
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is the RTL and layout of release 1.1 (RTL frozen at commit
+bee3921) with a stronger bench. Sign-off's function checks were run on the
+new bench with the build of release 1.1 (``signoff run
+signoff/mts_sorter.toml --only lock,design,bench,gatesim,coverage,mutants
+-j 8``, on the working tree of commit 98f587f). All six passed:
+
+==========  ===================================================================
+Check       Result
+==========  ===================================================================
+bench       all 12 runs pass, 79 s including the build
+gatesim     all 12 runs pass on the synthesis netlist and on the final netlist,
+            from three random starts and from all ones (24 of 24), 395 s
+coverage    100% of 1,029 lines and of 360 branches
+mutants     26 of 30 caught over all modules (bar 26), 20 of 20 in control
+            logic (bar 14); 14 and 24 set aside by the tool's rule; 478 s
+==========  ===================================================================
+
+The draw is the same as for release 1.1, because it follows the RTL's text
+and the RTL did not change. Survivor 19 of release 1.1 is now caught by
+``lanes`` (seed 4). Survivors 3 and 15 change no output under any input:
+the argument for each is below, and for 15 a proof. Survivors 25 and 30
+change only the work done, as for release 1.0, and nothing at the ports
+shows it. In Verilator the twelve runs take 4 to 6 s together on the RTL
+(``tb/run_bench.sh``), against sign-off's budget of 40 s.
+
+Changes against the bench of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.0 (commit 03d3298) is the starting point. No check,
+assertion, run or plusarg was taken out or changed, no model prediction was
+changed, and the ``workload`` run draws the same stimulus, so its figures
+(rate, power window, cycles) are the recorded ones. The changes are:
+
+1. A dispatch arbitration check in every run. At each edge the bench takes
+   the ports that were free at the last edge (no offer, or an offer that
+   transferred) and checks what was loaded into them against the rule that
+   the interface now states (Sorter interface, Dispatch): free ports
+   loaded lowest first, each with an entry of a different context, in
+   round-robin order starting after the context loaded last. The bench
+   keeps its own pointer from the loads it sees. Every run reports how many
+   loading cycles it checked and which pointer and context-set pairs it
+   reached.
+2. A twelfth run, ``arbitration`` (seed 12). 700 random rays with hits,
+   while every 8 to 60 cycles the ports' ready chance (15% to 100%) and a
+   random set of ports held not ready change. The run fails unless it
+   reaches all 60 pairs of pointer value and set of contexts loaded in one
+   cycle, and, for each pointer value, loads that fill one, two and three
+   free ports while another port holds its offer (12 pairs). It reached
+   60 and 12 in 2,413 checked loading cycles.
+3. 96 more rays at the end of ``lanes``. 64 have their origin far from
+   their subtriangle origins on one axis: the exponents of ``o`` and ``s``
+   differ by 56 to 90 or by 184 to 220, the origin's or the subtriangle's
+   being the larger, with both signs of each and exponents up to 255. The
+   inverse puts the product ``A`` near the range of keys, and each beat's
+   scale puts ``C = q x B`` up to 40 binades below ``A``, so that the slab
+   of that axis decides the key. The other 32 take an exact product ``A =
+   -o x inv`` (``s = 0``, significands 1, 1.25, 1.5 or 1.75) from a step
+   ``C`` 15 to 21 binades above it, with a power-of-two ``q`` in 70% of
+   beats. The model checks every key.
+4. ``tb/tests.list`` and the bench list of ``design.json`` gain the run.
+
+Survivors, applied by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/survivors/run.sh`` applies each survivor to a copy of ``rtl/``
+under ``build/survivors/`` (``tests/survivors/apply.py``, with a parameter
+that switches the change on in the one instance that the draw names) and
+runs all twelve runs on it. It also proves the claim for survivor 15
+below. Its summary, on the bench of this release:
+
+===  =======================================  ==============================================
+No.  Change                                   Runs that fail
+===  =======================================  ==============================================
+3    bit 1 of ``d - pointer`` stuck at 0 in   none
+     the rank of context 3 against context 1
+15   the product's sticky bit set at a        none; proved not to change a slab entry
+     shift of 17 or more, ``u_lane1`` z axis
+19   bit 6 of the alignment distance of       ``lanes`` (seed 4)
+     ``s - o`` cleared, ``u_slope`` x axis
+25   the ray table enabled in every cycle     none
+30   entries removed by a hit not marked      none
+     done in context 2
+===  =======================================  ==============================================
+
+With survivor 19 applied, ``lanes`` fails on the far-origin rays, for
+example::
+
+   [2693] BENCH ERROR port 0 slot 32 index 2: key 40f9e700 handle d0265e, expected key 40f3eb00 handle d0265e
+   [2695] BENCH ERROR port 1 slot 32 index 0: key 41158a00 handle a140fc, expected key 40f01400 handle a140fc
+
+Survivor 3 (dispatch rank)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant clears bit 1 of ``(1 - pointer) mod 4`` where context 3's rank
+counts context 1. The other side of that compare is ``(3 - pointer) mod
+4``, which is always the first plus 2 modulo 4. For each pointer value:
+
+=======  ==================  ==================  ============  =============
+Pointer  ``(1 - p) mod 4``   ``(3 - p) mod 4``   RTL compare   Mutant
+=======  ==================  ==================  ============  =============
+0        1                   3                   1 < 3 true    1 < 3 true
+1        0                   2                   0 < 2 true    0 < 2 true
+2        3                   1                   3 < 1 false   1 < 1 false
+3        2                   0                   2 < 0 false   0 < 0 false
+=======  ==================  ==================  ============  =============
+
+Where bit 1 is set, clearing it gives exactly the other side, and ``x <
+x`` is false like ``x + 2 < x`` modulo 4 there. The rank, and so every
+output, is the same in every state. This is the case of survivor 4 of
+release 1.0 in another instance. The arbitration rule is now stated and
+checked in every run, but no input can make this mutant show.
+
+Survivor 15 (lane sticky bit)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a shift of 17 or more the addend ``C`` leads, so the frame holds its
+significand in bits 21:6 with bits 5:0 clear, and the aligned product
+keeps at most bits 4:0. The mutant can only add 1 at bit 0 of the
+product's term, where the RTL had it clear. A positive sum then differs
+only below bit 6, and a negative product's difference ``C - A`` only in
+bits 5:0 below a borrow that both take, so the bits that the slab round
+keeps (21:6, or 20:5 when the difference falls a binade) are the same.
+The round is toward minus infinity on a positive value, which drops the
+rest. A flushed product gives 0 or 1 at bit 0 on a sum that is negative
+or below the smallest RF24 value either way.
+
+``tests/survivors/lane_sticky.sv`` states this as a miter: stage 3's
+alignment feeds two copies of stage 4's sum, one with the mutant on, and
+each goes through stage 5's round. A SAT proof (``sat -prove differ 0``)
+over every exponent, addend and product with bit 31 or 30 set, as every
+product of two RF24 significands has, finds no input where the rounded
+slab entries differ. Seen failing once on a bad input: without the
+condition on the product's top bits, the proof fails on a product of 0
+with the zero flag low, which no multiply can give.
+
+The bench's edge rays are the directed case: exact products with clear low
+bits below a power-of-two step. They pass with and without the mutant.
+
+Survivors 25 and 30
+~~~~~~~~~~~~~~~~~~~
+
+They are survivors 24 and 30 of release 1.0, described below. Survivor 25
+reads the ray table in every cycle, and only the macro's pins and its
+power show it. Survivor 30 makes context 2 read removed entries again in a
+later pass, which makes some passes a few cycles longer while bank
+sharing varies the pass time by more. The bench has no allowed way to see
+either, and the specification states both rules (one ray table read per
+first beat, a removed entry is never read again).
+
 Release 1.1
 -----------
 

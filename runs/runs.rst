@@ -99,7 +99,7 @@ clock tree.
      - 
      - 
      - 15,727 with macros
-     - `Area recovery <area_recovery.rst>`_ (60,300 cells, 76,546 before)
+     - `Area recovery <area_recovery.rst>`_ (60,290 standard cells, 76,536 before)
    * - first layout of the area recovery
      - bee3921
      - eco stage, GDS; floorplan and scan check failed
@@ -150,3 +150,23 @@ clock tree.
      - 0
      - 10,186
      - `Releases <release.rst>`_, `Mutants <mutants.rst>`_
+   * - function checks of the bench of release 1.1.1 (lock, design, bench, gatesim, coverage, mutants) on the build of release 1.1
+     - 98f587f
+     - all six passed; mutants 26 of 30 and 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Mutants <mutants.rst>`_
+   * - survivors applied by hand (``make survivors``)
+     - 98f587f
+     - survivor 19 fails ``lanes``; 3, 15, 25 and 30 pass every run; survivor 15 proved
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Mutants <mutants.rst>`_

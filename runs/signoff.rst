@@ -11,6 +11,13 @@ passed and ``make views`` wrote every view, but ``make signoff`` reports
 FAIL, because it passes only on SIGNOFF PASS. The sections after this one
 keep the sign-off of release 1.0.
 
+Release 1.1.1 changes only the bench, and no recorded figure moved, so the
+record was not made again. The recorded bench figures all come from the
+``workload`` run, which draws the same stimulus: sign-off's function checks
+on the new bench (run record Mutants) gave the same nine, from
+``bench_beats_per_kcycle=1000`` to ``bench_cycles=12463``. The other
+figures come from the layout, which did not change.
+
 Release 1.1 layout
 ------------------
 

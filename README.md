@@ -12,32 +12,44 @@ by four staggered shift clocks.
 ![Routed sorter](doc/images/layout.png)
 
 The picture shows the routed design of release 1.1, the layout of commit
-ad64c7f: the ray table at the north-west, the ray state on the south edge
-beside the lanes, the eight queue banks in two rows in the middle band, and
-the contexts and dispatch toward the east edge.
+ad64c7f. The ray table sits in the north-west corner, queue banks 0 to 3 in
+a row along the north edge east of it, and banks 4 to 7 in a row along the
+south edge. The ray state is the small macro on the south edge west of
+bank 4. The logic fills the band between the two rows of banks: gather, the
+slope stage and the lanes in its western half, the queue crossbar and ray
+control in the middle, and the four contexts and dispatch toward the east
+edge.
 
 ## Status
 
-**Release 1.1 is commit 6e8b7fb. It is not signed off.** It recovers area
-inside the outline of release 1.0 with the same behaviour at every port in
-every cycle: 60,290 cells at synthesis against 76,536, and 11,182
-flip-flops against 12,801 (runs/area_recovery.rst). Its full sign-off,
-`make signoff SIGNOFF_ARGS=--record` at commit ad64c7f, ended in
-**SIGNOFF OPEN**: 27 checks passed, and the mutant check caught 25 of 30
-mutants against a bar of 26 (runs/signoff.rst, runs/mutants.rst). The bench
-is locked as it was for release 1.0, so the miss stands in `tb/pending`
-with its figure and cause and was not answered with a better test. Every
-own check passed and `make views` wrote every view.
+**Release 1.1.1 is the design of release 1.1 with a stronger testbench.**
+Its RTL (frozen at commit bee3921), constraints, flow and layout (that of
+commit ad64c7f) are release 1.1's, unchanged. The bench, lifted from
+the lock it had for release 1.1, answers that release's mutant miss: an
+arbitration check in every run and a twelfth run, `arbitration`, for the
+dispatch rule that the interface now states, and rays far from their
+subtriangle origins and exact products below a step in `lanes`. Sign-off's
+function checks on the new bench with the build of release 1.1 passed:
+all twelve runs on the RTL and on both netlists, 100% of lines and
+branches, and 26 of 30 mutants with 20 of 20 in control logic against bars
+of 26 and 14 (runs/mutants.rst). Each survivor was also applied by hand
+(`make survivors`): survivor 19 fails `lanes`, survivors 3 and 15 change no
+output (argument and proof), and 25 and 30 change only the work done. No
+recorded figure moved, since `workload` draws the same stimulus, so the
+record of release 1.1 stands. The release run of release 1.1.1 from a
+clean checkout is recorded in runs/release.rst once it has been made.
 
-The release run, `make signoff SIGNOFF_ARGS=--release` and `make views`
-on a clean checkout of commit 6e8b7fb with an empty build folder, rebuilt
-the same netlists, DEF and GDS byte for byte and gave **SIGNOFF FAIL**
-with 28 checks passed (the lock compared, every figure within 2% of
-`runs/signoff.csv`) and the mutant check failed, since the release bars
-allow nothing open (runs/release.rst). Every own check passed and every
-view was written. CI (`.ci/run` on a clean clone, empty home folder)
-passed at commit ad64c7f in 690 s and at commit c0e585e in 640 s. The
-commits after ad64c7f change only the sign-off record and documents.
+Release 1.1 (commit 6e8b7fb) is not signed off. It recovered area inside
+the outline of release 1.0 with the same behaviour at every port in every
+cycle: 60,290 cells at synthesis against 76,536, and 11,182 flip-flops
+against 12,801 (runs/area_recovery.rst). Its full sign-off, `make signoff
+SIGNOFF_ARGS=--record` at commit ad64c7f, ended in SIGNOFF OPEN with 27
+checks passed, and its release run on a clean checkout gave SIGNOFF FAIL
+with 28 checks passed and the mutant check failed, 25 of 30 with the bench
+of release 1.0 (runs/signoff.rst, runs/release.rst). Every own check passed
+and `make views` wrote every view. CI (`.ci/run` on a clean clone, empty
+home folder) passed at commit ad64c7f in 690 s and at commit c0e585e in
+640 s.
 
 **Release 1.0 is commit 03d3298** and is signed off: its release run gave
 SIGNOFF PASS under the release bars (runs/release.rst). To rebuild it,
@@ -53,7 +65,7 @@ of 216.97 um by 154.98 um, with the same macro placement, pin edges, bump
 array and grid. `make check` reports the utilization against that core,
 47.24% for release 1.1.
 
-| Figure | Release 1.0 | Release 1.1 |
+| Figure | Release 1.0 | Releases 1.1 and 1.1.1 |
 |---|---|---|
 | Cells at synthesis (sign-off's count) | 76,536 | 60,290 |
 | Flip-flops | 12,801 | 11,182 |
@@ -68,12 +80,14 @@ array and grid. `make check` reports the utilization against that core,
 | Worst shift clock skew | 37.9 ps | 35.5 ps |
 | Chain lengths | 798 to 801 flops | 696 to 701 flops |
 | SLVT share, hold buffers | 11.4%, 1.4% of cell area | 10.2%, 1.3% of cell area |
-| Mutants, all / control logic | 26 of 30 / 20 of 20 | 25 of 30 / 20 of 20 |
+| Mutants, all / control logic | 26 of 30 / 20 of 20 | 1.1: 25 of 30 / 20 of 20; 1.1.1: 26 of 30 / 20 of 20 |
 | CI (`.ci/run`, clean clone) | 938 s | 640 s |
 
 Release 1.0's figures come from its release run and `make targets` on its
 layout, release 1.1's from the recorded sign-off of commit ad64c7f and the
-make targets on that layout. The CI time of release 1.1 was measured at
+make targets on that layout. Release 1.1.1 has the same layout, and its
+mutant figure comes from the function checks on its bench
+(runs/mutants.rst). The CI time of release 1.1 was measured at
 commit c0e585e on an otherwise idle machine (690 s at commit ad64c7f beside
 a running sign-off).
 
@@ -99,7 +113,7 @@ the named make target on its layout. The run records are in `runs/`.
 | Hold at SS and FF, both modes | 3.9 ps worst (FF, both modes) | runs/signoff.rst |
 | Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.25%, VSS 1.99% at 81.06 mW, over the busiest 500 ns of all four contexts emitting | runs/signoff.rst, runs/power_window.rst |
 | Coverage at least 90% of lines and branches | 100% of 1,029 lines and 360 branches, with the listed exclusions | runs/signoff.rst |
-| Mutants, 26 of 30 and 14 of 20 in control logic | 25 of 30 (open, `tb/pending`), 20 of 20 | runs/mutants.rst |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20, with the bench of release 1.1.1 (25 of 30 with release 1.0's bench) | runs/mutants.rst |
 | Outline frozen with the RTL (goal) | 35,527 um2, 223.02 x 159.30 um | runs/signoff.rst, `make check` |
 | Setup and hold, router's extraction | `func` SS setup 4.6 ps, FF hold 4.7 ps; `shift` SS setup 964.1 ps, FF hold 4.3 ps | `make timing` |
 | Core clock insertion at most 350 ps, skew at most 80 ps | 315.9 ps, skew 35.5 ps (SS) and 32.1 ps (FF) | `make targets` |
@@ -110,24 +124,26 @@ the named make target on its layout. The run records are in `runs/`.
 | Sixteen chains, four per shift clock, within 2% | 696 to 701 flops (0.72%), groups 2,785 to 2,804 | `make check` |
 | Every chain shifts, entered from capture with clocks low | SCAN PASS, 16 chains, 11,180 flops, 11,196 links traced against the chain list, eco netlist | `make scan-shift` |
 | Chain and stagger description for the test team | 16 chains traced in the routed database, same as the chain list | `make views`, doc/test.rst |
-| No unknown control output after reset, four-state | all 10 runs pass (the random-start run is left out) | `make four-state` |
+| No unknown control output after reset, four-state | all 11 runs pass (the random-start run is left out) | `make four-state` |
 | Sustained rate, at least 950 beats per 1,000 cycles | 1000 | bench `workload` |
 | Beyond-hit candidate leaves no more than 5 cycles after the hit | held by a bench assertion in every run | bench |
 | Early retire after a hit below an offered entry | reason and latency checked against the model in every run (at most 4 cycles plus 2 per retire between) | bench |
+| Dispatch arbitration as the interface states it | checked in every run; `arbitration` reaches all 60 pairs of pointer and set of contexts loaded, and 12 of 12 full loads | bench |
 | About 50,000 cells | 60,290 cells at synthesis (sign-off's count), 68,756 routed without taps or fill | runs/area_recovery.rst, runs/signoff.rst |
 
 ## Open items and known weaknesses
 
-- The mutant check is open: 25 of 30 caught against 26. The new RTL moved
-  the draw, and three new draws survive beside two of release 1.0's
-  survivors. Mutant 19 changes a key only when the ray origin's exponent
-  leads the subtriangle origin's by 64 or more, and mutant 3 changes the
-  dispatch rank only for pointer values and sets of emitting contexts that
-  no run meets. Mutant 15 sets the sticky bit of a lane's product
-  alignment at shifts of 17 or more. Mutants 25 (the ray table read in
-  every cycle) and 30 (entries removed by a hit read again in a later
-  pass) change only the work done. The bench of release 1.0 is locked for
-  this release, so no run was added (runs/mutants.rst).
+- The mutant check passes at its bar, 26 of 30, with four survivors that
+  no bench run can catch. Survivor 3 (a dispatch rank compare) and
+  survivor 15 (a lane's sticky bit at shifts of 17 or more) change no
+  output under any input: the first by a four-case argument, the second by
+  an argument and a SAT proof of the lane's rounded slab entries. Survivors
+  25 (the ray table read in every cycle) and 30 (entries removed by a hit
+  read again in a later pass) change only the work done, which no port
+  shows (runs/mutants.rst).
+- The arbitration check sees only the loads. Which contexts held an entry
+  is not visible at the ports, so a context passed over cannot be told
+  from one that had nothing to offer.
 - The block has 60,290 cells at synthesis, still about 10,000 over the
   planned 50,000. Gather's stage B, the one-hot bank numbers of the queue's
   read tracking, and an inverter behind most flip-flops (the kit's scan flop
@@ -193,6 +209,7 @@ the named make target on its layout. The run records are in `runs/`.
 | `model/` | reference model used by the testbench's scoreboard |
 | `tb/` | self-checking testbench and its run list |
 | `tests/scan/` | scan shift simulation of a stitched netlist |
+| `tests/survivors/` | survivors of the mutant draw applied by hand, and the proof for survivor 15 |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | layout scripts, one per stage, and the flow's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -230,6 +247,7 @@ changes.
 | `make early` | early sign-off of constraints and taps on the placed DEF |
 | `make signoff` | everything above to GDS, then the sign-off command, every own check and the views; passes only on SIGNOFF PASS. `SIGNOFF_ARGS=--release` adds the release bars |
 | `tb/run_bench.sh` | every testbench run in Verilator |
+| `make survivors` | each survivor of the mutant draw applied by hand to a copy of the RTL and run through every bench run, and the proof for survivor 15, in `build/survivors/` |
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's
 lock, design, bench, coverage and mutant checks, the flow through global
