@@ -22,7 +22,11 @@ mutants     26 of 30 caught over all modules (bar 26), 20 of 20 in control
 ==========  ===================================================================
 
 The draw is the same as for release 1.1, because it follows the RTL's text
-and the RTL did not change. Survivor 19 of release 1.1 is now caught by
+and the RTL did not change. Of the 30 over all modules, ``lanes`` (seed 4)
+caught 24, ``arbitration`` one (28, a context's abort stuck at 1) and the
+random-start ``hits`` run one (31); of the 20 in control logic, ``lanes``
+caught 15, ``core_reset`` three, ``errors`` one and the random-start
+``hits`` run one, as the first run that failed for each. Survivor 19 of release 1.1 is now caught by
 ``lanes`` (seed 4). Survivors 3 and 15 change no output under any input:
 the argument for each is below, and for 15 a proof. Survivors 25 and 30
 change only the work done, as for release 1.0, and nothing at the ports
