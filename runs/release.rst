@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 4ed87ac and is signed off. It holds the RTL of
+release 1.1 (frozen at commit bee3921), the layout scripts of commit
+ad64c7f and the sign-off record of that layout, all unchanged, with the
+bench of commit 98f587f and the documents that state and record it (run
+record Mutants).
+
+The release was run on a clean clone of commit 4ed87ac at
+``/work/mts_release111``, beside the project's folder, so that the lock
+check compared the locked limits, with its build folder linked to an empty
+cache folder::
+
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release111/build
+   make views BUILD_CACHE=/var/cache/mts/release111/build
+
+``make signoff`` rebuilt every stage from synthesis to the GDS in four
+minutes, ran the sign-off command with its release bars (``signoff run
+--release -j 8``) for 62 minutes, the first twelve beside a CI run, and
+then ran every own check and wrote the views in five. It took 70 minutes
+in all, and ``make views`` after it found every view up to date and
+exited 0. The lines below are from its log::
+
+   SIGNOFF PASS mts_sorter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 415 s
+   PASS  gatesim      24 of 24 items passed, 1030 s
+   PASS  mutants      2 of 2 items passed, 1253 s
+           all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 2 set aside)
+           control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  record       24 of 24 items passed, 0 s
+   check PASS
+   SCAN PASS: 16 chains, 11180 flops
+   result pass
+   all 11 runs passed in the simulator
+   Views: written under build/views
+   make signoff: PASS
+
+Every check passed under the release bars, which allow nothing open. The
+lock check found the locked limits file unchanged and included, and the
+record check found all 24 figures equal to ``runs/signoff.csv``. Coverage
+was 100% of 1,029 lines and 360 branches. Every own check passed: clock
+targets (core insertion 315.9 ps, skew 35.5 and 32.1 ps, worst shift skew
+35.5 ps, SLVT 10.2%, hold buffers 1.3%), bump sources, the floorplan and
+chain check (chains 696 to 701 flops), the scan shift simulation, the
+shift window drop and the four-state runs.
+
+The synthesized and routed netlists, the DEF and the GDS came out the same
+files byte for byte as those of the project's own build of commit ad64c7f,
+on which the recorded sign-off ran (MD5 of the DEF ``a8f9c5fe...``, of the
+GDS ``7e1be2f5...``), and so as those of release 1.1.
+
 Release 1.1
 -----------
 

@@ -170,3 +170,13 @@ clock tree.
      - 
      - 
      - `Mutants <mutants.rst>`_
+   * - release 1.1.1 from a clean checkout, release bars
+     - 4ed87ac
+     - SIGNOFF PASS, both modes, every own check, views
+     - 10.7
+     - 0
+     - 3.9
+     - 0
+     - 0
+     - 10,186
+     - `Releases <release.rst>`_, `Mutants <mutants.rst>`_

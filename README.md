@@ -22,22 +22,28 @@ edge.
 
 ## Status
 
-**Release 1.1.1 is the design of release 1.1 with a stronger testbench.**
-Its RTL (frozen at commit bee3921), constraints, flow and layout (that of
-commit ad64c7f) are release 1.1's, unchanged. The bench, lifted from
-the lock it had for release 1.1, answers that release's mutant miss: an
-arbitration check in every run and a twelfth run, `arbitration`, for the
-dispatch rule that the interface now states, and rays far from their
-subtriangle origins and exact products below a step in `lanes`. Sign-off's
-function checks on the new bench with the build of release 1.1 passed:
-all twelve runs on the RTL and on both netlists, 100% of lines and
-branches, and 26 of 30 mutants with 20 of 20 in control logic against bars
-of 26 and 14 (runs/mutants.rst). Each survivor was also applied by hand
-(`make survivors`): survivor 19 fails `lanes`, survivors 3 and 15 change no
-output (argument and proof), and 25 and 30 change only the work done. No
-recorded figure moved, since `workload` draws the same stimulus, so the
-record of release 1.1 stands. The release run of release 1.1.1 from a
-clean checkout is recorded in runs/release.rst once it has been made.
+**Release 1.1.1 is commit 4ed87ac and is signed off.** Its release run,
+`make signoff SIGNOFF_ARGS=--release` and `make views` on a clean checkout
+of that commit with an empty build folder, gave **SIGNOFF PASS** with 29
+checks passed under the release bars, the lock compared and all 24
+recorded figures equal to `runs/signoff.csv`. Every own check passed, every
+view was written, and the netlists, DEF and GDS came out byte for byte
+those of release 1.1 (runs/release.rst).
+
+Release 1.1.1 is the design of release 1.1 with a stronger testbench. Its
+RTL (frozen at commit bee3921), constraints, flow and layout (that of
+commit ad64c7f) are release 1.1's, unchanged. The bench answers that
+release's mutant miss: an arbitration check in every run and a twelfth
+run, `arbitration`, for the dispatch rule that the interface now states,
+and rays far from their subtriangle origins and exact products below a
+step in `lanes`. It catches 26 of 30 mutants and 20 of 20 in control logic
+against bars of 26 and 14 (runs/mutants.rst). Each survivor was also
+applied by hand (`make survivors`): survivor 19 fails `lanes`, survivors 3
+and 15 change no output (argument and proof), and 25 and 30 change only
+the work done. No recorded figure moved, since `workload` draws the same
+stimulus, so the record of release 1.1 stands. CI (`.ci/run` on a clean
+clone, empty home folder) passed at commit 4ed87ac in 711 s, beside the
+release run. The commits after 4ed87ac change only documents and records.
 
 Release 1.1 (commit 6e8b7fb) is not signed off. It recovered area inside
 the outline of release 1.0 with the same behaviour at every port in every
@@ -56,7 +62,8 @@ SIGNOFF PASS under the release bars (runs/release.rst). To rebuild it,
 check out that commit in a folder of its own and run `make signoff
 SIGNOFF_ARGS=--release BUILD_CACHE=<an empty folder>`. Without
 `BUILD_CACHE` a fresh checkout links `build/` to `/var/cache/mts/build`,
-which the current build uses. No tag names either release.
+which the current build uses. Release 1.1.1 rebuilds the same way from
+commit 4ed87ac. No tag names any release.
 
 The RTL is frozen again at commit bee3921, where it last changed. The
 outline of release 1.0 is kept: the die of 223.02 um by 159.30 um
@@ -81,7 +88,7 @@ array and grid. `make check` reports the utilization against that core,
 | Chain lengths | 798 to 801 flops | 696 to 701 flops |
 | SLVT share, hold buffers | 11.4%, 1.4% of cell area | 10.2%, 1.3% of cell area |
 | Mutants, all / control logic | 26 of 30 / 20 of 20 | 1.1: 25 of 30 / 20 of 20; 1.1.1: 26 of 30 / 20 of 20 |
-| CI (`.ci/run`, clean clone) | 938 s | 640 s |
+| CI (`.ci/run`, clean clone) | 938 s | 640 s (1.1, idle machine); 711 s (1.1.1, beside the release run) |
 
 Release 1.0's figures come from its release run and `make targets` on its
 layout, release 1.1's from the recorded sign-off of commit ad64c7f and the
@@ -108,7 +115,7 @@ the named make target on its layout. The run records are in `runs/`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Full sign-off, both modes, every group | SIGNOFF OPEN, 27 passed, mutants open | runs/signoff.rst |
+| Full sign-off, both modes, every group | SIGNOFF PASS under the release bars, 29 passed (release 1.1.1); the recorded run of the layout gave SIGNOFF OPEN on mutants with release 1.0's bench | runs/release.rst, runs/signoff.rst |
 | Setup at SS with OCV and uncertainty, `func` / `shift` | 10.7 ps / 968.0 ps | runs/signoff.rst |
 | Hold at SS and FF, both modes | 3.9 ps worst (FF, both modes) | runs/signoff.rst |
 | Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.25%, VSS 1.99% at 81.06 mW, over the busiest 500 ns of all four contexts emitting | runs/signoff.rst, runs/power_window.rst |
