@@ -1,11 +1,13 @@
 Sign-off
 ========
 
-The latest full sign-off is ``make signoff SIGNOFF_ARGS=--record`` on the
-main build at commit ad64c7f, the area recovery of release 1.1. The
+The latest recorded sign-off is ``make signoff SIGNOFF_ARGS=--record`` on
+the main build at commit ad64c7f, the area recovery of release 1.1. The
 sign-off command (``signoff run --record -j 8``) ended in SIGNOFF OPEN
-after 3,158 s: every check passed but the mutant check, which stands in
-``tb/pending`` (run record Mutants). It wrote its figures to
+after 3,158 s: every check passed but the mutant check, which then stood in
+``tb/pending`` with the bench of release 1.0 (run record Mutants). The
+latest full sign-off is the release run of release 1.1.1, which passed
+(run record Releases). It wrote its figures to
 ``runs/signoff.csv`` (commit 6e8b7fb). Every own check of ``make signoff``
 passed and ``make views`` wrote every view, but ``make signoff`` reports
 FAIL, because it passes only on SIGNOFF PASS. The sections after this one
