@@ -56,7 +56,11 @@ changed, and the ``workload`` run draws the same stimulus, so its figures
    reaches all 60 pairs of pointer value and set of contexts loaded in one
    cycle, and, for each pointer value, loads that fill one, two and three
    free ports while another port holds its offer (12 pairs). It reached
-   60 and 12 in 2,413 checked loading cycles.
+   60 and 12 in 2,413 checked loading cycles. A set loaded in one cycle is
+   the set of contexts that held an entry only when a free port stayed
+   empty or all four ports were loaded. A scratch copy of the bench that
+   counted only those cycles found all 60 pairs in this run as well; the
+   bench itself does not require that count.
 3. 96 more rays at the end of ``lanes``. 64 have their origin far from
    their subtriangle origins on one axis: the exponents of ``o`` and ``s``
    differ by 56 to 90 or by 184 to 220, the origin's or the subtriangle's

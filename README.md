@@ -150,7 +150,11 @@ the named make target on its layout. The run records are in `runs/`.
   shows (runs/mutants.rst).
 - The arbitration check sees only the loads. Which contexts held an entry
   is not visible at the ports, so a context passed over cannot be told
-  from one that had nothing to offer.
+  from one that had nothing to offer. The `arbitration` run requires every
+  pointer and set of contexts loaded; that it also reaches every pointer
+  and set of contexts holding an entry (cycles with a free port left empty
+  or all four loaded) was measured once in a scratch copy and is not
+  required by the run.
 - The block has 60,290 cells at synthesis, still about 10,000 over the
   planned 50,000. Gather's stage B, the one-hot bank numbers of the queue's
   read tracking, and an inverter behind most flip-flops (the kit's scan flop
