@@ -1,14 +1,38 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is in progress and has had no release run. It re-derives the
+outline from the netlist of the RTL frozen at commit bee3921 and places
+the macros and bumps for the smaller core. Any miss of the new outline
+will stand in ``tb/pending`` with its figure and cause.
+
 Release 1.1.1
 -------------
 
 Release 1.1.1 is commit 4ed87ac and is signed off. It holds the RTL of
-release 1.1 (frozen at commit bee3921), the layout scripts of commit
-ad64c7f and the sign-off record of that layout, all unchanged, with the
-bench of commit 98f587f and the documents that state and record it (run
-record Mutants).
+release 1.1 (frozen at commit bee3921), its constraints, the layout
+scripts of commit ad64c7f and the sign-off record of that layout, all
+unchanged, with the bench of commit 98f587f and the documents that state
+and record it (run record Mutants).
+
+The bench answers the mutant miss of release 1.1. Every run checks the
+dispatch arbitration against the rule that the interface now states, a
+twelfth run (``arbitration``) exercises that rule, and ``lanes`` adds rays
+far from their subtriangle origins and exact products below a step. The
+bench catches 26 of 30 mutants, and 20 of 20 in control logic, against
+bars of 26 and 14. Each survivor was also applied by hand (``make
+survivors``). Survivor 19 fails ``lanes``, survivors 3 and 15 change no
+output (an argument for each, and a proof for 15), and survivors 25 and 30
+change only the work done.
+
+No recorded figure moved, since ``workload`` draws the same stimulus, so
+the record of release 1.1 stands. CI (``.ci/run`` on a clean clone with an
+empty home folder) passed at commit 4ed87ac in 711 s, beside the release
+run. The commits after 4ed87ac, up to commit 16cf3f7, change only
+documents and records.
 
 The release was run on a clean clone of commit 4ed87ac at
 ``/work/mts_release111``, beside the project's folder, so that the lock
@@ -54,6 +78,85 @@ files byte for byte as those of the project's own build of commit ad64c7f,
 on which the recorded sign-off ran (MD5 of the DEF ``a8f9c5fe...``, of the
 GDS ``7e1be2f5...``), and so as those of release 1.1.
 
+What stays open
+~~~~~~~~~~~~~~~
+
+The release passes every check at its bar. These items stay open or rest
+on an estimate.
+
+- The mutant check passes at its bar, 26 of 30, with four survivors that
+  no bench run can catch. Survivor 3 (a dispatch rank compare) and
+  survivor 15 (a lane's sticky bit at shifts of 17 or more) change no
+  output under any input, the first by a four-case argument, the second by
+  an argument and a SAT proof of the lane's rounded slab entries.
+  Survivors 25 (the ray table read in every cycle) and 30 (entries removed
+  by a hit read again in a later pass) change only the work done, which no
+  port shows (run record Mutants).
+- The arbitration check sees only the loads. Which contexts held an entry
+  is not visible at the ports, so a context passed over cannot be told
+  from one that had nothing to offer. The ``arbitration`` run requires
+  every pointer and set of contexts loaded. That it also reaches every
+  pointer and set of contexts holding an entry (cycles with a free port
+  left empty or all four loaded) was measured once in a scratch copy and
+  is not required by the run.
+- The block has 60,290 cells at synthesis, still about 10,000 over the
+  planned 50,000. Gather's stage B, the one-hot bank numbers of the
+  queue's read tracking, and an inverter behind most flip-flops (the kit's
+  scan flop has only an inverted output) are left (run record Area
+  recovery). The locked limit of 100,000 cells holds.
+- Sign-off times hold at FF with the same RC rules as at SS, since one set
+  serves both corners, so hold at FF is not timed with minimum-RC wires.
+  The FF hold WNS is 3.9 ps in both modes on top of the specification's
+  8 ps hold uncertainty. A scratch estimate with every resistance and
+  capacitance of the router's extraction scaled to 80% moved the FF hold
+  WNS from 4.7 to 4.0 ps in ``func`` and from 4.3 to 1.0 ps in ``shift``,
+  so the uncertainty is still untouched there (run record Sign-off).
+- Setup at ``func`` SS passes with 10.7 ps, less than release 1.0's
+  19.4 ps. The worst path runs from gather into the slope stage's
+  alignment of ``s - o``, which now feeds both lanes.
+- The VSS drop, 1.99% against 2.4%, keeps the smaller margin. Its cause is
+  the bump pattern, not the grid. The ray state memory draws the most
+  current 11 um from a VDD bump and 44 um from the nearest VSS bump (run
+  record Power window and static drop). At 1.25 times the power this
+  leaves 0.52% of the 3% for the chip's own VSS path (Integration notes,
+  IR budget).
+- All four contexts emit together in only 2.6% of the workload's window,
+  and never for more than 6 cycles in a row. The ``func`` power window is
+  the busiest 500 ns of it.
+- Sign-off's RTL check is not a full proof. 181 of 34,973 compare points
+  rested on 20,000 random cycles.
+- Sign-off's DRC ran the deck on 74 of the die's 368 windows, so part of
+  the die was never checked. Its LVS traces metal to the cells' pins
+  without extracting devices, since ASAP7 has no LVS deck (run record
+  Sign-off).
+- The crossing of the test clock divider into ``scan_phase`` is listed as
+  static with a reason and is not verified by sign-off. Gray coding, pulse
+  widths and the stability of the ring handshake's data are left to the
+  bench (``ring``, ``core_reset``, ``ring_reset``).
+- The four-state check of control outputs can miss an unreset register
+  that reaches an output only through ``if`` conditions, which the
+  simulator takes as false when unknown (run record Own checks on bad
+  inputs).
+- The macros' Liberty views are typical only, so every timing figure on a
+  path to or from a macro is an estimate, derated by 10%. The macros'
+  power in the workload is the specification's fixed figure per macro.
+- The power of the shift windows is estimated by the timer's toggle
+  propagation from the flops' simulated toggle rates, not from waveforms.
+- No ATPG was run and no capture pattern exists, so the fault coverage of
+  the scan chains is not known. No simulation leaves shift or captures
+  (Scan test guide, Verification).
+- The hand-off Liberty views at FF are written from timing without the
+  ports' driving cells, which shows a hold WNS of -0.9 ps in ``func``
+  (``setup_data[158]`` into the setup skid buffer, against ``clk_core``)
+  and -1.1 ps in ``shift`` (``setup_data[150]``, against ``clk_shift3``),
+  with no minimum input delay and an ideal input edge. Sign-off, with the
+  specification's ``BUFx4`` driver on every input, passes hold at 3.9 ps.
+  A chip must give the functional inputs at least that driver's delay.
+- The synthesis log warns 21 times that a change of ``test_mode`` reaches
+  a clock pin by two opposing paths. The clocking rule of the
+  specification makes them safe, since ``test_mode`` changes only with
+  every clock stopped low (Synthesis log excerpts).
+
 Release 1.1
 -----------
 
@@ -61,6 +164,30 @@ Release 1.1 is commit 6e8b7fb. It holds the RTL of the area recovery,
 frozen at commit bee3921, the layout scripts of commit ad64c7f and the
 sign-off record of that layout. It is not signed off, because the
 mutant check misses its bar with the locked bench (run record Mutants).
+
+Release 1.1 recovered area inside the outline of release 1.0 with the
+same behaviour at every port in every cycle. Synthesis gives 60,290 cells
+against 76,536, and 11,182 flip-flops against 12,801 (run record Area
+recovery). The RTL was frozen again at commit bee3921, where it last
+changed. The outline of release 1.0 is kept, a die of 223.02 um by
+159.30 um (35,527 um2, the locked goal ``die_area_um2`` at most 35,528)
+around a core of 216.97 um by 154.98 um, with the same macro placement,
+pin edges, bump array and grid. ``make check`` reports the utilization
+against that core, 47.24% for release 1.1.
+
+The layout of commit ad64c7f (``doc/images/layout.png``) places the ray
+table in the north-west corner, queue banks 0 to 3 in a row along the
+north edge east of it, and banks 4 to 7 in a row along the south edge.
+The ray state is the small macro on the south edge west of bank 4. The
+logic fills the band between the two rows of banks. Gather, the slope
+stage and the lanes sit in its western half, the queue crossbar and ray
+control in the middle, and the four contexts and dispatch toward the east
+edge.
+
+The full sign-off of that layout, ``make signoff SIGNOFF_ARGS=--record``
+at commit ad64c7f, ended in SIGNOFF OPEN with 27 checks passed (run record
+Sign-off). CI (``.ci/run`` on a clean clone with an empty home folder)
+passed at commit ad64c7f in 690 s and at commit c0e585e in 640 s.
 
 The release was run on a clean clone of commit 6e8b7fb at
 ``/work/mts_release11``, beside the project's folder, so that the lock
@@ -207,3 +334,86 @@ What was not run or not checked
   it starts from unknown values anyway.
 - Nothing in the release bars or in the project's checks runs ATPG or a
   capture pattern.
+
+Figures by release
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Releases 1.1 and 1.1.1
+   * - Cells at synthesis (sign-off's count)
+     - 76,536
+     - 60,290
+   * - Flip-flops
+     - 12,801
+     - 11,182
+   * - Cell area, routed
+     - 12,934 um2
+     - 10,186 um2
+   * - Utilization, ``make check`` / sign-off routed
+     - 54.18% / 60.8%
+     - 47.24% / 52.6%
+   * - Power, ``func`` window
+     - 85.57 mW
+     - 81.06 mW
+   * - Static drop VDD / VSS, ``func``
+     - 1.25% / 2.19%
+     - 1.25% / 1.99%
+   * - Setup WNS, SS, ``func`` / ``shift``
+     - 19.4 / 946.7 ps
+     - 10.7 / 968.0 ps
+   * - Hold WNS, FF, ``func`` / ``shift``
+     - 2.5 / 2.5 ps
+     - 3.9 / 3.9 ps
+   * - Hold WNS, SS, ``func`` / ``shift``
+     - 20.2 / 17.7 ps
+     - 11.9 / 11.9 ps
+   * - Core clock insertion, skew SS / FF
+     - 316.9 ps, 34.3 / 30.4 ps
+     - 315.9 ps, 35.5 / 32.1 ps
+   * - Worst shift clock skew
+     - 37.9 ps
+     - 35.5 ps
+   * - Chain lengths
+     - 798 to 801 flops
+     - 696 to 701 flops
+   * - SLVT share, hold buffers
+     - 11.4%, 1.4% of cell area
+     - 10.2%, 1.3% of cell area
+   * - Mutants, all / control logic
+     - 26 of 30 / 20 of 20
+     - 1.1: 25 of 30 / 20 of 20; 1.1.1: 26 of 30 / 20 of 20
+   * - CI (``.ci/run``, clean clone)
+     - 938 s
+     - 640 s (1.1, idle machine); 711 s (1.1.1, beside the release run)
+
+Release 1.0's figures come from its release run and ``make targets`` on
+its layout, release 1.1's from the recorded sign-off of commit ad64c7f and
+the make targets on that layout. Release 1.1.1 has the same layout, and
+its mutant figure comes from the function checks on its bench (run record
+Mutants). The CI time of release 1.1 was measured at commit c0e585e on an
+otherwise idle machine (690 s at commit ad64c7f beside a running
+sign-off).
+
+Checks not applicable
+---------------------
+
+The sign-off report gives five checks as not applicable in every release
+run, for the reasons below. A recorded run gives ``record`` as not
+applicable too, since it writes the record instead of comparing with it.
+
+=======  ================================================================
+Check    Reason given by the report
+=======  ================================================================
+frozen   the configuration freezes nothing, since no ECO has been asked
+         for
+antenna  the kit has no antenna rules
+rebuilt  no ``[[rebuilt]]`` view is listed, because no view is committed
+         and ``make views`` builds them all
+levels   no macro is a hardened block with a GDS and no netlist, since the
+         block is flat and its macros are SRAMs
+faults   no ``[[fault]]`` is listed for this run
+=======  ================================================================
