@@ -580,50 +580,118 @@ Floorplan
 ---------
 
 The outline is a rectangle with an aspect ratio of 1.4:1, longer from west
-to east, which is also the direction of the data. Its size was set by the
-first synthesis at 54% utilization, counting standard cells and macros over
-the core area::
+to east, which is also the direction of the data. It is sized at 54%
+starting utilization, counting standard cells and macros over the core
+area, from the netlist of the RTL at its freeze::
 
-   core area   A = (standard cell area + 7,408 um2) / 0.54
-   core width  = sqrt(1.4 x A)
-   core height = sqrt(A / 1.4)
+   core area   A = (standard cell area + macro area) / 0.54
+   core width  = sqrt(1.4 x A), rounded to whole 0.054 um sites
+   core height = sqrt(A / 1.4), rounded to whole 0.27 um rows
 
-The first synthesis at depth 8 gave 10,810 um2 of standard cells, so the
-core came out at 216.97 um by 154.98 um (33,626 um2, 54.18% utilized)
-inside a die of 223.02 um by 159.30 um, with margins of 3.024 um east and
-west and 2.16 um north and south. This outline was frozen with the RTL.
-The floorplan now takes the die as fixed figures and no longer derives it
-from the netlist, so the abstract keeps its size through any later change
-of the logic. The floorplan check fails on a die other than 223.02 um by
-159.30 um and reports the utilization against the frozen core. Release 1.1
-keeps this outline, and its smaller netlist fills 47.2% of the core. The bank
-rows set a lower bound on the core height, because two rows of 42 um and a
-corridor of about 40 um need 124 um.
-At 1.4:1 that is a core of about 174 um by 124 um, which the formula gives
-for a standard cell area of about 4,200 um2. Below that area the bank rows,
-not the utilization, set the outline.
+The cell areas are the LEF areas of the synthesized netlist, as the
+floorplan stage reads them. The RTL was frozen again at commit bee3921,
+whose synthesis gives 8,476.4 um2 of standard cells and 7,408.1 um2 of
+macros::
 
-.. list-table:: Regions
+   A           = (8,476.4 + 7,408.1) / 0.54 = 29,415.7 um2
+   core width  = sqrt(1.4 x 29,415.7) = 202.934, or 3,758 sites = 202.932 um
+   core height = sqrt(29,415.7 / 1.4) = 144.952, or 537 rows = 144.990 um
+
+The margins stay 3.024 um east and west (56 sites) and 2.16 um north and
+south (8 rows), so the die is 208.98 um by 149.31 um (31,203 um2) and the
+core 29,423 um2, 53.99% utilized. Release 1.0 and 1.1 had a die of
+223.02 um by 159.30 um (35,527 um2), derived in the same way from the first
+synthesis, and the new die is 12.2% smaller. The floorplan stage prints the
+outline that the netlist it reads would give, but it builds the frozen
+figures, so that the abstract keeps its size through any later change of the
+logic. The floorplan check fails on a die other than 208.98 um by 149.31 um.
+
+The bank rows set a lower bound on the core height. Two rows of 42 um banks,
+their 2 um halos on the corridor side and a corridor of 40 um need 128 um,
+which the core's 145 um exceeds with a corridor of 57 um.
+
+Macros and bumps
+~~~~~~~~~~~~~~~~
+
+The bumps form one array on a 50 um pitch, with VDD and VSS alternating in
+both directions and a VDD bump at the first site. Every 16 um pad must lie on
+the die, so the die takes four columns and three rows. The rows are centred,
+at y = 24.655, 74.655 and 124.655 um, and pass through both bank rows. The
+columns lie at x = 8, 58, 108 and 158 um, which the banks set, as follows.
+
+A bank is 16.72 um wide, and its M4 supply stripes span its whole body. A
+bank has a bump of each rail within half a pitch (25 um) only if it lies
+between two neighbouring columns, with its centre at most 8.36 um from their
+midpoint. The banks therefore stand in back-to-back pairs, each pair centred
+between two columns, so that each bank is 8.3 um from one column and 25 um
+from the other. Two pairs on neighbouring midpoints make a row 83.44 um wide,
+with a channel of 16.56 um between the pairs. With the columns at 8, 58, 108
+and 158 um, the pairs lie between the second and third and between the third
+and fourth columns, and the bank rows run from x = 66.28 to 149.72 um. That
+leaves a west band of 63 um for gather, the lanes and the two ray memories,
+and an east band of 54 um for the contexts and dispatch.
+
+.. list-table:: Macros and their nearest bumps
+   :header-rows: 1
+   :widths: 28 12 22 19 19
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+     - VDD bump (um)
+     - VSS bump (um)
+   * - Ray table
+     - MY
+     - 3.02, 100.32
+     - 0.0
+     - 21.7
+   * - Ray state
+     - MY
+     - 28.82, 2.16
+     - 20.8
+     - 20.8
+   * - Banks 0 and 3 (north), 4 and 7 (south)
+     - R0, MY, MX, R180
+     - x 66.28 and 133.00
+     - 25.0
+     - 8.3
+   * - Banks 1 and 2 (north), 5 and 6 (south)
+     - MY, R0, R180, MX
+     - x 83.00 and 116.28
+     - 8.3
+     - 25.0
+
+The distances run from a bump's centre to the nearest point of the macro's
+supply stripes. The ray state, which in release 1.1 lay 44 um from its
+nearest VSS bump, now sits on the south edge midway between the first two
+columns, under the first row. The floorplan check fails if any macro lies
+further than half a pitch from a bump of either rail.
+
+Regions
+~~~~~~~
+
+.. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - Region
      - Contents
-   * - West band (about x 0 to 55 um)
+   * - West band (x 3 to 64 um)
      - Gather along the west edge with the two lanes beside it. The ray
        table sits in the north-west corner under the setup pins and the ray
        state on the south edge next to the lanes. Both are mirrored (MY), so
        that their pins, which lie on one edge, face east toward the lanes.
        A memory turned by 90 degrees would leave its M4 pins off the
        routing tracks, without access points.
-   * - Middle band (about x 55 to 142 um)
-     - Two rows of four banks, with 5 um between neighbours. The north row
-       is placed on the north core edge in R0 and the south row on the south
-       edge in MX. The read data pins on each bank's west edge then lie
-       nearest the corridor in both rows. The corridor, about 40 um between
-       the rows, contains the queue store logic, a staging register beside
-       each bank's pin corner, and the wiring for writes and reads.
-   * - East band (about x 142 um to the east edge)
+   * - Middle band (x 66 to 150 um)
+     - Two rows of two back-to-back bank pairs. The north row lies on the
+       north core edge, its west banks in R0 and its east banks in MY, and
+       the south row on the south edge in MX and R180. The read data pins on
+       each bank's pin edge then lie nearest the corridor in both rows. The
+       corridor, 57 um between the rows' halos, contains the queue store
+       logic, a staging register beside each bank's pin corner, and the
+       wiring for writes and reads.
+   * - East band (x 152 um to the east edge)
      - The contexts, one above the other from north to south, then dispatch
        and the hit registers along the east edge, with the retire logic in
        the north-east corner.
@@ -631,22 +699,42 @@ not the utilization, set the outline.
      - Clock and reset ports, the test clock divider and shift clock gates,
        the ring client and the scan ports.
 
+Channels, halos and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has 139 signal pins on its pin edge: 64 read data, 64 write data,
+8 address, and the write enable, chip enable and clock. The channel between
+the two pairs of a row carries the pins of two banks, 278 nets, from the pin
+edges to the corridor. Its 16.56 um give 460 M3 and 345 M5 tracks, of which
+the M5 power straps take about a fifth, so the pins use about 40% of the
+channel's vertical tracks. The outer banks' pins face the west and east
+bands. The corridor's 57 um give about 1,480 M2, 1,190 M4 and 890 M6 tracks for
+the 512 read data bits that run east to the contexts and the write data,
+addresses and enables that fan out from the queue store to the eight banks.
+
+Every macro has a keep-out 2 um wide on each side. The rows in a channel
+would then be 12.56 um long, under the 14 um that a tap cell needs, so the
+channels hold no cells, and a keep-out over each bank row says so. Every
+other row beside a macro has a tap within 30 um. The macros obstruct only M1
+to M4. Wires pass over them on M5 to M7, with no repeater above a macro, and
+the staging registers give the crossing from a bank to a context a whole
+cycle of wire, repeaters and the bank select.
+
 The ring client's flops form one clock domain tied to group 0, which the
 scan script cannot move to another group. Left to the placer, they gather
 in a single tile near the registers that they talk to, over the tile rule
-of the Test section. The floorplan therefore keeps them in a region of 12 um
-by 6 um against the west core edge in the south-west corner, centred on the
-boundary between the first two tile rows, so that each tile holds about
-half of them.
+of the Test section. The floorplan therefore keeps the ring client's 108
+cells (31.5 um2) in a region against the west core edge in the south-west
+corner, 6 um high and centred on the boundary between the first two tile
+rows at y = 25 um, so that each tile holds about half of them. Its width,
+8.75 um, follows from the cells' area at a density of 60%.
 
-A row of four banks with its three gaps is 4 x 16.72 + 3 x 5 = 81.9 um wide,
-which sets the middle band. Nothing is placed in the 5 um gaps, since rows
-that narrow cannot get tap cells. Other rows next to a macro have a tap
-within 30 um. The macros obstruct only M1 to M4. Wires pass over them on M5
-to M7, with no repeater above a macro, and each bank's pins leave on M5
-across the bank to the corridor. The staging register gives the crossing
-from a bank to a context a whole cycle of wire, repeaters and the bank
-select.
+The scan tiles are 25 um squares counted from the die's lower left corner,
+nine columns by six rows over the new die, of which the easternmost column is
+8.98 um and the northernmost row 24.31 um. The 11,180 scan flops give the 45
+tiles that hold flops about 250 each, so the limit of 40% of a tile's flops
+in one group binds wherever a tile holds more than 160 flops, and the
+64-flop floor only in the sparse tiles along the edges and macros.
 
 ========================  ===========================================================
 Edge                      Ports

@@ -59,8 +59,10 @@ if {abs($core_width - $floorplan_width) > 0.01 || abs($core_height - $floorplan_
 }
 
 # Macro orientations
-# The banks form a north row in R0 and a south row in MX. The ray table lies in the north-west
-# corner and the ray state against the south edge, both in MY so that their pins face east.
+# The banks form a north row and a south row of back-to-back pairs. The west bank of a pair is R0
+# in the north row and MX in the south row, and the east bank, which abuts it, is mirrored in x as
+# well (MY and R180), so each pair's pins face outward. The ray table lies in the north-west corner
+# and the ray state against the south edge, both in MY so that their pins face east.
 set die [$block getDieArea]
 set edge_tolerance [expr {round(0.5 * $dbu)}]
 proc near {a b} {
@@ -82,15 +84,24 @@ foreach inst [$block getInsts] {
   }
   switch $master {
     fakeram_256x64 {
+      set east_of_pair 0
+      foreach other [$block getInsts] {
+        if {$other ne $inst && [[$other getMaster] getName] eq $master && [[$other getBBox] xMax] == [$box xMin] &&
+            [[$other getBBox] yMin] == [$box yMin]} {
+          set east_of_pair 1
+        }
+      }
       if {[near [$box yMax] [$core yMax]]} {
         incr banks_north
-        if {$orientation ne "R0"} {
-          fail "bank $name in the north row is $orientation, not R0"
+        set expected [expr {$east_of_pair ? "MY" : "R0"}]
+        if {$orientation ne $expected} {
+          fail "bank $name in the north row is $orientation, not $expected"
         }
       } elseif {[near [$box yMin] [$core yMin]]} {
         incr banks_south
-        if {$orientation ne "MX"} {
-          fail "bank $name in the south row is $orientation, not MX"
+        set expected [expr {$east_of_pair ? "R180" : "MX"}]
+        if {$orientation ne $expected} {
+          fail "bank $name in the south row is $orientation, not $expected"
         }
       } else {
         fail "bank $name lies against neither the north nor the south core edge"
@@ -116,6 +127,30 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] != 10 || $banks_north != 4 || $banks_south != 4} {
   fail "[llength $macros] macros with $banks_north banks north and $banks_south south, expected 10 with 4 and 4"
+}
+
+# Bumps beside every macro
+# Each macro has a bump of each rail within half the bump pitch of its body, whose M4 supply
+# stripes span it.
+set sites [bump_sites [um [$die xMax]] [um [$die yMax]]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set distances {}
+  foreach rail {VDD VSS} {
+    set nearest 1e9
+    foreach site $sites {
+      lassign $site x y site_rail
+      if {$site_rail ne $rail} continue
+      set dx [expr {max(0.0, max([um [$box xMin]] - $x, $x - [um [$box xMax]]))}]
+      set dy [expr {max(0.0, max([um [$box yMin]] - $y, $y - [um [$box yMax]]))}]
+      set nearest [expr {min($nearest, hypot($dx, $dy))}]
+    }
+    lappend distances [format %.1f $nearest]
+    if {$nearest > $bump_pitch / 2 + 0.05} {
+      fail [format "macro %s has its nearest %s bump %.1f um away, over half the bump pitch" [$inst getName] $rail $nearest]
+    }
+  }
+  note "bumps [$inst getName] VDD [lindex $distances 0] VSS [lindex $distances 1]"
 }
 
 # Keep-outs around every macro and over the gaps between banks

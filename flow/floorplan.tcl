@@ -34,6 +34,20 @@ set core_width [expr {$die_width - 2 * $core_margin_x}]
 set core_height [expr {$die_height - 2 * $core_margin_y}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# Report the outline that this netlist would give, rounded to whole sites and rows
+# Only the frozen figures are used, so a later netlist changes the report and not the outline.
+foreach library [[ord::get_db] getLibs] {
+  set site_object [$library findSite $site]
+  if {$site_object ne "NULL"} break
+}
+set row_height [expr {[$site_object getHeight] / double($dbu)}]
+set site_width [expr {[$site_object getWidth] / double($dbu)}]
+set derived_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set derived_width [expr {round(sqrt($aspect_ratio * $derived_area) / $site_width) * $site_width}]
+set derived_height [expr {round(sqrt($derived_area / $aspect_ratio) / $row_height) * $row_height}]
+puts [format "Floorplan: this netlist gives a core of %.3f x %.3f um and a die of %.3f x %.3f um" \
+  $derived_width $derived_height [expr {$derived_width + 2 * $core_margin_x}] [expr {$derived_height + 2 * $core_margin_y}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
@@ -78,33 +92,65 @@ proc place_north {name orientation x} {
 set table_width [expr {[[$ray_table getMaster] getWidth] / double($dbu)}]
 place_north [$ray_table getName] MY $core_left
 
-# Place the banks in two rows of four, north row R0 and south row MX, pins on the west edges
+# Place the banks as back-to-back pairs, each pair centred between two bump columns
+# A bank is 16.72 um wide, so a pair of them spans 33.44 um and leaves 8.28 um to one bump column
+# and 25 um to the other, one of each rail. The west bank of a pair keeps its pins on the west
+# edge and the east bank is mirrored, so each pair's pins face outward and the two pairs of a row
+# share the channel between them. The north row is upright and the south row mirrored in y, so the
+# read data pins lie nearest the corridor in both rows.
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
-set bank_left [expr {$core_left + $table_width + $lane_channel}]
 set column 0
 foreach name $banks {
-  set x [expr {$bank_left + ($column % 4) * ($bank_width + $bank_gap)}]
+  set pair [lindex $bank_pair_columns [expr {($column % 4) / 2}]]
+  set centre [expr {$bump_offset_x + ($pair + 0.5) * $bump_pitch}]
+  set east [expr {$column % 2}]
+  set x [expr {$east ? $centre : $centre - $bank_width}]
   if {$column < 4} {
-    place_north $name R0 $x
+    place_north $name [expr {$east ? "MY" : "R0"}] $x
   } else {
-    place_macro -macro_name $name -orientation MX -location [list $x $core_bottom]
+    place_macro -macro_name $name -orientation [expr {$east ? "R180" : "MX"}] -location [list $x $core_bottom]
   }
   incr column
 }
 
-# Place the ray state against the south edge beside the lanes, mirrored so that its pins face east
+# Place the ray state against the south edge between the first two bump columns
+# Mirrored, its pins face east to the lanes, and it lies under the first bump row with one bump of
+# each rail beside it.
 set state_master [$ray_state getMaster]
 set state_width [expr {[$state_master getWidth] / double($dbu)}]
 place_macro -macro_name [$ray_state getName] -orientation MY \
-  -location [list [expr {$bank_left - $ray_state_offset - $state_width}] $core_bottom]
+  -location [list [expr {$bump_offset_x + $bump_pitch / 2 - $state_width / 2}] $core_bottom]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
 }
 
-# Keep cells off the macros' edges and out of the gaps between banks
+# Report each macro's distance to the nearest bump of each rail, from its supply pins
+set sites [bump_sites $die_width $die_height]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set distances {}
+  foreach rail {VDD VSS} {
+    set nearest 1e9
+    foreach site $sites {
+      lassign $site x y site_rail
+      if {$site_rail ne $rail} continue
+      set dx [expr {max(0.0, max([$box xMin] / double($dbu) - $x, $x - [$box xMax] / double($dbu)))}]
+      set dy [expr {max(0.0, max([$box yMin] / double($dbu) - $y, $y - [$box yMax] / double($dbu)))}]
+      set nearest [expr {min($nearest, hypot($dx, $dy))}]
+    }
+    lappend distances $rail [format %.1f $nearest]
+  }
+  puts "Floorplan: [$inst getName] [$inst getOrient] at [format {%.2f %.2f} [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}]], nearest bumps $distances um"
+}
+
+# Keep cells off the macros' edges and out of the channels between bank pairs
+# A channel is 16.56 um wide, so its rows would be under the 14 um that a tap needs once the
+# halos are taken off. It carries the pins of two banks and their wires to the corridor.
 proc add_keep_out {block dbu x1 y1 x2 y2} {
   odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
@@ -125,9 +171,17 @@ foreach row [list [lrange $banks 0 3] [lrange $banks 4 7]] {
   add_keep_out $block $dbu [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]
 }
 
-# Keep the ring client's flops in the south-west corner, across a tile row boundary
+# Keep the ring client's cells in the south-west corner, across a tile row boundary
 # The ring client's flops form one scan domain that is tied to group 0, so the scan script cannot
-# move them. Split over two tile rows, neither tile holds more than the scan rule's 64 of them.
+# move them. Split over two tile rows, neither tile holds more than the scan rule's 64 of them. The
+# region's width follows from the ring client's cell area at the region density.
+set ring_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_ring.*]
+set ring_area 0.0
+foreach name $ring_cells {
+  set master [[$block findInst $name] getMaster]
+  set ring_area [expr {$ring_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set ring_width [expr {ceil($ring_area / $ring_density / $ring_height / $site_width) * $site_width}]
 set ring_left $core_left
 set ring_right [expr {$core_left + $ring_width}]
 set ring_bottom [expr {$scan_tile - $ring_height / 2.0}]
@@ -137,13 +191,11 @@ $ring_region setRegionType EXCLUSIVE
 odb::dbBox_create $ring_region [expr {round($ring_left * $dbu)}] [expr {round($ring_bottom * $dbu)}] \
   [expr {round($ring_right * $dbu)}] [expr {round($ring_top * $dbu)}]
 set ring_group [odb::dbGroup_create $ring_region ring_client]
-foreach inst [$block getInsts] {
-  if {[string match u_ring.* [$inst getName]]} {
-    $ring_group addInst $inst
-  }
+foreach name $ring_cells {
+  $ring_group addInst [$block findInst $name]
 }
-puts [format "Floorplan: ring client region %.2f %.2f %.2f %.2f, %d cells" $ring_left $ring_bottom $ring_right $ring_top \
-  [llength [$ring_group getInsts]]]
+puts [format "Floorplan: ring client region %.2f %.2f %.2f %.2f, %d cells of %.1f um2" $ring_left $ring_bottom \
+  $ring_right $ring_top [llength [$ring_group getInsts]] $ring_area]
 
 # Pins by edge
 proc port_names {patterns} {
@@ -177,6 +229,7 @@ puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "core_um %.3f %.3f" $core_width $core_height]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "derived_core_um %.3f %.3f" $derived_width $derived_height]
 close $report
 
 write_db build/floorplan/mts_sorter.odb

@@ -28,9 +28,9 @@ add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitc
 # and column, so that each 16 um pad covers three straps of its own rail. The offset places the
 # centre of a pair's first strap.
 set core [$block getCoreArea]
-set first_strap [expr {$bump_offset - ($bump_strap_width + $bump_strap_spacing) / 2}]
-set m8_offset [expr {fmod($first_strap - [$core yMin] / double($dbu), $bump_strap_pitch)}]
-set m9_offset [expr {fmod($first_strap - [$core xMin] / double($dbu), $bump_strap_pitch)}]
+set pair_half [expr {($bump_strap_width + $bump_strap_spacing) / 2}]
+set m8_offset [expr {fmod($bump_offset_y - $pair_half - [$core yMin] / double($dbu), $bump_strap_pitch)}]
+set m9_offset [expr {fmod($bump_offset_x - $pair_half - [$core xMin] / double($dbu), $bump_strap_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
   -pitch $bump_strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \

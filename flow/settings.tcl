@@ -22,20 +22,22 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 
 # Floorplan
-# The outline was frozen with the RTL. It came from the first synthesis at 54% utilization and
-# 1.4:1, and stays fixed so that the abstract keeps its size.
-set die_width 223.02
-set die_height 159.30
+# The outline was frozen with the RTL of bee3921. Its synthesis at 54% utilization and 1.4:1 gives
+# the core, and it stays fixed so that the abstract keeps its size.
+set target_utilization 0.54
+set aspect_ratio 1.4
+set die_width 208.98
+set die_height 149.31
 set core_margin_y 2.16
 set core_margin_x 3.024
 set macro_halo 2.0
-set bank_gap 5.0
-set lane_channel 15.0
-set ray_state_offset 15.0
+
+# Bank pairs, each centred between two bump columns so that both rails lie within half a pitch
+set bank_pair_columns {1 2}
 
 # Ring client region against the west core edge, centred on the first tile row boundary
-set ring_width 12.0
 set ring_height 6.0
+set ring_density 0.6
 
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -52,7 +54,9 @@ set m5_strap {0.12 0.072 2.16 1.50}
 set m6_strap {0.288 0.096 4.32 1.504}
 set m7_strap {0.544 0.5 10.0 2.0}
 set bump_pitch 50.0
-set bump_offset 25.0
+set bump_offset_x 8.0
+set bump_offset_y 24.655
+set bump_footprint 16.0
 set bump_strap_width 1.6
 set bump_strap_spacing 1.0
 set bump_strap_pitch 5.556
@@ -72,7 +76,9 @@ set scan_tile_flops 64
 set scan_domain_flops 32
 
 # Placement
-set place_density 0.62
+# The cells fill about 52% of the rows once the tree and repair are in. A target density a little
+# above that spreads the logic over the whole core, into the corners.
+set place_density 0.55
 
 # Routing
 # Each threshold has its own fill, which the gaps beside its cells take.
@@ -81,4 +87,22 @@ foreach vt {L R SL} {
   foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${fill}_ASAP7_75t_$vt
   }
+}
+
+# Bump sites
+# One array on the bump pitch, VDD at the first site and alternating in both directions, with
+# every pad on the die. Each site is listed as x, y and rail.
+proc bump_sites {die_width die_height} {
+  global bump_pitch bump_offset_x bump_offset_y bump_footprint
+  set sites {}
+  set column 0
+  for {set x $bump_offset_x} {$x + $bump_footprint / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    set row 0
+    for {set y $bump_offset_y} {$y + $bump_footprint / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      lappend sites [list $x $y [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]]
+      incr row
+    }
+    incr column
+  }
+  return $sites
 }

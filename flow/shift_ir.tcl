@@ -114,7 +114,7 @@ dict for {layer resistance} $layer_resistance {
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set footprint 16.0
+set footprint $bump_footprint
 proc rail_straps {net_name layer_name} {
   global block dbu
   set straps {}
@@ -134,32 +134,25 @@ foreach net {VDD VSS} {
     error "Shift IR: $net has no M9 straps"
   }
   set handle [open $output_dir/$net.vsrc w]
-  set column 0
-  for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    set row 0
-    for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      set rail [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-      if {$rail eq $net} {
-        set found 0
-        foreach strap $straps {
-          lassign $strap x_min x_max y_min y_max
-          if {$x_min < $x - $footprint / 2 || $x_max > $x + $footprint / 2} continue
-          if {$y_min > $y - $footprint / 2 || $y_max < $y + $footprint / 2} continue
-          set strap_x [expr {($x_min + $x_max) / 2}]
-          foreach offset {-5.0 0.0 5.0} {
-            puts $handle [format "%.3f,%.3f,%.3f,%.3f" $strap_x [expr {$y + $offset}] [expr {$x_max - $x_min}] \
-              [expr {$net eq "VDD" ? $supply_volts : 0.0}]]
-            dict incr source_count $net
-          }
-          incr found
-        }
-        if {!$found} {
-          error "Shift IR: no $net strap on M9 under the bump at ($x, $y)"
-        }
+  foreach site [bump_sites $die_width $die_height] {
+    lassign $site x y rail
+    if {$rail ne $net} continue
+    set found 0
+    foreach strap $straps {
+      lassign $strap x_min x_max y_min y_max
+      if {$x_min < $x - $footprint / 2 || $x_max > $x + $footprint / 2} continue
+      if {$y_min > $y - $footprint / 2 || $y_max < $y + $footprint / 2} continue
+      set strap_x [expr {($x_min + $x_max) / 2}]
+      foreach offset {-5.0 0.0 5.0} {
+        puts $handle [format "%.3f,%.3f,%.3f,%.3f" $strap_x [expr {$y + $offset}] [expr {$x_max - $x_min}] \
+          [expr {$net eq "VDD" ? $supply_volts : 0.0}]]
+        dict incr source_count $net
       }
-      incr row
+      incr found
     }
-    incr column
+    if {!$found} {
+      error "Shift IR: no $net strap on M9 under the bump at ($x, $y)"
+    }
   }
   close $handle
   if {![dict get $source_count $net]} {
