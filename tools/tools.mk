@@ -18,6 +18,12 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads 
 # Equivalence of a netlist against the RTL
 EQUIV = sh tools/equiv.sh
 
+# Proof that survivor 15 leaves the lane's slab entries unchanged
+SURVIVOR_PROOF = sh tools/survivor_proof.sh
+
+# Scan shift simulation of the routed netlist
+SCAN_SIM = sh tools/scan_sim.sh
+
 # Synthesis messages that fail the flow
 # SDC-002 is an SDC line that synthesis could not apply, which would otherwise pass as a warning.
 SYNTH_LOG_FAILS = SDC-0[0-9][0-9]
