@@ -252,7 +252,7 @@ doc/images/layout.png: build/eco/$(DESIGN).png
 picture: doc/images/placed.png doc/images/layout.png
 
 # Scan shift simulation of the final netlist through all sixteen chains
-SCAN_SHIFT = tests/scan/scan_shift.tcl tests/scan/scan_tb.sv tests/scan/scan_cells.v
+SCAN_SHIFT = tests/scan/scan_shift.tcl tests/scan/scan_tb.sv tests/scan/scan_cells.v tools/scan_sim.sh
 
 build/eco/scan_shift.sum: build/eco/$(DESIGN).v build/scan_chains/scan_chains.txt $(SCAN_SHIFT) FORCE
 	$(stamp)
@@ -260,8 +260,8 @@ build/eco/scan_shift.sum: build/eco/$(DESIGN).v build/scan_chains/scan_chains.tx
 build/eco/scan_shift/scan_shift.txt: build/eco/scan_shift.sum
 	@echo "Scan shift simulation of the eco netlist"
 	@rm -rf build/eco/scan_shift
-	tclsh tests/scan/scan_shift.tcl build/eco/$(DESIGN).v build/scan_chains/scan_chains.txt build/eco/scan_shift \
-	  > build/eco/scan_shift.log 2>&1 || { tail -20 build/eco/scan_shift.log; exit 1; }
+	SCAN_SIM='$(SCAN_SIM)' tclsh tests/scan/scan_shift.tcl build/eco/$(DESIGN).v build/scan_chains/scan_chains.txt \
+	  build/eco/scan_shift > build/eco/scan_shift.log 2>&1 || { tail -20 build/eco/scan_shift.log; exit 1; }
 	@tail -1 build/eco/scan_shift.log
 
 scan-shift: build/eco/scan_shift/scan_shift.txt
@@ -419,7 +419,7 @@ four-state:
 # Survivors of the mutant draw applied by hand to copies of the RTL, each run through every bench
 # run, and the proof for survivor 15 (runs/mutants.rst); the summary is build/survivors/summary.txt
 survivors: | build/.exists
-	tests/survivors/run.sh
+	SURVIVOR_PROOF='$(SURVIVOR_PROOF)' tests/survivors/run.sh
 
 # Early sign-off on the placed design
 early: build/detail_place/$(DESIGN).def

@@ -1,6 +1,6 @@
 # Scan shift simulation of a stitched netlist
 #
-# tclsh tests/scan/scan_shift.tcl NETLIST CHAINS OUTPUT_DIR [SEED]
+# SCAN_SIM=COMMAND tclsh tests/scan/scan_shift.tcl NETLIST CHAINS OUTPUT_DIR [SEED]
 
 if {[llength $argv] < 3 || [llength $argv] > 4} {
   puts stderr "usage: tclsh tests/scan/scan_shift.tcl NETLIST CHAINS OUTPUT_DIR \[SEED\]"
@@ -11,7 +11,6 @@ if {$seed eq ""} {
   set seed 1
 }
 set script_dir [file dirname [file normalize [info script]]]
-set threads 4
 set margin 16
 
 proc fail {message} {
@@ -25,6 +24,10 @@ foreach file [list $netlist $chains_file] {
     fail "missing or empty input $file"
   }
 }
+if {![info exists ::env(SCAN_SIM)] || [string trim $::env(SCAN_SIM)] eq ""} {
+  fail "SCAN_SIM is not set, so there is no simulator command to run"
+}
+set simulator $::env(SCAN_SIM)
 if {![info exists ::env(FLOW_HOME)]} {
   fail "FLOW_HOME is not set, so the kit's cell models cannot be found"
 }
@@ -276,29 +279,11 @@ puts -nonewline $handle $text
 close $handle
 unset text
 
-# Build the simulation, unless the same sources were built before
-set build_dir $output_dir/obj
-set sources [concat $cell_models $memory_models $output_dir/netlist.v $script_dir/scan_tb.sv]
-set digest [exec sha1sum {*}$sources]
-set stamp $build_dir/sources.sha1
-if {[file isfile $stamp] && [file isfile $build_dir/scan_tb] && [read [open $stamp]] eq "$digest\n"} {
-  puts "reusing the simulation built from the same sources in $build_dir"
-} else {
-  file delete -force $build_dir
-  set command [list verilator --binary --timing -j $threads --top-module scan_tb \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
-    -CFLAGS -O1 -Mdir $build_dir -o scan_tb {*}$sources]
-  puts "building the simulation in $build_dir"
-  set start [clock seconds]
-  if {[catch {exec {*}$command > $output_dir/build.log 2>@1} message]} {
-    puts [exec tail -20 $output_dir/build.log]
-    fail "the simulation did not build, see $output_dir/build.log"
-  }
-  set handle [open $stamp w]
-  puts $handle $digest
-  close $handle
-  puts "built in [expr {[clock seconds] - $start}] s"
-}
+# List the simulation's sources
+set files $output_dir/files.f
+set handle [open $files w]
+puts $handle [join [concat $cell_models $memory_models $output_dir/netlist.v $script_dir/scan_tb.sv] \n]
+close $handle
 
 # Shift every chain twice its longest length and a margin
 # The first pass loads each chain with a known pattern and the second unloads all of it.
@@ -309,39 +294,56 @@ dict for {chain length} $chain_length {
   set longest [expr {max($longest, $length)}]
 }
 set shifts [expr {2 * $longest + $margin}]
-lappend plusargs +shifts=$shifts +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed
-puts "running $shifts shifts per group with seed $seed"
-set start [clock seconds]
-set status [catch {exec $build_dir/scan_tb {*}$plusargs > $output_dir/run.log 2>@1} message]
-puts "ran in [expr {[clock seconds] - $start}] s"
-set handle [open $output_dir/run.log]
-set log [read $handle]
-close $handle
-set passed 0
-foreach line [split $log \n] {
-  if {[regexp {^(capture|shift|chain|groups|activity|SCAN)} $line]} {
-    puts $line
+lappend plusargs +shifts=$shifts +seed=$seed
+
+# Run the simulation from one start state and check its log
+proc simulate {start log_file} {
+  puts "running $::shifts shifts per group with seed $::seed, registers start $start"
+  set begin [clock seconds]
+  set status [catch {exec {*}$::simulator $::files $start $::seed {*}$::plusargs > $log_file 2>@1}]
+  puts "ran in [expr {[clock seconds] - $begin}] s"
+  set handle [open $log_file]
+  set log [read $handle]
+  close $handle
+  set passed 0
+  foreach line [split $log \n] {
+    if {[regexp {^(capture|shift|chain|groups|activity|SCAN)} $line]} {
+      puts $line
+    }
+    if {$line eq "SCAN PASS"} {
+      set passed 1
+    }
   }
-  if {$line eq "SCAN PASS"} {
-    set passed 1
-  }
+  set chains [llength [regexp -all -line -inline \
+    {^chain \d+ group \d+ length \d+ checked \d+ mismatches \d+ pass$} $log]]
+  return [list [expr {$passed && !$status && $chains == 16}] $chains $log]
 }
 
+# Shift from unknown, then from a random start
+# The run from unknown shows that no unknown reaches a checked bit. The toggle rates come from the
+# random start, because unknown flops unload without a toggle and would understate the rate.
+lassign [simulate unknown $output_dir/run_unknown.log] unknown_passed unknown_chains
+lassign [simulate random $output_dir/run.log] random_passed random_chains log
+set chains_passed [expr {min($unknown_chains, $random_chains)}]
+set passed [expr {$unknown_passed && $random_passed}]
+
 # Summarize
-set chain_lines [regexp -all -line -inline {^chain \d+ group \d+ length \d+ checked \d+ mismatches \d+ pass$} $log]
 set handle [open $output_dir/scan_shift.txt w]
 puts $handle "netlist [file normalize $netlist]"
 puts $handle "chains [file normalize $chains_file]"
 puts $handle "scan_flops $scan_flops"
 puts $handle "shifts_per_group $shifts"
-puts $handle "chains_passed [llength $chain_lines]"
+puts $handle "chains_passed $chains_passed"
 foreach {match group rate} [regexp -all -line -inline {^activity group (\d+) toggles \d+ shifts \d+ rate (\S+)$} $log] {
   puts $handle "toggle_rate $group $rate"
 }
-puts $handle "result [expr {$passed && !$status && [llength $chain_lines] == 16 ? {pass} : {FAIL}}]"
+puts $handle "result [expr {$passed ? {pass} : {FAIL}}]"
 close $handle
-if {$status || !$passed || [llength $chain_lines] != 16} {
-  fail "[llength $chain_lines] of 16 chains passed, see $output_dir/run.log"
+if {!$unknown_passed} {
+  fail "$unknown_chains of 16 chains passed from unknown, see $output_dir/run_unknown.log"
+}
+if {!$random_passed} {
+  fail "$random_chains of 16 chains passed from a random start, see $output_dir/run.log"
 }
 if {[llength [regexp -all -line -inline {^activity group} $log]] != 4} {
   fail "the toggle rate of each group was not reported"

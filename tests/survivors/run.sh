@@ -5,6 +5,7 @@
 # (lane_sticky.sv). A copy that cannot be made or built, or a proof that does not finish as proved, fails.
 set -eu
 
+: "${SURVIVOR_PROOF:?SURVIVOR_PROOF must name the command of the proof for survivor 15}"
 cd "$(dirname "$0")/../.."
 out=build/survivors
 numbers=${*:-3 15 19 25 30}
@@ -31,16 +32,24 @@ for number in $numbers; do
 done
 
 # Survivor 15 against the slab round of every input the lane can see
+# The equivalence checker compares the lane's rounded slab entry of the mutant copy against that of the
+# unchanged RTL.
 if echo " $numbers " | grep -q " 15 "; then
-  rtl=$out/m15/rtl
-  yosys -q -l "$out/lane_sticky.log" -p "read_slang $rtl/mts_shift_sticky.sv $rtl/mts_slab_align.sv \
-    $rtl/mts_slab_add.sv $rtl/mts_rf_round.sv tests/survivors/lane_sticky.sv --top lane_sticky; \
-    hierarchy -top lane_sticky; proc; flatten; opt; sat -prove differ 0 -verify" > /dev/null 2>&1 || {
+  proof=$out/lane_sticky
+  mkdir -p "$proof"
+  slab="mts_shift_sticky.sv mts_slab_align.sv mts_slab_add.sv mts_rf_round.sv"
+  {
+    for file in $slab; do echo "rtl/$file"; done
+    echo tests/survivors/lane_sticky.sv
+  } > "$proof/reference.f"
+  {
+    echo "-D SURVIVOR_15"
+    for file in $slab; do echo "$out/m15/rtl/$file"; done
+    echo tests/survivors/lane_sticky.sv
+  } > "$proof/candidate.f"
+  $SURVIVOR_PROOF "$proof" lane_sticky "$proof/reference.f" "$proof/candidate.f" > "$out/lane_sticky.log" 2>&1 || {
+    tail -3 "$out/lane_sticky.log"
     echo "survivor 15: the proof against the slab round failed, see $out/lane_sticky.log" | tee -a "$summary"
-    exit 1
-  }
-  grep -q "SUCCESS" "$out/lane_sticky.log" || {
-    echo "survivor 15: no proof result in $out/lane_sticky.log" | tee -a "$summary"
     exit 1
   }
   echo "survivor 15: proved to leave every slab entry of the lane unchanged" | tee -a "$summary"
