@@ -362,3 +362,79 @@ the RTL after the first synthesis.
      - No fault. Both were loaded by the same take. The counter select is
        now in range and unmapped addresses read 0.
      - every run, ring, errors
+
+Review of the release 1.2 floorplan
+-----------------------------------
+
+The outline of release 1.2, re-derived from the netlist of RTL commit
+bee3921, and the floorplan designed for it were reviewed by a reviewer who
+had no part in them. The reviewer read the requirements, the plan, the
+specification's Floorplan section, the floorplan, grid, tap, clock tree and
+scan scripts and the floorplan database with its power grid, and recomputed
+every figure from the kit's LEF and track files. A trial placement and route
+of the same floorplan ran while the review was under way, and findings 1 and
+3 use its logs. The outline, the channel widths against the nets that cross
+them, the bump array and every macro's bump distances, the pin sides, the
+macro orientations and pin tracks, the taps and the scan tiles were found
+correct. The findings below were fixed before the layout that was signed
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - F1
+     - The retire pins were allowed anywhere in the east half of the north
+       edge. The pin placer put 17 of the 18 over the channel and the north
+       bank row, 44 to 47 um from the nearest legal site, and
+       ``retire_data[4]`` ran about 221 um from its register through three
+       inverters, against the rule that each output leaves from a register
+       at its edge.
+     - medium
+     - Fixed. The retire pins lie east of the north bank row and its halo
+       (x 151.72 to 203.98 um), and the floorplan check fails on a retire
+       pin west of that.
+     - ``make check`` (seen failing on the trial layout with 17 misplaced
+       pins)
+   * - F2
+     - The integration notes still gave the bump array of release 1.1, with
+       a VDD bump at (25, 25) um. A chip that followed them would leave
+       bank 0 30.1 um from its nearest VDD bump.
+     - medium
+     - Fixed. The integration notes give the array at (8, 24.655) um and the
+       drop of release 1.2.
+     - integration notes, Power and IR budget
+   * - F3
+     - The ring client region was sized from its flops' area before the
+       scan swap, so its flops filled it to 76% rather than 60%, and with 11
+       rows below the tile boundary one tile could take 66 of its 108 flops.
+     - low
+     - Fixed. The region takes ten rows on each side of the boundary, and
+       six scan flops a row, so no tile can hold more than 60 of them.
+     - ``make check`` (tile rule), floorplan stage
+   * - F4
+     - The pads of the west bump column reach past the core edge and lie
+       over two straps of their rail, not three as the specification said.
+     - low
+     - The specification says so. Every pad still feeds its own rail, which
+       the bump source script checks.
+     - ``make bump-sources``
+   * - F5
+     - The Clock tree section still put the group muxes east of the banks at
+       the end of a trunk of about 220 um. The flop centroid now lies in the
+       corridor, and the trunk is about 158 um.
+     - low
+     - The Clock tree section gives the new trunk and its measured insertion.
+     - ``make targets``
+   * - F6
+     - Measured to a bank's supply stripes, which stop 0.048 um short of its
+       edge, the far bump of each bank is 25.05 um away, not 25.00.
+     - low
+     - The check measures to the stripes and allows 0.1 um over half the
+       pitch for that inset.
+     - ``make check``

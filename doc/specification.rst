@@ -643,29 +643,31 @@ and an east band of 54 um for the contexts and dispatch.
    * - Ray table
      - MY
      - 3.02, 100.32
-     - 0.0
-     - 21.7
+     - 0.00
+     - 21.82
    * - Ray state
      - MY
      - 28.82, 2.16
-     - 20.8
-     - 20.8
+     - 20.92
+     - 20.92
    * - Banks 0 and 3 (north), 4 and 7 (south)
      - R0, MY, MX, R180
      - x 66.28 and 133.00
-     - 25.0
-     - 8.3
+     - 25.05
+     - 8.33
    * - Banks 1 and 2 (north), 5 and 6 (south)
      - MY, R0, R180, MX
      - x 83.00 and 116.28
-     - 8.3
-     - 25.0
+     - 8.33
+     - 25.05
 
-The distances run from a bump's centre to the nearest point of the macro's
-supply stripes. The ray state, which in release 1.1 lay 44 um from its
-nearest VSS bump, now sits on the south edge midway between the first two
-columns, under the first row. The floorplan check fails if any macro lies
-further than half a pitch from a bump of either rail.
+The distances run from a bump's centre to the box that the macro's supply
+stripes of that rail span. The stripes stop 0.048 um short of a bank's
+edges, so a bank's far bump is 25.05 um away. The ray state, which in
+release 1.1 lay 44 um from its nearest VSS bump, now sits on the south edge
+midway between the first two columns, under the first row. The floorplan
+check fails if any macro lies further than half a pitch, with 0.1 um for the
+stripes' inset, from a bump of either rail.
 
 Regions
 ~~~~~~~
@@ -720,14 +722,17 @@ to M4. Wires pass over them on M5 to M7, with no repeater above a macro, and
 the staging registers give the crossing from a bank to a context a whole
 cycle of wire, repeaters and the bank select.
 
-The ring client's flops form one clock domain tied to group 0, which the
+The ring client's 108 flops form one clock domain tied to group 0, which the
 scan script cannot move to another group. Left to the placer, they gather
 in a single tile near the registers that they talk to, over the tile rule
-of the Test section. The floorplan therefore keeps the ring client's 108
-cells (31.5 um2) in a region against the west core edge in the south-west
-corner, 6 um high and centred on the boundary between the first two tile
-rows at y = 25 um, so that each tile holds about half of them. Its width,
-8.75 um, follows from the cells' area at a density of 60%.
+of the Test section. The floorplan therefore keeps them in a region against
+the west core edge in the south-west corner, ten rows on each side of the
+boundary between the first two tile rows at y = 25 um (y 22.41 to 27.81 um).
+Each row of the region holds 108 / 20 = 6 scan flops, 1.35 um each after the
+scan swap, behind the row's tap, so the region is 8.26 um wide (rounded up to whole sites). Neither tile
+can then hold more than 10 x 6 = 60 of them, under the rule's 64, and the
+region has 120 places for 108 flops. The ring client's other cells are
+placed freely.
 
 The scan tiles are 25 um squares counted from the die's lower left corner,
 nine columns by six rows over the new die, of which the easternmost column is
@@ -736,12 +741,17 @@ tiles that hold flops about 250 each, so the limit of 40% of a tile's flops
 in one group binds wherever a tile holds more than 160 flops, and the
 64-flop floor only in the sparse tiles along the edges and macros.
 
+The retire pins lie on the north edge east of the north bank row and its
+halo (x 151.72 to 203.98 um), over the retire logic. Over the bank row no
+cell could stand beside them, and a retire output would have to cross the
+row from a register 45 um away.
+
 ========================  ===========================================================
 Edge                      Ports
 ========================  ===========================================================
 West                      ``cand_*``, across the centre of the edge
 North                     ``setup_*`` in the west half above the ray table, and
-                          ``retire_*`` in the east half
+                          ``retire_*`` east of the north bank row
 East                      ``isect<n>_*`` and ``hit<n>_*`` for n = 0 to 3, the pins of
                           each port next to its context
 Southwest corner          ``clk_core``, ``clk_ring``, ``clk_test``, ``rst_core_n``,
@@ -756,20 +766,25 @@ The clocks enter at the southwest corner, while most core clock sinks lie
 toward the east. Before the tree is built, a chain of large buffers is
 placed along a route on M7 with a wider non-default rule. It takes
 ``clk_core`` and the shift clocks to the four group muxes, which sit at the
-centroid of the flops, east of the banks. Each group's tree is then built
-from its mux.
+centroid of the flops. Each group's tree is then built from its mux. In the
+outline of release 1.2 the centroid lies in the corridor, below the channel
+between the north bank pairs (about x 108 um, y 72 um), and the trunk runs
+north from the clock pins and then east along the corridor, about 160 um in
+two buffer stations. The outline of release 1.0 had the muxes east of the
+banks at the end of a trunk of about 220 um.
 
 =====================================  ============
 Part                                   Budget at SS
 =====================================  ============
-Trunk from corner to muxes, ~220 um    130 ps
+Trunk from corner to muxes             130 ps
 Group mux                              20 ps
 Group tree down to the registers       170 ps
 Insertion, total                       320 ps
 =====================================  ============
 
 The total is 30 ps under the insertion limit of 350 ps. The trunk is the
-least certain part and is measured first. The skew limit of 80 ps applies
+least certain part and is measured first. The measured insertion is in the
+README and the run records. The skew limit of 80 ps applies
 across every core register in ``func`` and inside each shift clock's tree in
 ``shift``. In ``func`` the four group trees are also balanced against each
 other.
@@ -803,7 +818,8 @@ With one 1.6 um strap per rail every 50 um on M8 and M9, each bump's
 of 1.6 um straps every 5.556 um, a ninth of the bump pitch, with 1.0 um
 between the straps of a pair. The layers' maximum width is 2 um, and they
 have no density rule. A pair is centred on every bump row and column, so
-that each 16 um pad lies over three straps of its own rail, and about 29%
+that each 16 um pad lies over three straps of its own rail (two for the pads
+of the west column, whose footprint reaches past the core edge), and about 29%
 of each layer carries each rail.
 
 A static drop grows in proportion to the current, and so to the power. The

@@ -130,24 +130,18 @@ if {[llength $macros] != 10 || $banks_north != 4 || $banks_south != 4} {
 }
 
 # Bumps beside every macro
-# Each macro has a bump of each rail within half the bump pitch of its body, whose M4 supply
-# stripes span it.
+# Each macro has a bump of each rail within half the bump pitch of that rail's supply pins. The
+# 0.1 um allowance covers the inset of the stripes from a bank's edge, which puts a bank centred
+# beside its pair 25.05 um from the far column.
 set sites [bump_sites [um [$die xMax]] [um [$die yMax]]]
 foreach inst $macros {
-  set box [$inst getBBox]
   set distances {}
   foreach rail {VDD VSS} {
-    set nearest 1e9
-    foreach site $sites {
-      lassign $site x y site_rail
-      if {$site_rail ne $rail} continue
-      set dx [expr {max(0.0, max([um [$box xMin]] - $x, $x - [um [$box xMax]]))}]
-      set dy [expr {max(0.0, max([um [$box yMin]] - $y, $y - [um [$box yMax]]))}]
-      set nearest [expr {min($nearest, hypot($dx, $dy))}]
-    }
-    lappend distances [format %.1f $nearest]
-    if {$nearest > $bump_pitch / 2 + 0.05} {
-      fail [format "macro %s has its nearest %s bump %.1f um away, over half the bump pitch" [$inst getName] $rail $nearest]
+    set nearest [rail_bump_distance $inst $rail $sites $dbu]
+    lappend distances [format %.2f $nearest]
+    if {$nearest > $bump_pitch / 2 + 0.1} {
+      fail [format "macro %s has its nearest %s bump %.2f um from its supply pins, over half the bump pitch" \
+        [$inst getName] $rail $nearest]
     }
   }
   note "bumps [$inst getName] VDD [lindex $distances 0] VSS [lindex $distances 1]"
@@ -219,8 +213,9 @@ if {$stage eq "detail_place"} {
 }
 
 # Pin sides by port prefix
-# West for the candidate stream, north for setup and retire, east for each intersector port and
-# hit return in its quarter, and the south-west corner for clocks, resets, the ring and test.
+# West for the candidate stream, north for setup in the west half and retire east of the north bank
+# row, east for each intersector port and hit return in its quarter, and the south-west corner for
+# clocks, resets, the ring and test.
 proc pin_place {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -236,6 +231,12 @@ proc pin_place {bterm} {
     set side south
   }
   return [list $side [expr {double($x - [$::die xMin]) / [$::die dx]}] [expr {double($y - [$::die yMin]) / [$::die dy]}]]
+}
+set north_row_east 0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [near [[$inst getBBox] yMax] [$core yMax]]} {
+    set north_row_east [expr {max($north_row_east, [[$inst getBBox] xMax])}]
+  }
 }
 set misplaced_pins 0
 set pins_checked 0
@@ -256,7 +257,7 @@ foreach bterm [$block getBTerms] {
   } elseif {[string match setup_* $name]} {
     set good [expr {$side eq "north" && $x <= 0.5}]
   } elseif {[string match retire_* $name]} {
-    set good [expr {$side eq "north" && $x >= 0.5}]
+    set good [expr {$side eq "north" && $x * [$::die dx] >= $north_row_east + $halo}]
   } elseif {[regexp {^(isect|hit)([0-3])_} $name -> - port]} {
     set good [expr {$side eq "east" && $y <= 1.0 - $port / 4.0 && $y >= 0.75 - $port / 4.0}]
   } elseif {[regexp {^(clk_|rst_|ring_|scan_|test_mode)} $name]} {

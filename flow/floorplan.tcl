@@ -132,20 +132,9 @@ set sites [bump_sites $die_width $die_height]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set distances {}
-  foreach rail {VDD VSS} {
-    set nearest 1e9
-    foreach site $sites {
-      lassign $site x y site_rail
-      if {$site_rail ne $rail} continue
-      set dx [expr {max(0.0, max([$box xMin] / double($dbu) - $x, $x - [$box xMax] / double($dbu)))}]
-      set dy [expr {max(0.0, max([$box yMin] / double($dbu) - $y, $y - [$box yMax] / double($dbu)))}]
-      set nearest [expr {min($nearest, hypot($dx, $dy))}]
-    }
-    lappend distances $rail [format %.1f $nearest]
-  }
-  puts "Floorplan: [$inst getName] [$inst getOrient] at [format {%.2f %.2f} [expr {[$box xMin] / double($dbu)}] \
-    [expr {[$box yMin] / double($dbu)}]], nearest bumps $distances um"
+  puts [format "Floorplan: %s %s at %.2f %.2f, nearest bumps VDD %.2f VSS %.2f um" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [rail_bump_distance $inst VDD $sites $dbu] [rail_bump_distance $inst VSS $sites $dbu]]
 }
 
 # Keep cells off the macros' edges and out of the channels between bank pairs
@@ -171,21 +160,29 @@ foreach row [list [lrange $banks 0 3] [lrange $banks 4 7]] {
   add_keep_out $block $dbu [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]
 }
 
-# Keep the ring client's cells in the south-west corner, across a tile row boundary
+# Keep the ring client's flops in the south-west corner, across a tile row boundary
 # The ring client's flops form one scan domain that is tied to group 0, so the scan script cannot
-# move them. Split over two tile rows, neither tile holds more than the scan rule's 64 of them. The
-# region's width follows from the ring client's cell area at the region density.
-set ring_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_ring.*]
-set ring_area 0.0
-foreach name $ring_cells {
-  set master [[$block findInst $name] getMaster]
-  set ring_area [expr {$ring_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+# move them. The region takes the same number of rows on each side of the first tile row boundary,
+# and each row as many scan flops as the region must hold, so that neither tile can get more than
+# the scan rule's 64 of them. The width counts the tap at the row's start.
+set ring_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_ring.* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+    lappend ring_cells [$inst getName]
+  }
 }
-set ring_width [expr {ceil($ring_area / $ring_density / $ring_height / $site_width) * $site_width}]
+set scan_flop_width [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth] / double($dbu)}]
+set tap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+set ring_row_flops [expr {int(ceil([llength $ring_cells] / (2.0 * $ring_rows)))}]
+if {$ring_rows * $ring_row_flops > $scan_tile_flops} {
+  error "Floorplan: $ring_rows rows of $ring_row_flops ring client flops exceed $scan_tile_flops in one tile"
+}
+set ring_width [expr {ceil(($tap_width + $ring_row_flops * $scan_flop_width) / $site_width) * $site_width}]
+set boundary_row [expr {int(ceil(($scan_tile - $core_bottom) / $row_height))}]
 set ring_left $core_left
 set ring_right [expr {$core_left + $ring_width}]
-set ring_bottom [expr {$scan_tile - $ring_height / 2.0}]
-set ring_top [expr {$scan_tile + $ring_height / 2.0}]
+set ring_bottom [expr {$core_bottom + ($boundary_row - $ring_rows) * $row_height}]
+set ring_top [expr {$core_bottom + ($boundary_row + $ring_rows) * $row_height}]
 set ring_region [odb::dbRegion_create $block ring_client]
 $ring_region setRegionType EXCLUSIVE
 odb::dbBox_create $ring_region [expr {round($ring_left * $dbu)}] [expr {round($ring_bottom * $dbu)}] \
@@ -194,8 +191,8 @@ set ring_group [odb::dbGroup_create $ring_region ring_client]
 foreach name $ring_cells {
   $ring_group addInst [$block findInst $name]
 }
-puts [format "Floorplan: ring client region %.2f %.2f %.2f %.2f, %d cells of %.1f um2" $ring_left $ring_bottom \
-  $ring_right $ring_top [llength [$ring_group getInsts]] $ring_area]
+puts [format "Floorplan: ring client region %.3f %.3f %.3f %.3f, %d flops, %d a row in %d rows" $ring_left $ring_bottom \
+  $ring_right $ring_top [llength [$ring_group getInsts]] $ring_row_flops [expr {2 * $ring_rows}]]
 
 # Pins by edge
 proc port_names {patterns} {
@@ -208,8 +205,11 @@ set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {0.3 * $die_height}
   -pin_names [port_names cand_*]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $core_left [expr {$core_left + $table_width}]] \
   -pin_names [port_names setup_*]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {0.5 * $die_width}] [expr {$die_width - 5}]] \
-  -pin_names [port_names retire_*]
+# Keep the retire pins east of the north bank row, over the north-east corner where the retire
+# logic sits, so that their registers can stand at the edge
+set north_row_east [tcl::mathfunc::max {*}[lmap name [lrange $banks 0 3] { [[$block findInst $name] getBBox] xMax }]]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$north_row_east / double($dbu) + $macro_halo}] \
+  [expr {$die_width - 5}]] -pin_names [port_names retire_*]
 for {set port 0} {$port < 4} {incr port} {
   set top [expr {$die_height - $port * $die_height / 4.0}]
   set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$top - $die_height / 4.0 + 1}] [expr {$top - 1}]] \

@@ -35,9 +35,9 @@ set macro_halo 2.0
 # Bank pairs, each centred between two bump columns so that both rails lie within half a pitch
 set bank_pair_columns {1 2}
 
-# Ring client region against the west core edge, centred on the first tile row boundary
-set ring_height 6.0
-set ring_density 0.6
+# Ring client region against the west core edge, with as many rows on each side of the first tile
+# row boundary
+set ring_rows 10
 
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -105,4 +105,19 @@ proc bump_sites {die_width die_height} {
     incr column
   }
   return $sites
+}
+
+# Distance from a macro's supply pins of one rail to the nearest bump of that rail
+# The pins of a rail are M4 stripes across the macro, so the box that they span stands for them.
+proc rail_bump_distance {inst rail sites dbu} {
+  set box [[$inst findITerm $rail] getBBox]
+  set nearest 1e9
+  foreach site $sites {
+    lassign $site x y site_rail
+    if {$site_rail ne $rail} continue
+    set dx [expr {max(0.0, max([$box xMin] / double($dbu) - $x, $x - [$box xMax] / double($dbu)))}]
+    set dy [expr {max(0.0, max([$box yMin] / double($dbu) - $y, $y - [$box yMax] / double($dbu)))}]
+    set nearest [expr {min($nearest, hypot($dx, $dy))}]
+  }
+  return $nearest
 }
