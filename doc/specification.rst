@@ -663,8 +663,8 @@ and an east band of 54 um for the contexts and dispatch.
 
 The distances run from a bump's centre to the box that the macro's supply
 stripes of that rail span. The stripes stop 0.048 um short of a bank's
-edges, so a bank's far bump is 25.05 um away. The ray state, which in
-release 1.1 lay 44 um from its nearest VSS bump, now sits on the south edge
+edges, so a bank's far bump is 25.05 um away. The ray state, whose centre lay
+44 um from its nearest VSS bump in release 1.1, now sits on the south edge
 midway between the first two columns, under the first row. The floorplan
 check fails if any macro lies further than half a pitch, with 0.1 um for the
 stripes' inset, from a bump of either rail.

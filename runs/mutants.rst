@@ -138,14 +138,20 @@ The round is toward minus infinity on a positive value, which drops the
 rest. A flushed product gives 0 or 1 at bit 0 on a sum that is negative
 or below the smallest RF24 value either way.
 
-``tests/survivors/lane_sticky.sv`` states this as a miter: stage 3's
-alignment feeds two copies of stage 4's sum, one with the mutant on, and
-each goes through stage 5's round. A SAT proof (``sat -prove differ 0``)
-over every exponent, addend and product with bit 31 or 30 set, as every
-product of two RF24 significands has, finds no input where the rounded
-slab entries differ. Seen failing once on a bad input: without the
-condition on the product's top bits, the proof fails on a product of 0
-with the zero flag low, which no multiply can give.
+``tests/survivors/lane_sticky.sv`` holds one slab path of the lane: stage
+3's alignment, stage 4's sum and stage 5's round, with the mutant's sum where
+``SURVIVOR_15`` is defined. ``make survivors`` proves with the equivalence
+checker that the mutant copy's rounded slab entry equals that of the
+unchanged RTL for every exponent, addend and product. The wrapper turns a
+product with bits 31 and 30 both clear into the same product with bit 30
+set, since every product of two RF24 significands has one of them set, so
+the check covers exactly the products that the lane can see. The proof
+passed in about 4 s. Seen failing once on a bad input: with that mapping
+taken out, it fails on a product of 0 with the zero flag low, which no
+multiply can give. An earlier form of the proof, a miter of two copies of
+the mutant RTL solved by Yosys's SAT solver, gave the same results and was
+replaced, because the named equivalence checker serves this step and
+compares against the unchanged RTL.
 
 The bench's edge rays are the directed case: exact products with clear low
 bits below a power-of-two step. They pass with and without the mutant.
