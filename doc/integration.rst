@@ -27,7 +27,7 @@ The block's own sign-off assumes that every input is driven by
      - Layer
      - Clock
      - Delay outside the block
-   * - West, 48 to 127 um from the south
+   * - West, 45 to 119 um from the south
      - ``cand_tvalid``, ``cand_tready``, ``cand_tdata``, ``cand_tlast``
      - M4
      - ``clk_core``
@@ -37,7 +37,7 @@ The block's own sign-off assumes that every input is driven by
      - M5
      - ``clk_core``
      - 440 ps in and out
-   * - North, 111 to 159 um from the west
+   * - North, 152 to 153 um from the west, east of the north bank row
      - ``retire_valid``, ``retire_ready``, ``retire_data``
      - M5
      - ``clk_core``
@@ -48,25 +48,25 @@ The block's own sign-off assumes that every input is driven by
      - M4
      - ``clk_core``
      - 560 ps out, and 560 ps in for ``isect<n>_ready`` and the hit returns
-   * - South, 42 to 45 um from the west
+   * - South, 3 to 10 um from the west
      - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
        ``ring_out_data``
      - M5
      - ``clk_ring``
      - 4 ns in and out
-   * - South, 42 to 45 um from the west
+   * - South, 6 to 42 um from the west
      - ``clk_core``, ``clk_ring``, ``clk_test``, ``rst_core_n``,
        ``rst_ring_n``, ``test_mode``, ``scan_en``
      - M5
      -
      - resets asynchronous, ``test_mode`` static in each mode
-   * - Southwest corner, both edges within 32 um
+   * - Southwest corner, both edges within 42 um
      - ``scan_in`` (bits 11 to 15 on the south edge, the rest on the west),
        ``scan_out`` (west)
      - M5, M4
      - ``clk_core`` in capture, ``clk_shift<k/4>`` in shift
      - 500 ps in capture, 40% of the shift period in shift
-   * - West, 13 um from the south
+   * - West, 7 um from the south
      - ``scan_phase``
      - M4
      - ``clk_test``
@@ -196,13 +196,11 @@ abstract's ports. Note the following when you use them:
   cell libraries, because a session with both corners gives the fast view
   slow figures. The memories' typical view serves both corners.
 - The views at FF are written from timing without drivers, with no
-  minimum input delay and an ideal edge. In that timing the setup skid
-  buffer misses hold by 0.9 ps in ``func`` (``setup_data[158]`` into
-  ``u_ray.u_setup_skid.tail_data[150]``, against ``clk_core``) and by
-  1.1 ps in ``shift`` (``setup_data[150]`` into ``tail_data[142]``,
-  against ``clk_shift3``). With ``BUFx4_ASAP7_75t_L`` on the input, as the
-  block's sign-off assumes, hold passes in both modes (3.85 ps at FF).
-  Give every functional input at least that driver's delay.
+  minimum input delay and an ideal edge. In that timing the worst hold at
+  FF is 5.1 ps in ``func`` and 0.8 ps in ``shift`` (layout of commit
+  add0409). Release 1.1's layout missed by 0.9 and 1.1 ps at the setup skid
+  buffer, so keep at least a ``BUFx4_ASAP7_75t_L``'s delay on every
+  functional input, as the block's sign-off assumes.
 - The model leaves out the exceptions that name ``-to`` or ``-through``
   points, among them the ``scan_phase`` limits, so it can be tighter than
   the block on those ports.
@@ -220,12 +218,12 @@ description.
 Power
 -----
 
-The ``func`` figure is that of the release run of commit 6e8b7fb (layout
-of commit ad64c7f), over the 500 ns of the sustained workload (bench run
+The ``func`` figure is that of the recorded sign-off of release 1.2 (layout
+of commit add0409), over the 500 ns of the sustained workload (bench run
 ``workload``, seed 1, 5,280 to 5,779 ns) in which all four contexts emit
 most often, at TT and 0.7 V. The memories count with the specification's
 fixed figures on top of their Liberty power. The ``shift`` figures come
-from ``make shift-ir`` on the same layout (DEF checksum 3d082670), from the
+from ``make shift-ir`` on the same layout (DEF checksum da4c94b7), from the
 toggle rates of the scan shift simulation, with each group's power averaged
 over its own 2.5 ns window at 0.63 V. The memories are disabled in shift
 and are left out.
@@ -233,12 +231,12 @@ and are left out.
 =======================  ==========  ===========================================
 Mode and window          Power (mW)  Parts
 =======================  ==========  ===========================================
-``func``                 81.06       memories 52.66, flops 10.81, logic 9.48,
-                                     clock 8.10
-``shift``, group 0       6.96        flops 2.14, logic 3.51, clock 1.31
-``shift``, group 1       10.06       flops 2.12, logic 6.73, clock 1.21
-``shift``, group 2       8.44        flops 2.10, logic 5.13, clock 1.21
-``shift``, group 3       7.19        flops 2.08, logic 3.94, clock 1.17
+``func``                 80.91       memories 52.63, flops 10.78, logic 9.67,
+                                     clock 7.83
+``shift``, group 0       6.42        flops 2.12, logic 3.19, clock 1.11
+``shift``, group 1       10.44       flops 2.11, logic 7.12, clock 1.21
+``shift``, group 2       6.38        flops 2.06, logic 3.17, clock 1.15
+``shift``, group 3       8.90        flops 2.10, logic 5.63, clock 1.17
 =======================  ==========  ===========================================
 
 IR budget
@@ -257,51 +255,56 @@ bumps at 1.25 times the power.
 Mode                   Rail  Own power        At 1.25x      Left for package and
                                                             bumps, at 1.25x
 =====================  ====  ===============  ============  =======================
-``func``               VDD   8.75 mV, 1.25%   1.56%         1.44% (10.1 mV)
-``func``               VSS   13.91 mV, 1.99%  2.48%         0.52% (3.6 mV)
-``shift``, group 1     VDD   3.32 mV, 0.53%   0.66%         2.34% (14.8 mV)
-``shift``, group 1     VSS   3.61 mV, 0.57%   0.72%         2.28% (14.4 mV)
+``func``               VDD   11.41 mV, 1.63%  2.04%         0.96% (6.7 mV)
+``func``               VSS   11.24 mV, 1.61%  2.01%         0.99% (6.9 mV)
+``shift``, group 1     VDD   3.34 mV, 0.53%   0.66%         2.34% (14.7 mV)
+``shift``, group 1     VSS   3.86 mV, 0.61%   0.77%         2.23% (14.1 mV)
 =====================  ====  ===============  ============  =======================
 
-The ``func`` rows are those of the release run of commit 6e8b7fb
-(layout of commit ad64c7f), at 0.7 V (VDD 1.2496%, VSS 1.9869%). The
+The ``func`` rows are those of the recorded sign-off of release 1.2
+(layout of commit add0409), at 0.7 V (VDD 1.63%, VSS 1.6061%). The
 ``shift`` rows are the worst of the four stagger windows in
-``make shift-ir`` on the same layout, at 0.63 V. The ``func`` VSS drop
-leaves the package little, so a chip that needs more than 0.52% for its own
-VSS path must either take a smaller share for the block or have the block's
-grid strengthened.
+``make shift-ir`` on the same layout, at 0.63 V. Release 1.1 left the
+package only 0.52% on VSS, because its ray state lay 39 um from the nearest
+VSS bump. In release 1.2 both rails leave about 0.96%, and a chip that needs
+more for its own path must take a smaller share for the block or have the
+block's grid strengthened.
 
-The block expects one bump array on a 50 um pitch over it, with VDD and VSS
-alternating in both directions and a VDD bump at (25, 25) um from the die's
-lower left corner. A pair of M8 and M9 straps is centred under every bump
-row and column, and each pad must cover the three straps of its own rail
-that lie under its 16 um footprint. The chip's bump array and the block's
+The block expects one bump array on a 50 um pitch over it, four columns at
+x = 8, 58, 108 and 158 um and three rows at y = 24.655, 74.655 and
+124.655 um from the die's lower left corner, with VDD and VSS alternating in
+both directions and a VDD bump at (8, 24.655) um. Every macro then has a
+bump of each rail within 25.05 um of its supply pins. A pair of M8 and M9
+straps is centred under every bump row and column, and each pad must cover
+the straps of its own rail that lie under its 16 um footprint, three for
+most pads and two for the pads of the west column, whose footprint reaches
+past the core edge. The chip's bump array and the block's
 placement must therefore agree on where the rows and columns lie. The
 source points of the block's analysis are listed in the sign-off
 configuration.
 
 The maps below show the worst drop in each 1 um square, with the memories
 outlined. The dark spots are the bumps of the map's rail. The worst
-``func`` VSS drop lies in the southwest, beside the ray state memory, where
-the nearest bump is a VDD bump. ``make ir-pictures`` draws the pictures
-again from the maps.
+``func`` drop of both rails lies at the ray state memory on the south edge,
+between the first two bump columns, where the memory's current enters the
+grid. ``make ir-pictures`` draws the pictures again from the maps.
 
 .. figure:: images/ir_func_VDD.png
 
-   VDD drop of the ``func`` workload, release run of commit 6e8b7fb
-   (layout of commit ad64c7f), scale 0 to 10 mV.
+   VDD drop of the ``func`` workload, recorded sign-off of release 1.2
+   (layout of commit add0409), scale 0 to 12 mV.
 
 .. figure:: images/ir_func_VSS.png
 
-   VSS drop of the ``func`` workload, release run of commit 6e8b7fb
-   (layout of commit ad64c7f), scale 0 to 15 mV.
+   VSS drop of the ``func`` workload, recorded sign-off of release 1.2
+   (layout of commit add0409), scale 0 to 12 mV.
 
 .. figure:: images/ir_shift_VDD.png
 
    VDD drop of shift window 1, the worst of the four, ``make shift-ir`` on
-   the layout of commit ad64c7f, scale 0 to 4 mV.
+   the layout of commit add0409, scale 0 to 4 mV.
 
 .. figure:: images/ir_shift_VSS.png
 
    VSS drop of shift window 1, ``make shift-ir`` on the layout of commit
-   ad64c7f, scale 0 to 4 mV.
+   add0409, scale 0 to 4 mV.

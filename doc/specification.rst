@@ -895,8 +895,8 @@ do so in 2.6% of the window's cycles, in 5.7% of the busiest 500 ns (5,280
 to 5,778 ns) and for at most 6 cycles in a row. The power and drop analysis
 of ``func`` takes that busiest stretch. In release 1.0 it drew 85.57 mW in
 sign-off's power check against 85.47 mW over the whole window (run record
-"Power window and static drop"), and in release 1.1 it draws 81.06 mW (run
-record "Sign-off").
+"Power window and static drop"), in release 1.1 81.06 mW, and in release
+1.2, in the smaller outline, 80.91 mW (run record "Sign-off").
 
 Sizing
 ------

@@ -217,17 +217,21 @@ Verification
 The scan shift simulation (``make scan-shift``) runs the routed netlist of
 the eco stage at zero delay, with the kit's models of the combinational
 cells and the project's own models of the scan flop and the clock gate, and
-checks every chain in full. Before it simulates, it traces every link of the netlist's chains
-against the chain list. Its latest run gave these results
-(``build/eco/scan_shift.log``).
+checks every chain in full. Before it simulates, it traces every link of the
+netlist's chains against the chain list. It then runs twice, once with every
+register unknown at the start and once with a random start, and both runs
+must pass. The toggle rates for the shift window drop come from the second,
+since an unknown flop unloads without a toggle. Its latest run, on the
+layout of commit add0409, gave these results (``build/eco/scan_shift.log``).
 
 ==========================================  ==================================================
 Item                                        Result
 ==========================================  ==================================================
-Links traced against the chain list          11,196, through 871 buffers and inverters
-Chains                                      16 of 16 pass, 718 to 723 bits checked each, no mismatch
+Links traced against the chain list          11,196, through 541 buffers and inverters
+Chains                                      16 of 16 pass in both runs, 718 to 723 bits checked each, no mismatch
 Scan flops                                  11,180
 Shifts per group                            1,418 (twice the longest chain plus 16), seed 1
+Toggle rate by group, random start          0.569, 0.548, 0.539, 0.552
 ``scan_phase`` before every edge             the group of that edge, at all 5,672 edges
 ``scan_out`` moves outside its window        none
 ==========================================  ==================================================
@@ -237,13 +241,13 @@ releases the resets, stops every clock low, raises ``test_mode`` and then
 ``scan_en``, and shifts. At each of these steps it checks that every clock
 is low.
 The chain description traces the routed database on its own and finds the
-same 871 buffers and inverters.
+same chains.
 
 The latest ``make timing`` on the eco layout gave the ``shift`` mode a
-setup WNS of 964.1 ps at SS and a hold WNS of 4.3 ps at FF, with the
-router's extraction. The latest ``make shift-ir`` found at most 0.72% static
-drop in any 2.5 ns stagger window (group 1, VSS, at 1.25 times the window's
-power) against 3%.
+setup WNS of 966.0 ps at SS and a hold WNS of 4.4 ps at FF, with the
+router's extraction, and sign-off gave 966.8 ps and 2.7 ps. The latest
+``make shift-ir`` found at most 0.77% static drop in any 2.5 ns stagger
+window (group 1, VSS, at 1.25 times the window's power) against 3%.
 
 The following were not run:
 

@@ -4,10 +4,97 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is in progress and has had no release run. It re-derives the
-outline from the netlist of the RTL frozen at commit bee3921 and places
-the macros and bumps for the smaller core. Any miss of the new outline
-will stand in ``tb/pending`` with its figure and cause.
+Release 1.2 lays out release 1.1.1's design in an outline re-derived from
+the netlist of RTL commit bee3921 (run record Outline and floorplan of
+release 1.2). ``rtl/``, ``tb/``, ``model/`` and ``models/`` are those of
+commit bc4f0d7, with the locked ``tb/pending``. Synthesis gives release
+1.1's netlist byte for byte (SHA-256 ``23b8b8b2...``). The die is 208.98 um
+by 149.31 um (31,203 um2), 12.2% under release 1.1's 35,527 um2, and the
+specification's Floorplan section gives the derivation. The banks stand in
+back-to-back pairs between the bump columns, so every macro has a bump of
+each rail within 25.05 um of its supply pins, and the floorplan was reviewed
+before the layout that was signed off (Design review, Review of the release
+1.2 floorplan).
+
+The scan shift simulation now runs in the named simulator and the proof of
+survivor 15 in the named equivalence checker (``tools/README.rst``). The
+two-state bench stays in Verilator, where sign-off runs it.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1.1's figures are those of its README, from the recorded sign-off
+of commit ad64c7f and the own checks on that layout. Release 1.2's come
+from the recorded sign-off of the layout of commit add0409 and ``make
+signoff`` on it (run record Sign-off).
+
+=============================================  ====================  ====================
+Figure                                         Release 1.1.1         Release 1.2
+=============================================  ====================  ====================
+Die                                            35,527 um2            31,203 um2
+Utilization at synthesis (floorplan check)     47.24%                53.99%
+Setup, ``func`` SS, sign-off                   10.7 ps               21.4 ps
+Setup, ``shift`` SS, sign-off                  968.0 ps              966.8 ps
+Hold, worst at FF, sign-off                    3.9 ps (both modes)   4.7 ps ``func``, 2.7 ps ``shift``
+Static drop, ``func``, VDD / VSS               1.25% / 1.99%         1.63% / 1.61%
+Power, ``func`` workload window                81.06 mW              80.91 mW
+Core clock insertion, SS                       315.9 ps              295.6 ps
+Core clock skew, SS / FF                       35.5 / 32.1 ps        31.6 / 32.6 ps
+Shift clock skew, worst                        35.5 ps               28.4 ps
+Shift window drop, worst at 1.25 times         0.72%                 0.77% (group 1, VSS)
+SLVT share                                     10.2%                 9.2%
+Hold buffers, share of cell area               1.3% (1,654 cells)    1.4% (1,744 cells)
+Chains                                         696 to 701 (0.72%)    696 to 701 (0.72%)
+Cell area, routed                              10,186 um2            10,211 um2
+Wire length                                    582,713 um            576,795 um
+Setup / hold, router's extraction, ``func``    4.6 / 4.7 ps          13.9 / 5.1 ps
+Hand-off views, FF hold without port drivers   -0.9 / -1.1 ps        5.1 / 0.8 ps
+(``func`` / ``shift``)
+Coverage, mutants, gate-level runs             100%, 26 of 30        same
+                                               and 20 of 20, 24/24
+Sustained rate                                 1000                  1000
+=============================================  ====================  ====================
+
+These fell:
+
+- Hold at FF in ``shift``, 3.9 to 2.7 ps. The worst link runs from the ring
+  client's shift leg into a group 0 register, and sign-off's extraction reads
+  the group trunk 29 ps slower than the router's, which the ECO times with.
+  The router reads the link at 49.9 ps, so a larger ECO margin does not
+  reach it (run record Sign-off). ``func`` rose to 4.7 ps.
+- VDD drop, 1.25% to 1.63%. Both worst points now lie at the ray state,
+  whose VDD bump was 3 um away and its VSS bump 39 um. Centred between two
+  columns it has one of each at 21 um, so the rails share the drop, and the
+  worse rail fell from 1.99% to 1.63%.
+- Core clock skew at FF, 32.1 to 32.6 ps, and shift setup, 968.0 to
+  966.8 ps, both within the spread of a re-placed layout.
+- Shift window drop, 0.72% to 0.77%. Group 1's window draws 10.44 mW
+  against 10.06 mW, with toggle rates now drawn by the simulator's random
+  start (0.548 for group 1), and its worst point lies in the lanes, 41 um
+  from the nearest VSS bump, in a die with 12% less area for the same power.
+- Hold buffers, 1.3% to 1.4% of the cell area (90 more cells).
+
+Open after release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The items of release 1.1.1 below (What stays open) stand, with these
+changes.
+
+- The hand-off views' FF hold without port drivers is now 5.1 ps in
+  ``func`` and 0.8 ps in ``shift``, no longer negative.
+- The worst ``func`` drop lies at the ray state on both rails, 1.63% VDD and
+  1.61% VSS. At 1.25 times the power the block takes 2.04% of the 3%, so
+  about 0.96% is left for the chip's own path, against 0.52% before.
+- ``shift`` hold at FF passes with 2.7 ps on one scan link, which the
+  router's extraction reads at 49.9 ps (run record Sign-off).
+- The wire scaling that estimated FF hold with minimum RC was run on release
+  1.1's layout only.
+- Sign-off's RTL check rests 184 of 34,973 compare points on random cycles,
+  and its DRC ran on 63 of the die's 315 windows.
+- The logic reaches every 25 um tile of the core, but the outermost 10 um
+  bins at the north-east and south-east corners hold 0 to 9% logic and the
+  rest filler. A placement density of 0.50 filled them but missed ``shift``
+  hold by 22.9 ps (run D).
 
 Release 1.1.1
 -------------

@@ -180,3 +180,73 @@ clock tree.
      - 0
      - 10,186
      - `Releases <release.rst>`_, `Mutants <mutants.rst>`_
+   * - release 1.2 floorplan, placement density 0.62 (run A)
+     - 4765a59 with density 0.62
+     - eco stage, GDS
+     - 8.2
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 10,265
+     - `Outline and floorplan of release 1.2 <outline_12.rst>`_ (insertion 329.3 ps, north-east corner empty)
+   * - placement density 0.55 (run B), with sign-off's slack, electrical, power and ir checks
+     - 4765a59
+     - eco stage; those four checks passed
+     - 21.6
+     - 0
+     - 3.2
+     - 0
+     - 0
+     - 
+     - `Outline and floorplan of release 1.2 <outline_12.rst>`_ (drop VDD 1.64%, VSS 1.61%)
+   * - review fixes: retire pins, ring client region (run C)
+     - add0409
+     - eco stage, GDS
+     - 13.9
+     - 0
+     - 4.4
+     - 0
+     - 0
+     - 10,211
+     - `Outline and floorplan of release 1.2 <outline_12.rst>`_
+   * - placement density 0.50 (run D)
+     - add0409 with density 0.50
+     - eco stage; ``shift`` FF hold missed
+     - 7.2
+     - 0
+     - -22.9
+     - 0
+     - 0
+     - 
+     - `Outline and floorplan of release 1.2 <outline_12.rst>`_ (rejected)
+   * - retire pins in the east 30 um (run E)
+     - add0409 with the retire region narrowed
+     - eco stage
+     - 8.5
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 
+     - `Outline and floorplan of release 1.2 <outline_12.rst>`_ (rejected)
+   * - full sign-off of the release 1.2 layout, recorded
+     - add0409
+     - SIGNOFF PASS, 28 passed, every own check, views
+     - 21.4
+     - 0
+     - 2.7
+     - 0
+     - 0
+     - 10,211
+     - `Sign-off <signoff.rst>`_, `Releases <release.rst>`_
+   * - timing ECO with a hold margin of 5 ps, sign-off's slack and electrical checks
+     - add0409 with the margin raised
+     - eco stage; worst hold unchanged at 2.71 ps, not kept
+     - 21.4
+     - 0
+     - 2.7
+     - 0
+     - 0
+     - 10,211
+     - `Sign-off <signoff.rst>`_

@@ -8,16 +8,16 @@ mts_sorter,bench_all_four_longest_end_ns,8115
 mts_sorter,bench_all_four_longest_start_ns,8109
 mts_sorter,bench_beats_per_kcycle,1000
 mts_sorter,bench_cycles,12463
-mts_sorter,cell_area_um2,10186.3
-mts_sorter,core_area_um2,33626.3
-mts_sorter,die_area_um2,35527.1
-mts_sorter,excepted_endpoints,376
+mts_sorter,cell_area_um2,10211.1
+mts_sorter,core_area_um2,29423.1
+mts_sorter,die_area_um2,31202.8
+mts_sorter,excepted_endpoints,388
 mts_sorter,exceptions,11
-mts_sorter,hold_slack_ns,0.00385
+mts_sorter,hold_slack_ns,0.002702
 mts_sorter,max_delays_ns,1.111
 mts_sorter,period_ns,1.111
-mts_sorter,power_mw,81.0563
-mts_sorter,setup_slack_ns,0.010744
+mts_sorter,power_mw,80.9119
+mts_sorter,setup_slack_ns,0.021368
 mts_sorter,synth_cells,60290
 mts_sorter,timed_endpoints,58362
-mts_sorter,wire_length_um,582713
+mts_sorter,wire_length_um,576795

@@ -2,23 +2,65 @@ Sign-off
 ========
 
 The latest recorded sign-off is ``make signoff SIGNOFF_ARGS=--record`` on
-the main build at commit ad64c7f, the area recovery of release 1.1. The
-sign-off command (``signoff run --record -j 8``) ended in SIGNOFF OPEN
-after 3,158 s: every check passed but the mutant check, which then stood in
-``tb/pending`` with the bench of release 1.0 (run record Mutants). The
-latest full sign-off is the release run of release 1.1.1, which passed
-(run record Releases). It wrote its figures to
-``runs/signoff.csv`` (commit 6e8b7fb). Every own check of ``make signoff``
-passed and ``make views`` wrote every view, but ``make signoff`` reports
-FAIL, because it passes only on SIGNOFF PASS. The sections after this one
-keep the sign-off of release 1.0.
+the main build with the layout scripts of commit add0409, the outline and
+floorplan of release 1.2 (run record Outline and floorplan of release 1.2).
+The sign-off command (``signoff run --record -j 8``) gave SIGNOFF PASS in
+3,108 s, with 28 checks passed and frozen, antenna, rebuilt, levels, faults
+and record not applicable. It wrote its 22 figures to ``runs/signoff.csv``.
+Every own check of ``make signoff`` passed, ``make views`` wrote every view,
+and ``make signoff`` reported PASS after 54 minutes. The sections after
+this one keep the sign-offs of releases 1.1 and 1.0.
 
-Release 1.1.1 changes only the bench, and no recorded figure moved, so the
-record was not made again. The recorded bench figures all come from the
-``workload`` run, which draws the same stimulus: sign-off's function checks
-on the new bench (run record Mutants) gave the same nine, from
-``bench_beats_per_kcycle=1000`` to ``bench_cycles=12463``. The other
-figures come from the layout, which did not change.
+Release 1.2 layout
+------------------
+
+::
+
+   SIGNOFF PASS mts_sorter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=60290 die_area_um2=31203 core_area_um2=29423 cell_area_um2=10211
+   wire_length_um=5.768e+05 power_mw=80.912 period_ns=1.111 setup_slack_ns=0.021368
+   hold_slack_ns=0.002702 timed_endpoints=58362 exceptions=11 excepted_endpoints=388
+
+=====  ======  ==========  =========  ====================================================
+Mode   Corner  Setup (ps)  Hold (ps)  Worst setup path
+=====  ======  ==========  =========  ====================================================
+func   SS      21.4        19.8       ``u_lane1.sum_magnitude_q[25]`` to ``u_lane1.distance_q[4]``
+func   TT      156.6       11.6       ``isect3_ready`` to ``u_dispatch.pointer[1]``
+func   FF      227.4       4.7        ``isect3_ready`` to ``u_dispatch.pointer[1]``
+shift  SS      966.8       19.8       ``rst_core_n`` to the core reset synchronizer
+shift  TT      1,019.1     11.6
+shift  FF      1,047.0     2.7
+=====  ======  ==========  =========  ====================================================
+
+The worst hold at FF in ``func`` is the skid buffer of gather
+(``head_data[183]`` into the scan input of ``tail_data[183]``). The worst in
+``shift`` is the scan link from the ring reset synchronizer's second stage
+into the scan input of ``u_slope.g_axis[2].inverse1_q[14]``. The launch
+takes the ring client's shift leg, nine delay buffers after the group 0
+shift clock gate, and the capture takes group 0's trunk. Sign-off's
+extraction gives the trunk's second stage 39.7 ps at FF where the router's
+gives 10.6 ps, so the capture edge comes 54 ps after the launch edge in
+sign-off and 7 ps before it in the router's timing, which read the link at
+49.9 ps. A timing ECO with a hold margin of 5 ps instead of 3 ps left the
+link at 2.71 ps, since the router does not see it short, and was not kept.
+
+==================================  ==============================================================  ============
+Item                                Report line                                                     Release 1.1
+==================================  ==============================================================  ============
+ir, drop/VDD                        1.63 % (at most 2.4), 11.4 mV at u_ray.u_ray_state.u_macro      1.2496 %
+ir, drop/VSS                        1.6061 % (at most 2.4), 11.2 mV at u_ray.u_ray_state.u_macro    1.9869 %
+power, total                        80.91 mW on the run test=workload,seed=1, mode func, corner TT  81.06 mW
+size, cells                         59850 cells (at most 1.5e+05), buffers and ties aside           59,850
+clocks, port_skew/func/SS/clk_core  0.015753 ns (at most 0.05555), 0 of 11070 port registers over   0.02098 ns
+placement, taps                     12.42 um (at most 30), 0 cells are too far
+drc, deck                           ran 258 rules on 63 of the die's 315 windows                    74 of 368
+coverage, lines and branches        100 % of 1029 lines and of 360 branches                         same
+mutants, all                        86.667 % (at least 85), 26 of 30 caught                         25 of 30
+mutants, control                    20 of 20                                                        20 of 20
+==================================  ==============================================================  ============
+
+The mutant figures of release 1.1 are those of release 1.0's bench; the
+bench of release 1.1.1 gave 26 of 30 on release 1.1's layout too.
 
 Release 1.1 layout
 ------------------

@@ -9,76 +9,80 @@ corner, with full scan shifted by four staggered shift clocks.
 
 ![Routed sorter](doc/images/layout.png)
 
-The routed layout of commit ad64c7f (releases 1.1 and 1.1.1), with the queue banks along the north and south edges and the logic between them.
+The routed layout of release 1.2: the ray table in the north-west corner, two rows of back-to-back bank pairs on the north and south edges with a routing channel between the pairs, the ray state on the south edge west of the banks, and the logic filling the rest of the core.
 
 ## Targets and results
 
-The figures are release 1.1.1's. Its release run (commit 4ed87ac) rebuilt the layout of commit
-ad64c7f byte for byte, so "sign-off ad64c7f" below is the recorded sign-off of that layout
-([Sign-off](runs/signoff.rst)), and every make target ran on the same layout.
+The figures are release 1.2's, from the recorded sign-off of the layout of commit add0409 ([Sign-off](runs/signoff.rst)) and the own checks of `make signoff` on it. The release run of release 1.2 is in progress.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Full sign-off, both modes, every group | SIGNOFF PASS under the release bars, 29 passed (release 1.1.1); the recorded run of the layout gave SIGNOFF OPEN on mutants with release 1.0's bench | release run 4ed87ac ([Releases](runs/release.rst#release-1-1-1)); sign-off ad64c7f |
-| Setup at SS with OCV and uncertainty, `func` / `shift` | 10.7 ps / 968.0 ps | sign-off ad64c7f |
-| Hold at SS and FF, both modes | 3.9 ps worst (FF, both modes) | sign-off ad64c7f |
-| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.25%, VSS 1.99% at 81.06 mW, over the busiest 500 ns of all four contexts emitting | sign-off ad64c7f; [Power window and static drop](runs/power_window.rst) |
-| Coverage at least 90% of lines and branches | 100% of 1,029 lines and 360 branches, with the listed exclusions | sign-off ad64c7f |
-| Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20, with the bench of release 1.1.1 (25 of 30 with release 1.0's bench) | release run 4ed87ac; sign-off ad64c7f ([Mutants](runs/mutants.rst)) |
-| Outline frozen with the RTL (goal) | 35,527 um2, 223.02 x 159.30 um | sign-off ad64c7f, `make check` |
-| Setup and hold, router's extraction | `func` SS setup 4.6 ps, FF hold 4.7 ps; `shift` SS setup 964.1 ps, FF hold 4.3 ps | `make timing` |
-| Core clock insertion at most 350 ps, skew at most 80 ps | 315.9 ps, skew 35.5 ps (SS) and 32.1 ps (FF) | `make targets` |
-| Shift clock skew at most 80 ps | 35.5 ps worst (`clk_shift1` at SS) | `make targets` |
-| Static drop of each shift window, at most 3% at 1.25 times its power | 0.72% worst (group 1, VSS) | `make shift-ir` |
-| SLVT at most 28% of cells | 10.2% | `make targets` |
-| Hold buffers under 8% of cell area | 1.3% (1,654 cells) | `make targets` |
-| Sixteen chains, four per shift clock, within 2% | 696 to 701 flops (0.72%), groups 2,785 to 2,804 | `make check` |
-| Every chain shifts, entered from capture with clocks low | SCAN PASS, 16 chains, 11,180 flops, 11,196 links traced against the chain list, eco netlist | `make scan-shift` |
+| Full sign-off, both modes, every group | SIGNOFF PASS, 28 passed | sign-off add0409 |
+| Setup at SS with OCV and uncertainty, `func` / `shift` | 21.4 ps / 966.8 ps | sign-off add0409 |
+| Hold at SS and FF, both modes | 4.7 ps (`func`, FF), 2.7 ps (`shift`, FF) | sign-off add0409 |
+| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.63%, VSS 1.61% at 80.91 mW, over the busiest 500 ns of all four contexts emitting | sign-off add0409 |
+| Coverage at least 90% of lines and branches | 100% of 1,029 lines and 360 branches, with the listed exclusions | sign-off add0409 |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20 | sign-off add0409 ([Mutants](runs/mutants.rst)) |
+| Outline at 54% from the netlist at RTL freeze (goal on the die area) | 31,203 um2, 208.98 x 149.31 um, 53.99% | sign-off add0409, `make check` ([Outline and floorplan of release 1.2](runs/outline_12.rst)) |
+| Every macro has a bump of each rail within half the bump pitch | 25.05 um worst (banks), ray state 20.92 um | `make check` |
+| Setup and hold, router's extraction | `func` SS setup 13.9 ps, FF hold 5.1 ps; `shift` SS setup 966.0 ps, FF hold 4.4 ps | `make timing` |
+| Core clock insertion at most 350 ps, skew at most 80 ps | 295.6 ps, skew 31.6 ps (SS) and 32.6 ps (FF) | `make targets` |
+| Shift clock skew at most 80 ps | 28.4 ps worst (`clk_shift0` at SS) | `make targets` |
+| Static drop of each shift window, at most 3% at 1.25 times its power | 0.77% worst (group 1, VSS) | `make shift-ir` |
+| SLVT at most 28% of cells | 9.2% | `make targets` |
+| Hold buffers under 8% of cell area | 1.4% (1,744 cells) | `make targets` |
+| Sixteen chains, four per shift clock, within 2% | 696 to 701 flops (0.72%), groups 2,786 to 2,801 | `make check` |
+| Every chain shifts, entered from capture with clocks low | SCAN PASS from an unknown and from a random start, 16 chains, 11,180 flops, 11,196 links traced against the chain list | `make scan-shift` |
 | Chain and stagger description for the test team | 16 chains traced in the routed database, same as the chain list | `make views`, [Scan test guide](doc/test.rst) |
 | No unknown control output after reset, four-state | all 11 runs pass (the random-start run is left out) | `make four-state` |
-| Sustained rate, at least 950 beats per 1,000 cycles | 1000 | bench `workload`, release run 4ed87ac |
-| Beyond-hit candidate leaves no more than 5 cycles after the hit | held by a bench assertion in every run | bench, release run 4ed87ac |
-| Early retire after a hit below an offered entry | reason and latency checked against the model in every run (at most 4 cycles plus 2 per retire between) | bench, release run 4ed87ac |
-| Dispatch arbitration as the interface states it | checked in every run; `arbitration` reaches all 60 pairs of pointer and set of contexts loaded, and 12 of 12 full loads | bench, release run 4ed87ac |
-| About 50,000 cells | 60,290 cells at synthesis (sign-off's count), 68,756 routed without taps or fill | sign-off ad64c7f ([Area recovery](runs/area_recovery.rst)) |
+| Sustained rate, at least 950 beats per 1,000 cycles | 1000 | bench `workload`, sign-off add0409 |
+| Beyond-hit candidate leaves no more than 5 cycles after the hit | held by a bench assertion in every run | bench, sign-off add0409 |
+| Early retire after a hit below an offered entry | reason and latency checked against the model in every run (at most 4 cycles plus 2 per retire between) | bench, sign-off add0409 |
+| Dispatch arbitration as the interface states it | checked in every run; `arbitration` reaches all 60 pairs of pointer and set of contexts loaded, and 12 of 12 full loads | bench, sign-off add0409 |
+| About 50,000 cells | 60,290 cells at synthesis (sign-off's count), 68,703 routed without taps or fill | sign-off add0409 ([Area recovery](runs/area_recovery.rst)) |
+
+Against release 1.1.1, setup, insertion, the worse rail's drop and the die improved, and the VDD drop, `shift` hold at FF and the shift window drop fell; [Releases, Release 1.2](runs/release.rst#release-1-2) tabulates every margin and gives the cause of each that fell.
 
 ## Status
 
-Release 1.1.1 is signed off. Its release run on a clean checkout gave SIGNOFF PASS under the
-release bars, every own check passed and every view was written. The RTL is frozen at commit bee3921, where it
-last changed. Release 1.2 is in progress on the main branch and has not been run.
+Release 1.1.1 is signed off. Release 1.2 gave SIGNOFF PASS in its recorded sign-off on the main build, and its release run from a clean checkout is in progress. The RTL is frozen at commit bee3921, where it last changed.
 
 | Release | Commit | What changed | Verdict | Record |
 |---|---|---|---|---|
 | 1.0 | 03d3298 | First release: RTL frozen at commit fd99629, layout of commit c2d71d0 | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.0](runs/release.rst#release-1-0) |
 | 1.1 | 6e8b7fb | Area recovery in release 1.0's outline (RTL of commit bee3921, 60,290 cells against 76,536), layout of commit ad64c7f | SIGNOFF FAIL on mutants alone (25 of 30 with release 1.0's bench), 28 passed, not signed off | [Releases, Release 1.1](runs/release.rst#release-1-1) |
 | 1.1.1 | 4ed87ac | Release 1.1 with a stronger bench: dispatch arbitration checked, `arbitration` run, new rays in `lanes` | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.1.1](runs/release.rst#release-1-1-1) |
-| 1.2 | in progress | outline re-derived from the netlist of RTL commit bee3921, macros and bumps placed for the smaller core | not yet run | [Releases, Release 1.2](runs/release.rst#release-1-2) |
+| 1.2 | in progress | Outline re-derived from the netlist of RTL commit bee3921 (31,203 um2, 12.2% smaller), macros and bumps placed for the smaller core | recorded sign-off: SIGNOFF PASS, 28 passed; release run not yet made | [Releases, Release 1.2](runs/release.rst#release-1-2) |
 
 ## Open items and known weaknesses
 
-Each item is given in full in [Releases, What stays open](runs/release.rst#what-stays-open).
+Each item is given in full in [Releases, What stays open](runs/release.rst#what-stays-open), and the changes of release 1.2 in [Releases, Open after release 1.2](runs/release.rst#open-after-release-1-2).
 
 - The mutant check passes at its bar, 26 of 30. Survivors 3 and 15 change no output (argument, and
   a proof for 15), and survivors 25 and 30 change only the work done.
 - The arbitration check sees only the loads, so a context passed over looks like one with nothing to
   offer. The `arbitration` run does not require every set of contexts holding an entry.
 - 60,290 cells at synthesis, about 10,000 over the planned 50,000 and inside the locked limit of 100,000.
-- Hold at FF is timed with the SS RC rules. Wires scaled to 80% gave an FF hold WNS of 4.0 ps
-  (`func`) and 1.0 ps (`shift`), inside the 8 ps hold uncertainty.
-- Setup at `func` SS passes with 10.7 ps (19.4 ps in release 1.0), worst from gather into the slope stage.
-- The VSS drop (1.99% against 2.4%, set by the bump pattern) leaves the chip 0.52% of the 3% for its own VSS path.
+- Hold at FF is timed with the SS RC rules. On release 1.1's layout, wires scaled to 80% gave an FF
+  hold WNS of 4.0 ps (`func`) and 1.0 ps (`shift`); this was not measured again on release 1.2.
+- Hold at FF in `shift` passes with 2.7 ps on one scan link from the ring client's shift leg. Sign-off's
+  extraction reads the group trunk 29 ps slower than the router's, so the flow's ECO sees 49.9 ps there.
+- Setup at `func` SS passes with 21.4 ps (10.7 ps in release 1.1.1), worst inside lane 1's distance stage.
+- The worst drop lies at the ray state on both rails (VDD 1.63%, VSS 1.61% against 2.4%), which leaves the
+  chip about 0.96% of the 3% at 1.25 times the power for its own path.
+- The logic reaches every 25 um tile of the core, but the outermost 10 um bins of the north-east and
+  south-east corners hold 0 to 9% logic, the rest filler.
 - All four contexts emit together in only 2.6% of the workload, at most 6 cycles in a row.
-- Sign-off's RTL check is not a full proof: 181 of 34,973 compare points rest on random cycles.
-- DRC checked 74 of the die's 368 windows, and LVS traces metal without extracting devices.
+- Sign-off's RTL check is not a full proof: 184 of 34,973 compare points rest on random cycles.
+- DRC checked 63 of the die's 315 windows, and LVS traces metal without extracting devices.
 - Sign-off does not verify the divider crossing into `scan_phase`. Gray coding, pulse widths and the
   ring handshake's data are left to the bench.
 - The four-state check can miss an unreset register that reaches an output only through `if`.
 - Timing on macro paths and the macros' power are estimates (typical-only Liberty views, fixed power).
 - The power of the shift windows is estimated by toggle propagation, not from waveforms.
 - No ATPG was run and no capture pattern exists, so the scan fault coverage is not known.
-- The FF hand-off Liberty views, timed without input drivers, show hold WNS of -0.9 ps (`func`) and
-  -1.1 ps (`shift`). A chip must give the functional inputs at least a `BUFx4`'s delay.
+- The FF hand-off Liberty views, timed without input drivers, show hold WNS of 5.1 ps (`func`) and
+  0.8 ps (`shift`), inside the 8 ps hold uncertainty.
 - Synthesis warns 21 times that `test_mode` reaches clock pins by two opposing paths, which is safe
   because `test_mode` changes only with every clock stopped low.
 
