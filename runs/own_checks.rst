@@ -135,6 +135,26 @@ Bad inputs
      - ``FAIL constraint matches nothing: get_ports scan_phse*`` and
        ``gate FAIL``
      - 1
+   * - Floorplan check, retire pins (release 1.2), ``CHECK_STAGE=detail_place
+       $(LAYOUT) flow/check_floorplan.tcl``
+     - The placed design of run B of release 1.2, whose retire pins lie over
+       the north bank row
+     - ``pins_checked 1182 misplaced 17`` and ``FAIL port retire_data[0] on
+       the north side at 0.50, 1.00 of the die is outside its region``
+     - ``check FAIL``
+   * - Floorplan check, bump distances (release 1.2), same command in a
+       scratch copy
+     - The same design with ``bump_offset_x`` at release 1.1's 25 um
+     - ``FAIL macro u_queue.u_bank0.u_macro has its nearest VDD bump 30.85
+       um from its supply pins, over half the bump pitch``
+     - ``check FAIL``
+   * - Scan shift simulation and survivor 15 proof (release 1.2)
+     - A netlist with one chain link tied to 0, one flop bypassed, two flops
+       of the chain list swapped; the proof without its mapping of the
+       product
+     - Given in ``tools/README.rst`` (Scan shift simulation, Proof of
+       survivor 15)
+     - 1
 
 Two earlier failures are already recorded in the first placement record.
 The scan check found 42 of 51 tiles crowded, and the flow's gate found the

@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 lays out release 1.1.1's design in an outline re-derived from
+Release 1.2 is commit 1c58cac and is signed off. It lays out release 1.1.1's design in an outline re-derived from
 the netlist of RTL commit bee3921 (run record Outline and floorplan of
 release 1.2). ``rtl/``, ``tb/``, ``model/`` and ``models/`` are those of
 commit bc4f0d7, with the locked ``tb/pending``. Synthesis gives release
@@ -19,6 +19,39 @@ before the layout that was signed off (Design review, Review of the release
 The scan shift simulation now runs in the named simulator and the proof of
 survivor 15 in the named equivalence checker (``tools/README.rst``). The
 two-state bench stays in Verilator, where sign-off runs it.
+
+Release run
+~~~~~~~~~~~
+
+The release was run on a clean clone of commit 1c58cac at
+``/work/mts_release12``, beside the project's folder, so that the lock check
+compared the locked files, with its build folder linked to an empty cache
+folder::
+
+   git clone /work/main /work/mts_release12
+   cd /work/mts_release12
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release12/build
+   make views BUILD_CACHE=/var/cache/mts/release12/build
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+           lock files 0 of 38 locked files are missing or changed
+   PASS  goals        2 of 2 items passed, 0 s
+           goals die_area_um2 31203 (at most 35528)
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS mts_sorter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make signoff: PASS
+
+Every check passed under the release bars, which allow nothing open, and
+every own check of ``make signoff`` passed (targets, bump sources,
+floorplan and scan check, scan shift simulation from both starts, shift
+window drop, four-state runs, views). ``make views`` then exited 0. The
+run took 57 minutes. The synthesized netlist, the DEF and the GDS came out
+the same byte for byte as those of the recorded sign-off (SHA-256
+``23b8b8b2...``, ``da4c94b7...`` and ``099f29d1...``), and every figure
+equalled the record. CI (``.ci/run`` on a clean clone with an empty home
+folder) passed at commit 1c58cac in 718 s.
 
 Before and after
 ~~~~~~~~~~~~~~~~

@@ -250,3 +250,13 @@ clock tree.
      - 0
      - 10,211
      - `Sign-off <signoff.rst>`_
+   * - release 1.2 from a clean checkout, release bars
+     - 1c58cac
+     - SIGNOFF PASS, 29 passed, lock compared, every own check, views
+     - 21.4
+     - 0
+     - 2.7
+     - 0
+     - 0
+     - 10,211
+     - `Releases <release.rst>`_

@@ -8,8 +8,11 @@ The sign-off command (``signoff run --record -j 8``) gave SIGNOFF PASS in
 3,108 s, with 28 checks passed and frozen, antenna, rebuilt, levels, faults
 and record not applicable. It wrote its 22 figures to ``runs/signoff.csv``.
 Every own check of ``make signoff`` passed, ``make views`` wrote every view,
-and ``make signoff`` reported PASS after 54 minutes. The sections after
-this one keep the sign-offs of releases 1.1 and 1.0.
+and ``make signoff`` reported PASS after 54 minutes. The latest full
+sign-off is the release run of release 1.2 (commit 1c58cac), which rebuilt
+the same layout byte for byte and passed with every figure equal to this
+record (run record Releases). The sections after this one keep the
+sign-offs of releases 1.1 and 1.0.
 
 Release 1.2 layout
 ------------------

@@ -13,11 +13,11 @@ The routed layout of release 1.2: the ray table in the north-west corner, two ro
 
 ## Targets and results
 
-The figures are release 1.2's, from the recorded sign-off of the layout of commit add0409 ([Sign-off](runs/signoff.rst)) and the own checks of `make signoff` on it. The release run of release 1.2 is in progress.
+The figures are release 1.2's, from the recorded sign-off of the layout of commit add0409 ([Sign-off](runs/signoff.rst)) and the own checks of `make signoff` on it. The release run of commit 1c58cac rebuilt that layout byte for byte and gave the same figures.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Full sign-off, both modes, every group | SIGNOFF PASS, 28 passed | sign-off add0409 |
+| Full sign-off, both modes, every group | SIGNOFF PASS under the release bars, 29 passed, lock compared | release run 1c58cac ([Releases](runs/release.rst#release-1-2)); sign-off add0409 |
 | Setup at SS with OCV and uncertainty, `func` / `shift` | 21.4 ps / 966.8 ps | sign-off add0409 |
 | Hold at SS and FF, both modes | 4.7 ps (`func`, FF), 2.7 ps (`shift`, FF) | sign-off add0409 |
 | Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.63%, VSS 1.61% at 80.91 mW, over the busiest 500 ns of all four contexts emitting | sign-off add0409 |
@@ -45,14 +45,14 @@ Against release 1.1.1, setup, insertion, the worse rail's drop and the die impro
 
 ## Status
 
-Release 1.1.1 is signed off. Release 1.2 gave SIGNOFF PASS in its recorded sign-off on the main build, and its release run from a clean checkout is in progress. The RTL is frozen at commit bee3921, where it last changed.
+Release 1.2 is commit 1c58cac and is signed off. Its release run on a clean checkout gave SIGNOFF PASS under the release bars, every own check passed and every view was written. The RTL is frozen at commit bee3921, where it last changed, and release 1.1.1 stays buildable from its own commit.
 
 | Release | Commit | What changed | Verdict | Record |
 |---|---|---|---|---|
 | 1.0 | 03d3298 | First release: RTL frozen at commit fd99629, layout of commit c2d71d0 | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.0](runs/release.rst#release-1-0) |
 | 1.1 | 6e8b7fb | Area recovery in release 1.0's outline (RTL of commit bee3921, 60,290 cells against 76,536), layout of commit ad64c7f | SIGNOFF FAIL on mutants alone (25 of 30 with release 1.0's bench), 28 passed, not signed off | [Releases, Release 1.1](runs/release.rst#release-1-1) |
 | 1.1.1 | 4ed87ac | Release 1.1 with a stronger bench: dispatch arbitration checked, `arbitration` run, new rays in `lanes` | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.1.1](runs/release.rst#release-1-1-1) |
-| 1.2 | in progress | Outline re-derived from the netlist of RTL commit bee3921 (31,203 um2, 12.2% smaller), macros and bumps placed for the smaller core | recorded sign-off: SIGNOFF PASS, 28 passed; release run not yet made | [Releases, Release 1.2](runs/release.rst#release-1-2) |
+| 1.2 | 1c58cac | Outline re-derived from the netlist of RTL commit bee3921 (31,203 um2, 12.2% smaller), macros and bumps placed for the smaller core | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.2](runs/release.rst#release-1-2) |
 
 ## Open items and known weaknesses
 
@@ -109,7 +109,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, d
 coverage and mutant checks, the flow through global placement with its gate, the floorplan and scan
 check and equivalence, then detailed placement and the early sign-off.
 
-To rebuild a release, check out its commit (4ed87ac for release 1.1.1, 03d3298 for release 1.0) in a
+To rebuild a release, check out its commit (1c58cac for release 1.2, 4ed87ac for release 1.1.1, 03d3298 for release 1.0) in a
 folder of its own and run `make signoff SIGNOFF_ARGS=--release BUILD_CACHE=<an empty folder>`.
 Without `BUILD_CACHE` a fresh checkout links `build/` to `/var/cache/mts/build`, which the current
 build uses. No tag names any release.
