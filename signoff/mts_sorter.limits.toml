@@ -97,7 +97,7 @@ top_layer = "M7"
 figure = "bench_beats_per_kcycle"
 min = 950
 
-# Outline frozen with the RTL: 223.02 um x 159.30 um at 54% starting utilization, 1.4:1
+# Outline at 54% starting utilization, 1.4:1, from the netlist of the frozen RTL: 208.98 um x 149.31 um
 [[goal]]
 figure = "die_area_um2"
-max = 35528
+max = 31203
