@@ -17,7 +17,8 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 # Files that every layout stage reads
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
-.PHONY: all synth breakdown floorplan place equiv check picture early survivors ci-flow ci gate cts route eco gds timing targets \
+ECO1_PHONY = eco1-sources eco1 lef-check
+.PHONY: $(ECO1_PHONY) all synth breakdown floorplan place equiv check picture early survivors ci-flow ci gate cts route eco gds timing targets \
   scan-shift shift-ir four-state bump-sources signoff views clean FORCE
 .DELETE_ON_ERROR:
 
@@ -128,22 +129,27 @@ build/eco/$(DESIGN).gds: build/eco/gds.sum
 
 gds: build/eco/$(DESIGN).gds
 
+# Final layout, on which the own checks run and from which the views are written
+# It is the dispatch stall ECO's layout; release 1.2's own layout is build/eco.
+FINAL = eco1/final
+FINAL_CHAINS = build/eco1/scan/scan_chains.txt
+
 # Routed timing by mode, from the router's own extraction
 define timing_report
-build/eco/timing_$(1).sum: build/eco/$(DESIGN).odb flow/report_route.tcl flow/open_corners.tcl $(LAYOUT_COMMON) FORCE
+build/$(FINAL)/timing_$(1).sum: build/$(FINAL)/$(DESIGN).odb flow/report_route.tcl flow/open_corners.tcl $(LAYOUT_COMMON) FORCE
 	$$(stamp)
 
-build/eco/timing_$(1).txt: build/eco/timing_$(1).sum
+build/$(FINAL)/timing_$(1).txt: build/$(FINAL)/timing_$(1).sum
 	@echo "Timing of the routed design in $(1)"
-	REPORT_STAGE=eco MODE=$(1) $$(LAYOUT) flow/report_route.tcl > build/eco/timing_$(1).log 2>&1 || \
-	  { tail -30 build/eco/timing_$(1).log; exit 1; }
+	REPORT_STAGE=$(FINAL) MODE=$(1) $$(LAYOUT) flow/report_route.tcl > build/$(FINAL)/timing_$(1).log 2>&1 || \
+	  { tail -30 build/$(FINAL)/timing_$(1).log; exit 1; }
 	@cat $$@
 endef
 
 $(eval $(call timing_report,func))
 $(eval $(call timing_report,shift))
 
-timing: build/eco/timing_func.txt build/eco/timing_shift.txt
+timing: build/$(FINAL)/timing_func.txt build/$(FINAL)/timing_shift.txt
 
 # Targets that sign-off does not measure: clock insertion and skew, SLVT share and hold buffers
 # The script fails on a missed target, so the file stands only when every target is met.
@@ -161,8 +167,9 @@ endef
 $(eval $(call targets_stage,cts))
 $(eval $(call targets_stage,route))
 $(eval $(call targets_stage,eco))
+$(eval $(call targets_stage,$(FINAL)))
 
-targets: build/eco/targets.txt
+targets: build/$(FINAL)/targets.txt
 
 # Placed design report
 build/detail_place/report.sum: build/detail_place/$(DESIGN).odb flow/report_place.tcl $(LAYOUT_COMMON) FORCE
@@ -208,6 +215,16 @@ endef
 $(eval $(call check_stage,scan_chains))
 $(eval $(call check_stage,detail_place))
 
+build/$(FINAL)/check.sum: build/$(FINAL)/$(DESIGN).odb build/floorplan/$(DESIGN).odb $(FINAL_CHAINS) \
+  flow/check_floorplan.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/$(FINAL)/check.txt: build/$(FINAL)/check.sum
+	@echo "Floorplan and scan check of the ECO layout"
+	CHECK_STAGE=$(FINAL) CHECK_CHAINS=$(FINAL_CHAINS) $(LAYOUT) flow/check_floorplan.tcl > build/$(FINAL)/check.log 2>&1 || \
+	  { cat build/$(FINAL)/check.log; exit 1; }
+	@cat $@
+
 check: build/detail_place/check.txt
 
 # Equivalence of a stage's netlist against the RTL
@@ -238,14 +255,14 @@ build/$(1)/$(DESIGN).png: build/$(1)/picture.sum
 endef
 
 $(eval $(call picture_stage,detail_place))
-$(eval $(call picture_stage,eco))
+$(eval $(call picture_stage,$(FINAL)))
 
 # Shrink the documents' copies, which must stay small
 doc/images/placed.png: build/detail_place/$(DESIGN).png
 	@mkdir -p $(@D)
 	$(IMAGE) $< -resize 720x -colors 64 $@
 
-doc/images/layout.png: build/eco/$(DESIGN).png
+doc/images/layout.png: build/$(FINAL)/$(DESIGN).png
 	@mkdir -p $(@D)
 	$(IMAGE) $< -resize 720x -colors 64 $@
 
@@ -254,35 +271,35 @@ picture: doc/images/placed.png doc/images/layout.png
 # Scan shift simulation of the final netlist through all sixteen chains
 SCAN_SHIFT = tests/scan/scan_shift.tcl tests/scan/scan_tb.sv tests/scan/scan_cells.v tools/scan_sim.sh
 
-build/eco/scan_shift.sum: build/eco/$(DESIGN).v build/scan_chains/scan_chains.txt $(SCAN_SHIFT) FORCE
+build/$(FINAL)/scan_shift.sum: build/$(FINAL)/$(DESIGN).v $(FINAL_CHAINS) $(SCAN_SHIFT) FORCE
 	$(stamp)
 
-build/eco/scan_shift/scan_shift.txt: build/eco/scan_shift.sum
-	@echo "Scan shift simulation of the eco netlist"
-	@rm -rf build/eco/scan_shift
-	SCAN_SIM='$(SCAN_SIM)' tclsh tests/scan/scan_shift.tcl build/eco/$(DESIGN).v build/scan_chains/scan_chains.txt \
-	  build/eco/scan_shift > build/eco/scan_shift.log 2>&1 || { tail -20 build/eco/scan_shift.log; exit 1; }
-	@tail -1 build/eco/scan_shift.log
+build/$(FINAL)/scan_shift/scan_shift.txt: build/$(FINAL)/scan_shift.sum
+	@echo "Scan shift simulation of the ECO netlist"
+	@rm -rf build/$(FINAL)/scan_shift
+	SCAN_SIM='$(SCAN_SIM)' tclsh tests/scan/scan_shift.tcl build/$(FINAL)/$(DESIGN).v $(FINAL_CHAINS) \
+	  build/$(FINAL)/scan_shift > build/$(FINAL)/scan_shift.log 2>&1 || { tail -20 build/$(FINAL)/scan_shift.log; exit 1; }
+	@tail -1 build/$(FINAL)/scan_shift.log
 
-scan-shift: build/eco/scan_shift/scan_shift.txt
+scan-shift: build/$(FINAL)/scan_shift/scan_shift.txt
 
 # Static drop of each shift stagger window, from the toggle rates of the scan shift simulation
-build/eco/shift_ir.sum: build/eco/$(DESIGN).def build/eco/scan_shift/scan_shift.txt flow/shift_ir.tcl $(LAYOUT_COMMON) FORCE
+build/$(FINAL)/shift_ir.sum: build/$(FINAL)/$(DESIGN).def build/$(FINAL)/scan_shift/scan_shift.txt flow/shift_ir.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
-build/eco/shift_ir/shift_ir.txt: build/eco/shift_ir.sum
-	@echo "Shift window drop of the eco layout"
-	IR_DEF=build/eco/$(DESIGN).def IR_SCAN=build/eco/scan_shift/scan_shift.txt IR_OUTPUT=build/eco/shift_ir \
-	  $(LAYOUT) flow/shift_ir.tcl > build/eco/shift_ir.log 2>&1 || \
-	  { grep -E '^Shift IR|Error' build/eco/shift_ir.log | tail -20; exit 1; }
+build/$(FINAL)/shift_ir/shift_ir.txt: build/$(FINAL)/shift_ir.sum
+	@echo "Shift window drop of the ECO layout"
+	IR_DEF=build/$(FINAL)/$(DESIGN).def IR_SCAN=build/$(FINAL)/scan_shift/scan_shift.txt IR_OUTPUT=build/$(FINAL)/shift_ir \
+	  $(LAYOUT) flow/shift_ir.tcl > build/$(FINAL)/shift_ir.log 2>&1 || \
+	  { grep -E '^Shift IR|Error' build/$(FINAL)/shift_ir.log | tail -20; exit 1; }
 	@grep -E '^group|^result' $@
 
-shift-ir: build/eco/shift_ir/shift_ir.txt
+shift-ir: build/$(FINAL)/shift_ir/shift_ir.txt
 
 # Hand-off views of the routed block
 # Each timing model is written from constraints without the ports' driving cells, in a session of
 # its own for its mode and corner, and read back alone in another. The IR maps come from make
-# shift-ir and from the full sign-off run.
+# shift-ir and from the full sign-off of the ECO run.
 VIEWS = build/views
 VIEW_CHECKS = $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/check_$(mode)_$(corner).txt))
 VIEW_SHIFT_MAPS = $(foreach group,0 1 2 3,$(foreach net,VDD VSS,$(VIEWS)/ir/shift_window$(group)_$(net).csv))
@@ -292,13 +309,13 @@ VIEW_FUNC_MAPS = $(VIEWS)/ir/func_VDD.csv $(VIEWS)/ir/func_VSS.csv
 # The timer writes each mode's SDC with every reference resolved, and a session that loads only the
 # netlist, parasitics and libraries reads it back, failing on a sourced file or a name that matches nothing.
 define sdc_view
-$(VIEWS)/sdc_$(1).sum: build/eco/$(DESIGN).odb $(VIEWS)/$(DESIGN).spef constraints/$(DESIGN).$(1).sdc flow/views.tcl \
+$(VIEWS)/sdc_$(1).sum: build/$(FINAL)/$(DESIGN).odb $(VIEWS)/$(DESIGN).spef constraints/$(DESIGN).$(1).sdc flow/views.tcl \
   $(LAYOUT_COMMON) FORCE
 	$$(stamp)
 
 $(VIEWS)/$(DESIGN).$(1).sdc: $(VIEWS)/sdc_$(1).sum
 	@echo "Views: constraints of $(1)"
-	VIEW=sdc VIEW_MODE=$(1) VIEWS=$(VIEWS) $$(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$(1).log 2>&1 || \
+	VIEW_DB=build/$(FINAL)/$(DESIGN).odb VIEW=sdc VIEW_MODE=$(1) VIEWS=$(VIEWS) $$(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$(1).log 2>&1 || \
 	  { tail -30 $(VIEWS)/sdc_$(1).log; exit 1; }
 	@grep '^Views: wrote' $(VIEWS)/sdc_$(1).log
 
@@ -308,30 +325,30 @@ $(VIEWS)/check_sdc_$(1).sum: $(VIEWS)/$(DESIGN).$(1).sdc $(VIEWS)/$(DESIGN).v $(
 
 $(VIEWS)/check_sdc_$(1).txt: $(VIEWS)/check_sdc_$(1).sum
 	@echo "Views: constraints of $(1) read back with the views alone"
-	VIEW=sdc_check VIEW_MODE=$(1) VIEWS=$(VIEWS) $$(LAYOUT) flow/views.tcl > $(VIEWS)/check_sdc_$(1).log 2>&1 || \
+	VIEW_DB=build/$(FINAL)/$(DESIGN).odb VIEW=sdc_check VIEW_MODE=$(1) VIEWS=$(VIEWS) $$(LAYOUT) flow/views.tcl > $(VIEWS)/check_sdc_$(1).log 2>&1 || \
 	  { tail -30 $(VIEWS)/check_sdc_$(1).log; exit 1; }
 endef
 
 $(foreach mode,func shift,$(eval $(call sdc_view,$(mode))))
 VIEW_CHECKS += $(VIEWS)/check_sdc_func.txt $(VIEWS)/check_sdc_shift.txt
 
-$(VIEWS)/abstract.sum: build/eco/$(DESIGN).odb flow/views.tcl $(LAYOUT_COMMON) FORCE
+$(VIEWS)/abstract.sum: build/$(FINAL)/$(DESIGN).odb flow/views.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/abstract.sum
 	@echo "Views: abstract and parasitics"
-	VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -30 $(VIEWS)/abstract.log; exit 1; }
+	VIEW_DB=build/$(FINAL)/$(DESIGN).odb VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -30 $(VIEWS)/abstract.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).lef
 
 define timing_view
-$(VIEWS)/$(1)_$(2).sum: build/eco/$(DESIGN).odb $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).$(1).sdc flow/views.tcl \
+$(VIEWS)/$(1)_$(2).sum: build/$(FINAL)/$(DESIGN).odb $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).$(1).sdc flow/views.tcl \
   $(LAYOUT_COMMON) FORCE
 	$$(stamp)
 
 $(VIEWS)/$(DESIGN).$(1).$(2).lib: $(VIEWS)/$(1)_$(2).sum
 	@echo "Views: timing model of $(1) at $(2)"
-	VIEW=model VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/views.tcl > $(VIEWS)/$(1)_$(2).log 2>&1 || \
+	VIEW_DB=build/$(FINAL)/$(DESIGN).odb VIEW=model VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/views.tcl > $(VIEWS)/$(1)_$(2).log 2>&1 || \
 	  { tail -30 $(VIEWS)/$(1)_$(2).log; exit 1; }
 	@grep '^Views: $(1) $(2)' $(VIEWS)/$(1)_$(2).log
 
@@ -340,31 +357,31 @@ $(VIEWS)/check_$(1)_$(2).sum: $(VIEWS)/$(DESIGN).$(1).$(2).lib $(VIEWS)/$(DESIGN
 
 $(VIEWS)/check_$(1)_$(2).txt: $(VIEWS)/check_$(1)_$(2).sum
 	@echo "Views: model of $(1) at $(2) read back"
-	VIEW=check VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/views.tcl > $(VIEWS)/check_$(1)_$(2).log 2>&1 || \
+	VIEW_DB=build/$(FINAL)/$(DESIGN).odb VIEW=check VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/views.tcl > $(VIEWS)/check_$(1)_$(2).log 2>&1 || \
 	  { tail -30 $(VIEWS)/check_$(1)_$(2).log; exit 1; }
 endef
 
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call timing_view,$(mode),$(corner)))))
 
 # Copies of the routed design and the scan description
-$(VIEWS)/$(DESIGN).v: build/eco/$(DESIGN).v
-$(VIEWS)/$(DESIGN).gds: build/eco/$(DESIGN).gds
-$(VIEWS)/scan/scan_chains.txt: build/scan_chains/scan_chains.txt
-$(VIEWS)/scan/scan_report.txt: build/scan_chains/scan_report.txt
+$(VIEWS)/$(DESIGN).v: build/$(FINAL)/$(DESIGN).v
+$(VIEWS)/$(DESIGN).gds: build/$(FINAL)/$(DESIGN).gds
+$(VIEWS)/scan/scan_chains.txt: $(FINAL_CHAINS)
+$(VIEWS)/scan/scan_report.txt: build/eco1/scan/scan_report.txt
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds $(VIEWS)/scan/scan_chains.txt $(VIEWS)/scan/scan_report.txt:
 	@mkdir -p $(@D)
 	cp $< $@
 
-build/scan_chains/scan_report.txt: build/scan_chains/$(DESIGN).odb
+build/eco1/scan/scan_report.txt: build/eco1/scan/$(DESIGN).odb
 
 # Chain description, traced in the routed database and held to the chain list
-$(VIEWS)/scan/chains.sum: build/eco/$(DESIGN).odb build/scan_chains/scan_chains.txt flow/chain_description.tcl \
+$(VIEWS)/scan/chains.sum: build/$(FINAL)/$(DESIGN).odb $(FINAL_CHAINS) flow/chain_description.tcl \
   $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
 $(VIEWS)/scan/chains.txt: $(VIEWS)/scan/chains.sum
 	@echo "Views: scan chain description"
-	CHAIN_OUTPUT=$(VIEWS)/scan $(LAYOUT) flow/chain_description.tcl > $(VIEWS)/scan/chains.log 2>&1 || \
+	CHAIN_DB=build/$(FINAL)/$(DESIGN).odb CHAIN_LIST=$(FINAL_CHAINS) CHAIN_OUTPUT=$(VIEWS)/scan $(LAYOUT) flow/chain_description.tcl > $(VIEWS)/scan/chains.log 2>&1 || \
 	  { grep -E '^Chains FAIL|Error' $(VIEWS)/scan/chains.log | tail -20; exit 1; }
 	@tail -1 $(VIEWS)/scan/chains.log
 
@@ -374,34 +391,34 @@ $(VIEWS)/scan/chains.csv $(VIEWS)/scan/chain_flops.csv: $(VIEWS)/scan/chains.txt
 views: $(VIEWS)/scan/chains.txt $(VIEWS)/scan/chains.csv $(VIEWS)/scan/chain_flops.csv
 
 # IR maps of both workloads
-# A missing map stops the views. No rule rebuilds the func maps, which only the full sign-off run writes.
-build/eco/shift_ir/window%.csv: | build/eco/shift_ir/shift_ir.txt
+# A missing map stops the views. No rule rebuilds the func maps, which only the full sign-off of the ECO run writes.
+build/$(FINAL)/shift_ir/window%.csv: | build/$(FINAL)/shift_ir/shift_ir.txt
 	@test -s $@ || { echo "Views: shift IR map $@ is missing, make shift-ir writes it"; exit 1; }
 
-build/signoff_full/ir/%.voltage.csv:
-	@echo "Views: func IR map $@ is missing, the full sign-off run (make signoff) writes it"; exit 1
+build/signoff_eco1/ir/%.voltage.csv:
+	@echo "Views: func IR map $@ is missing, the full sign-off of the ECO run (make signoff) writes it"; exit 1
 
-$(VIEWS)/ir/shift_%.csv: build/eco/shift_ir/%.csv build/eco/shift_ir/shift_ir.txt
+$(VIEWS)/ir/shift_%.csv: build/$(FINAL)/shift_ir/%.csv build/$(FINAL)/shift_ir/shift_ir.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/ir/func_%.csv: build/signoff_full/ir/%.voltage.csv
+$(VIEWS)/ir/func_%.csv: build/signoff_eco1/ir/%.voltage.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Pictures of the IR maps for the documents
 # The shift pictures show the window with the largest drop on either rail.
-IR_PICTURE = python3 flow/ir_picture.py --def build/eco/$(DESIGN).def --lef-folder $(PLATFORM_DIR)/lef --image $(IMAGE)
+IR_PICTURE = python3 flow/ir_picture.py --def build/$(FINAL)/$(DESIGN).def --lef-folder $(PLATFORM_DIR)/lef --image $(IMAGE)
 IR_PICTURES = $(foreach net,VDD VSS,doc/images/ir_func_$(net).png doc/images/ir_shift_$(net).png)
 
-doc/images/ir_func_%.png: build/signoff_full/ir/%.voltage.csv build/signoff_full/report.json flow/ir_picture.py
-	$(IR_PICTURE) --map $< --net $* --record build/signoff_full/report.json --title "func workload, full sign-off" --output $@
+doc/images/ir_func_%.png: build/signoff_eco1/ir/%.voltage.csv build/signoff_eco1/report.json flow/ir_picture.py
+	$(IR_PICTURE) --map $< --net $* --record build/signoff_eco1/report.json --title "func workload, full sign-off of the ECO" --output $@
 
-doc/images/ir_shift_%.png: build/eco/shift_ir/shift_ir.txt flow/ir_picture.py
+doc/images/ir_shift_%.png: build/$(FINAL)/shift_ir/shift_ir.txt flow/ir_picture.py
 	@group=$$(awk '$$1 == "group" && $$4 == "drop_mv" && $$9 > worst { worst = $$9; group = $$2 } END { print group }' $<); \
 	test -n "$$group" || { echo "IR picture: $< names no window"; exit 1; }; \
 	echo "IR picture: shift window $$group"; \
-	$(IR_PICTURE) --map build/eco/shift_ir/window$${group}_$*.csv --net $* --record build/eco/shift_ir.sum \
+	$(IR_PICTURE) --map build/$(FINAL)/shift_ir/window$${group}_$*.csv --net $* --record build/$(FINAL)/shift_ir.sum \
 	  --title "shift window $$group, make shift-ir" --output $@
 
 .PHONY: ir-pictures
@@ -412,9 +429,21 @@ views: $(VIEW_CHECKS) $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc $
 	@cat $(VIEW_CHECKS)
 	@echo "Views: written under $(VIEWS)"
 
+# Abstract of release 1.2, which the ECO must leave as it is
+build/views_release12/abstract.sum: build/eco/$(DESIGN).odb flow/views.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/views_release12/$(DESIGN).lef: build/views_release12/abstract.sum
+	@echo "Views: abstract of release 1.2"
+	VIEW_DB=build/eco/$(DESIGN).odb VIEW=abstract VIEWS=build/views_release12 $(LAYOUT) flow/views.tcl > build/views_release12/abstract.log 2>&1 || \
+	  { tail -30 build/views_release12/abstract.log; exit 1; }
+
+lef-check: $(VIEWS)/$(DESIGN).lef build/views_release12/$(DESIGN).lef
+	@cmp $(VIEWS)/$(DESIGN).lef build/views_release12/$(DESIGN).lef && echo "Views: the ECO's LEF equals release 1.2's"
+
 # Four-state simulation of every bench run, which fails on an unknown control output after reset
-four-state:
-	$(MAKE) -f tools/sim.mk sim SIM_BUILD=build/four_state
+four-state: build/eco1/src/applied.txt
+	$(MAKE) -C build/eco1/src -f $(CURDIR)/tools/sim.mk sim SIM_BUILD=$(CURDIR)/build/eco1/four_state
 
 # Survivors of the mutant draw applied by hand to copies of the RTL, each run through every bench
 # run, and the proof for survivor 15 (runs/mutants.rst); the summary is build/survivors/summary.txt
@@ -426,25 +455,34 @@ early: build/detail_place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early build/detail_place/$(DESIGN).def --out build/signoff_early
 
 # Full sign-off
-# It rebuilds every stage that is out of date, from synthesis to the GDS, then runs the sign-off
-# command and the project's own checks, and writes the hand-off views. Every check runs even if
-# one before it fails, and only SIGNOFF PASS counts as a pass.
+# It rebuilds every stage that is out of date, from synthesis to the GDS of release 1.2 and of the
+# dispatch stall ECO, checks that release 1.2's netlist, DEF and GDS are byte for byte those of its
+# release, runs the sign-off command on both levels side by side, then the project's own checks on
+# the ECO's layout, and writes the hand-off views. Every check runs even if one before it fails,
+# and only SIGNOFF PASS at both levels counts as a pass.
 # A release passes SIGNOFF_ARGS=--release, whose bars allow nothing open.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
-signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
+signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v build/$(FINAL)/$(DESIGN).gds \
+  build/$(FINAL)/$(DESIGN).def build/eco1/synth/$(DESIGN).v
 	@status=0; \
-	echo "Sign-off of $(DESIGN)"; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
-	grep -E '^(FAIL|ERROR)' build/signoff_full.log; tail -1 build/signoff_full.log; \
-	grep -q '^SIGNOFF PASS' build/signoff_full.log || status=1; \
+	echo "Release 1.2 rebuilt byte for byte"; \
+	sha256sum -c $(ECO1)/start.sha256 || status=1; \
+	echo "Sign-off of $(DESIGN) and $(DESIGN)_eco1"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1 & \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
+	wait; \
+	for log in build/signoff_full.log build/signoff_eco1.log; do \
+	  grep -E '^(FAIL|ERROR)' $$log; tail -1 $$log; \
+	  grep -q '^SIGNOFF PASS' $$log || status=1; \
+	done; \
 	echo "Targets that sign-off does not measure"; \
-	$(MAKE) --no-print-directory build/eco/targets.txt || status=1; \
+	$(MAKE) --no-print-directory build/$(FINAL)/targets.txt || status=1; \
 	echo "Bump sources of the power check"; \
 	$(MAKE) --no-print-directory bump-sources || status=1; \
 	echo "Floorplan, utilization and chain balance"; \
-	$(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory build/$(FINAL)/check.txt || status=1; \
 	echo "Scan shift simulation"; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	echo "Static drop of the shift windows"; \
@@ -452,9 +490,111 @@ signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	echo "Four-state simulation"; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	echo "Hand-off views"; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views lef-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
+
+# Dispatch stall ECO on the routed database of release 1.2
+# The patches in eco/dispatch_stalls change a copy of the RTL, model and testbench under
+# build/eco1/src, never rtl/, model/ or tb/, so the stages above still build release 1.2.
+ECO1 = eco/dispatch_stalls
+ECO1_PATCHES = $(ECO1)/rtl.patch $(ECO1)/model.patch $(ECO1)/tb.patch
+
+build/eco1/src.sum: $(RTL) $(wildcard tb/* model/* models/*) $(ECO1_PATCHES) FORCE | build/.exists
+	$(stamp)
+
+build/eco1/src/applied.txt: build/eco1/src.sum
+	@echo "ECO: patched sources"
+	@rm -rf build/eco1/src
+	@mkdir -p build/eco1/src
+	cp -r rtl model tb models build/eco1/src/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch --quiet --forward --no-backup-if-mismatch -p1 -d build/eco1/src < $$patch || { echo "ECO: $$patch does not apply"; exit 1; }; \
+	done
+	@cat $(ECO1_PATCHES) | sha256sum > $@
+
+eco1-sources: build/eco1/src/applied.txt
+
+# Synthesis of the patched RTL, the netlist that equivalence holds the ECO to
+ECO1_RTL = $(addprefix build/eco1/src/,$(RTL))
+
+build/eco1/synth/inputs.sum: build/eco1/src/applied.txt tools/synth.tcl tools/tools.mk $(SDC) FORCE
+	$(stamp)
+
+build/eco1/synth/$(DESIGN).v: build/eco1/synth/inputs.sum
+	@echo "ECO: synthesis of the patched RTL"
+	@rm -rf build/eco1/synth/stages
+	$(SYNTH) build/eco1/synth "" $(ECO1_RTL) > build/eco1/synth/log.txt 2>&1 || { tail -30 build/eco1/synth/log.txt; exit 1; }
+	@if grep -E '$(SYNTH_LOG_FAILS)' build/eco1/synth/log.txt; then echo "ECO synthesis: constraints not applied"; rm -f $@; exit 1; fi
+	@grep -E '^(cells|registers|area)' build/eco1/synth/log.txt
+
+# Logic delta between release 1.2's routed netlist and the patched synthesis
+build/eco1/delta/inputs.sum: build/eco1/synth/$(DESIGN).v build/eco/$(DESIGN).v $(ECO1)/eco.txt flow/eco_delta.py FORCE
+	$(stamp)
+
+build/eco1/delta/delta.tcl: build/eco1/delta/inputs.sum
+	@echo "ECO: logic delta"
+	python3 flow/eco_delta.py --new build/eco1/synth/$(DESIGN).v --start build/eco/$(DESIGN).v \
+	  --description $(ECO1)/eco.txt --lef-folder $(PLATFORM_DIR)/lef --output $@ --report build/eco1/delta/report.txt
+
+# ECO stages, each on the database of the one before
+# A stage runs flow/eco1_STAGE.tcl, which reads build/eco1/PREVIOUS/ and writes build/eco1/STAGE/.
+define eco1_stage
+build/eco1/$(1)/inputs.sum: $(2) flow/eco1_$(1).tcl $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+
+build/eco1/$(1)/$(DESIGN).odb: build/eco1/$(1)/inputs.sum
+	@echo "ECO stage $(1)"
+	$$(LAYOUT) flow/eco1_$(1).tcl > build/eco1/$(1)/log.txt 2>&1 || { tail -30 build/eco1/$(1)/log.txt; exit 1; }
+	@grep -E '^(ECO|Scan ECO):' build/eco1/$(1)/log.txt
+endef
+
+$(eval $(call eco1_stage,add,build/eco/$(DESIGN).odb build/eco1/delta/delta.tcl))
+$(eval $(call eco1_stage,place,build/eco1/add/$(DESIGN).odb))
+$(eval $(call eco1_stage,clock,build/eco1/place/$(DESIGN).odb flow/open_corners.tcl))
+$(eval $(call eco1_stage,scan,build/eco1/clock/$(DESIGN).odb build/scan_chains/scan_chains.txt))
+$(eval $(call eco1_stage,route,build/eco1/scan/$(DESIGN).odb flow/open_corners.tcl))
+
+# Timing repair on sign-off's extraction
+# Each round extracts the layout before it by the sign-off command and times it there. If timing
+# fails, the round repairs both modes at both corners on that extraction and routes again. The first
+# layout whose sign-off timing passes becomes the final one.
+ECO1_ROUNDS ?= 4
+
+build/eco1/final/inputs.sum: build/eco1/route/$(DESIGN).odb flow/eco1_repair.tcl flow/eco1_final.tcl flow/eco1_cells.tcl \
+  signoff/$(DESIGN)_eco1.toml $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/eco1/final/$(DESIGN).odb: build/eco1/final/inputs.sum
+	@last=route; round=1; \
+	while :; do \
+	  echo "ECO: sign-off extraction and timing of $$last"; \
+	  signoff run signoff/$(DESIGN)_eco1.toml -D layout=$$last --only parasitics,slack -j $(SIGNOFF_JOBS) \
+	    --out build/eco1/extract$$round > build/eco1/extract$$round.log 2>&1; \
+	  grep -E '^(PASS|FAIL)  (parasitics|slack)' build/eco1/extract$$round.log; \
+	  grep -q '^PASS  parasitics' build/eco1/extract$$round.log || { echo "ECO: extraction of $$last failed"; exit 1; }; \
+	  if grep -q '^PASS  slack' build/eco1/extract$$round.log; then break; fi; \
+	  if [ $$round -gt $(ECO1_ROUNDS) ]; then echo "ECO: timing still fails after $(ECO1_ROUNDS) rounds"; exit 1; fi; \
+	  echo "ECO stage repair$$round"; \
+	  mkdir -p build/eco1/repair$$round; \
+	  ECO1_ROUND=$$round $(LAYOUT) flow/eco1_repair.tcl > build/eco1/repair$$round/log.txt 2>&1 || \
+	    { tail -30 build/eco1/repair$$round/log.txt; exit 1; }; \
+	  grep -E '^ECO:' build/eco1/repair$$round/log.txt; \
+	  last=repair$$round; round=$$((round + 1)); \
+	done; \
+	ECO1_LAST=$$last $(LAYOUT) flow/eco1_final.tcl > build/eco1/final/log.txt 2>&1 || { tail -30 build/eco1/final/log.txt; exit 1; }; \
+	grep -E '^ECO:' build/eco1/final/log.txt
+
+build/eco1/final/$(DESIGN).v build/eco1/final/$(DESIGN).def: build/eco1/final/$(DESIGN).odb
+
+build/eco1/final/gds.sum: build/eco1/final/$(DESIGN).def flow/gds.py FORCE
+	$(stamp)
+
+build/eco1/final/$(DESIGN).gds: build/eco1/final/gds.sum
+	@echo "ECO: GDS of the final layout"
+	GDS_STAGE=eco1/final klayout -zz -r flow/gds.py > build/eco1/final/gds.log 2>&1 || { tail -30 build/eco1/final/gds.log; exit 1; }
+
+eco1: build/eco1/final/$(DESIGN).gds
 
 # Flow of continuous integration
 # It stops after global placement and the scan stitch, and holds that design to the gate, the
@@ -462,21 +602,34 @@ signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 ci-flow: build/scan_chains/gate.txt build/scan_chains/check.txt build/scan_chains/equiv.txt
 
 # Continuous integration
-# Sign-off's source checks with coverage and mutants, the flow through global placement with its
-# gate, floorplan check and equivalence, then detailed placement and the early sign-off of its
-# constraints and taps.
+# Sign-off's source checks with coverage and mutants, on release 1.2's sources and, side by side,
+# on the ECO's patched copy; the flow through global placement with its gate, floorplan check and
+# equivalence, then detailed placement and the early sign-off of its constraints and taps; and the
+# early sign-off of the ECO's constraints on its synthesized netlist.
 ci: | build/.exists
-	@echo "CI: sign-off of the sources and the bench"
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
+	@echo "CI: patched sources of the dispatch stall ECO"
+	$(MAKE) eco1-sources
+	@echo "CI: sign-off of the sources and the bench, release 1.2 and the ECO"
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci > build/signoff_ci.log 2>&1 & \
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_eco1 \
+	  > build/signoff_ci_eco1.log 2>&1 || status=1; \
+	wait $$! || status=1; \
+	cat build/signoff_ci.log build/signoff_ci_eco1.log; \
+	exit $$status
 	@echo "CI: flow through global placement"
 	$(MAKE) ci-flow
 	@echo "CI: detailed placement and early sign-off"
 	$(MAKE) place
 	$(MAKE) early
+	@echo "CI: early sign-off of the ECO on its synthesized netlist"
+	$(MAKE) build/eco1/synth/$(DESIGN).v
+	signoff run signoff/$(DESIGN)_eco1.toml --early build/eco1/synth/$(DESIGN).v --out build/signoff_early_eco1
 	@echo "CI: passed"
 
 clean:
 	rm -rf build/synth build/floorplan build/tapcell build/pdn build/scan_swap build/global_place \
-	  build/scan_chains build/detail_place build/cts build/route build/eco build/views build/signoff_early build/signoff_full
+	  build/scan_chains build/detail_place build/cts build/route build/eco build/views build/signoff_early build/signoff_full \
+	  build/eco1 build/signoff_eco1 build/views_release12
 
 FORCE:

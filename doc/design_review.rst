@@ -438,3 +438,77 @@ off.
      - The check measures to the stripes and allows 0.1 um over half the
        pitch for that inset.
      - ``make check``
+
+Review of the dispatch stall ECO
+--------------------------------
+
+The plan of the functional ECO of release 1.3 was reviewed in the same way
+before the ECO was built. Each fault was fixed in the plan, and the ECO's
+scripts follow the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The shift group was chosen by the tile rule and the clock tap by
+       distance, but a flop's shift clock is the group tree that clocks it.
+       A counter tapped from group 1's tree and stitched into a group 3
+       chain shifts at 2.5 ns while its neighbours shift at 7.5 ns, so the
+       chain shifts one place short and every upstream bit lands one place
+       off.
+     - high
+     - Fixed. The clock stage chooses each new domain's group first and taps
+       it only from that group's tree. The scan stage finds each new flop's
+       group by tracing its clock to a group mux, and stitches it into that
+       group's chains.
+     - ``make scan-shift`` on the ECO netlist, ``make check`` on the ECO
+       layout (flops in a chain of another group than their clock's)
+   * - E2
+     - Chain balance broke. The counter's 32 flops are one domain in one or
+       two tiles, and each group's chains are strips, so one chain grows
+       from 696 to 728 (4.6% against 2%), or to 712 split over two. The
+       group of 2,801 plus the counter also reaches the 1% bound exactly.
+     - medium
+     - Fixed. The counter's domain goes to group 2, which had the fewest
+       flops (2,786), and each group that gains flops is cut again into four
+       chains that differ by one flop at most, with only the links at the
+       chain boundaries and beside the new flops changed.
+     - ``make check`` on the ECO layout (groups within 1%, chains within 2%)
+   * - E3
+     - The new gated clock broke the clock slew limit. The gate's cell
+       drives 32 scan flop clock pins (15.3 fF), about 70 ps of rise at the
+       typical corner against a 60 ps limit, before any wire.
+     - medium
+     - Fixed. A clock buffer (``BUFx6f``) behind the gate drives the 32
+       flops, and the gate is tapped where the flops' arrival comes nearest
+       the group's mean.
+     - Sign-off's clocks and electrical checks on the ECO layout, and
+       ``make targets`` for insertion and skew
+   * - E4
+     - Timing was to be closed in one round with the start's sign-off
+       parasitics, which have no RC for the new nets and stale RC for nets
+       that gain a load or are rerouted. A 3 ps change on the ``clk_shift0``
+       trunk turns the 2.7 ps ``shift`` hold link negative after the repair.
+     - medium
+     - Fixed. Each repair round extracts the routed ECO layout with the
+       sign-off command, repairs both modes at both corners on that
+       extraction and routes again, until sign-off's timing passes.
+     - Sign-off's slack check on the ECO layout in both modes at SS and FF,
+       and the router's and sign-off's figures side by side in the run
+       record of the ECO
+   * - E5
+     - The frozen clock tree listed only the new flops as additions, but the
+       check also lists the new clock gate and its buffer, so it would fail.
+       Leaving the clock tree out of the frozen table would make the
+       exceptions match nothing.
+     - low
+     - Fixed. The clock tree stays in the frozen table, and the counter's
+       gate, its buffer and flops and the stall flops are listed as
+       additions, with a reason.
+     - Sign-off's frozen check on the ECO layout

@@ -919,3 +919,128 @@ decide a compare. The terms of a beat that do not depend on its box are
 computed once for both lanes. Synthesis then gives 60,290 standard cells
 and 11,182 flip-flops, against 76,536 and 12,801 for release 1.0, with the same
 behaviour at every port in every cycle (run record "Area recovery").
+
+Functional ECO: dispatch stall counter
+--------------------------------------
+
+Release 1.3 adds one event counter, ``DISPATCH_STALLS`` at 0x1E, and reads
+``ID`` as 0x4D545302. It is built as a functional ECO on the routed database
+of release 1.2, whose RTL, model, testbench and scripts stay as they are, so
+that ``make`` still builds release 1.2 byte for byte. The interface document
+(Sorter interface, Registers) gives the counter's behaviour and latency.
+
+The stall condition of each port (``isect<n>_valid`` high and
+``isect<n>_ready`` low) is registered at the east edge in
+``u_dispatch.ev_stalls``, beside the port registers, because ready arrives
+late in the cycle. The register block registers it again in
+``u_regs.stalls_q``, as it does every event, and adds the count of stalled
+ports to ``u_regs.dispatch_stalls_q`` behind a clock gate of its own
+(``u_regs.u_stall_gate``). The read select of release 1.2 is kept, and a new
+select in front of the read data register ``u_regs.ack_rdata`` returns the
+counter at 0x1E and the new identifier at 0x00.
+
+Patches
+~~~~~~~
+
+The change stands in ``eco/dispatch_stalls``. ``make`` applies the patches
+to a copy of the sources under ``build/eco1/src`` and never to ``rtl/``,
+``model/`` or ``tb/``.
+
+=====================  ==================================================================
+File                   Contents
+=====================  ==================================================================
+``rtl.patch``          the stall registers, the counter and its gate, the new read select
+``model.patch``        the reference model's prediction of the counter and the identifier
+``tb.patch``           checks of ``DISPATCH_STALLS`` and ``ID`` in every run that reads
+                       the counters, and the directed tests of the counter
+``design.json``        the design description of the patched copy, with the new tests
+``eco.txt``            the ECO's cut points and clock joins
+``start.sha256``       checksums of release 1.2's netlist, DEF and GDS
+=====================  ==================================================================
+
+The RTL patch keeps release 1.2's next read data as a net of its own
+(``base_ack_data``). It is the cut point at which the new select joins the
+routed design.
+
+Build
+~~~~~
+
+``make eco1`` builds release 1.2's routed database as before, synthesizes
+the patched RTL with the same script, and runs the ECO as stages on that
+database. Each stage saves a database under ``build/eco1``.
+
+==========  ========================================================================================
+Stage       Work
+==========  ========================================================================================
+``synth``   synthesis of the patched copy, the netlist that the equivalence check holds the ECO to
+``delta``   the logic delta (``flow/eco_delta.py``): the fan-in cones of the new registers and of
+            the start registers whose next state reads one, copied from the patched synthesis up to
+            start registers, ports and the cut points
+``add``     the delta's cells and nets, new flops as scan flops, the read data register's inputs
+            moved to the new select
+``place``   the new cells at the mean place of their neighbours, legalized with every start cell
+            locked and the fill taken out
+``clock``   the clock joins and the counter's gate with its clock buffer
+``scan``    the new flops stitched into their groups' chains, and those groups cut again
+``route``   the start's fill back where no new cell landed, incremental global and detailed routing
+            of the touched nets
+``repair``  rounds of timing repair on sign-off's extraction, until sign-off's timing passes
+``final``   the final database, DEF, netlist and GDS (``build/eco1/final``)
+==========  ========================================================================================
+
+The delta is not typed by hand. A register of the patched netlist that the
+start lacks is new, and a start register whose next state reads a new
+register has changed. Their cones are copied cell for cell, under new names
+for the logic and the synthesized names for the registers, so that the
+equivalence check pairs them. The repair rounds may size and rebuild only
+the ECO's own cells and add buffers beside them. Every cell of release 1.2
+is locked, and a repair round fails if one moves.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+A flop's shift group is the group tree that clocks it, so each new clock
+domain's group is chosen before its clock is joined. The east-edge stall
+flops join the leaf net of the port registers beside them, and the register
+block's stall flops that of the other event registers. Both lie in group 0.
+The counter's gate goes on the group with the fewest flops, group 2 with
+2,786 flops in release 1.2. Its tap is the group's clock net, within 60 um
+of the gate, that brings the counter's flops nearest the mean arrival of
+the group's flops at SS, and a ``BUFx6f`` clock buffer behind the gate
+drives the 32 flops.
+
+Each new flop is a scan flop in its own group's chains. Each clock domain is
+inserted as a run where it adds the least wire, and each group that gained
+flops is cut again into four chains that differ by one flop at most. Only
+the links beside the new flops and at the chain boundaries change, and the
+hold buffers of a moved link stay with its sink. The chain list is
+``build/eco1/scan/scan_chains.txt``, and the chain description of the views
+is traced from the ECO's layout.
+
+Timing repair
+~~~~~~~~~~~~~
+
+The router's extraction of release 1.2 read the worst ``shift`` hold link
+about 29 ps kinder than sign-off, so the ECO is repaired on sign-off's own
+extraction. Each round runs the sign-off command's parasitics and slack
+checks on the layout before it. If the slack check fails, the round reads
+sign-off's SPEF files at SS and FF, repairs hold in ``shift`` and setup and
+hold in ``func`` with a hold margin of 2 ps, legalizes the new cells, puts
+the fill back and routes the touched nets again. The first layout whose
+sign-off timing passes becomes the final one.
+
+Sign-off
+~~~~~~~~
+
+The ECO has a configuration of its own, ``signoff/mts_sorter_eco1.toml``
+(level ``mts_sorter_eco1``). It includes the same locked limits as release
+1.2, checks the patched RTL, model and testbench, and times and checks the
+ECO's layout in both modes. Its ``[frozen]`` table holds the ports, pins,
+pin order, outline, every start cell's place and the clock tree to release
+1.2's routed DEF, with the counter's gate, its buffer, its flops and the
+stall flops listed as additions. Its goals are no start cell moved or
+removed, at most twice the synthesized delta in added cells, and the count
+of rerouted nets. ``make signoff`` checks that release 1.2's netlist, DEF
+and GDS are rebuilt byte for byte, runs the sign-off command on both
+levels, then every own check on the ECO's layout, and writes the hand-off
+views of the ECO'd block, whose LEF must equal release 1.2's.

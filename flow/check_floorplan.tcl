@@ -15,7 +15,7 @@ proc note {text} {
 
 # Read the stage's design, the floorplan record and the chain listing
 set floorplan_report build/floorplan/floorplan.txt
-set chain_listing build/scan_chains/scan_chains.txt
+set chain_listing [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "build/scan_chains/scan_chains.txt"}]
 foreach file [list build/$stage/mts_sorter.odb $floorplan_report $chain_listing] {
   if {![file exists $file]} {
     puts "check FAIL: $file is missing"

@@ -1,7 +1,7 @@
 # Hand-off views of the routed block
 source flow/settings.tcl
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : ""}]
-set input_db build/eco/mts_sorter.odb
+set input_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "build/eco/mts_sorter.odb"}]
 set output [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]
 file mkdir $output
 if {$view in {sdc sdc_check}} {
