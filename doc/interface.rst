@@ -332,11 +332,14 @@ Registers
 
 Registers are 32 bits wide and addressed by word. Event counters count
 while ``CONTROL.count_enable`` is 1, wrap at 2^32 and clear on a core reset.
+Release 1.3 adds the ``DISPATCH_STALLS`` counter and a new ``ID`` value, and
+every other register means the same in releases 1.2 and 1.3. Read ``ID`` to
+tell them apart.
 
 =======  ======================  ======  ===============================================
 Address  Name                    Access  Contents
 =======  ======================  ======  ===============================================
-0x00     ``ID``                  RO      0x4D545301
+0x00     ``ID``                  RO      0x4D545302 in release 1.3, 0x4D545301 in release 1.2
 0x01     ``CONFIG``              RO      bits 3:0 ``WINDOW_DEPTH``, bits 7:4 contexts (4), bits 15:8 slots (64), bits 23:16 entries per ray (32)
 0x02     ``CONTROL``             RW      bit 0 count_enable (1 after reset); writing 1 to bit 1 clears every counter, and bit 1 reads 0
 0x03     ``STATUS``              RO      bits 6:0 slots not idle, bits 11:8 one bit per context holding a ray
@@ -354,10 +357,46 @@ Address  Name                    Access  Contents
 0x1B     ``RETIRED_ABORTED``     RO      rays retired as aborted
 0x1C     ``RETIRED_OVERFLOWED``  RO      rays retired as overflowed
 0x1D     ``PARITY_ERRORS``       RO      queue entries read with a byte parity error
+0x1E     ``DISPATCH_STALLS``     RO      ports with ``isect<n>_valid`` high and ``isect<n>_ready`` low, 0 to 4 in each cycle (release 1.3); reads 0 in release 1.2
 =======  ======================  ======  ===============================================
 
 ``BEATS_DROPPED`` counts once for each dropped ray, on its first beat. A
-counter that sees several events in one cycle adds them all.
+counter that sees several events in one cycle adds them all. Address 0x1F
+still reads 0 in release 1.3.
+
+Dispatch stall counter
+~~~~~~~~~~~~~~~~~~~~~~
+
+``DISPATCH_STALLS`` samples the four dispatch ports at every rising edge of
+``clk_core`` and adds the number of ports whose offer does not transfer at
+that edge. It counts, wraps and clears like the other event counters, and a
+write of 1 to ``CONTROL`` bit 1 clears it together with them.
+
+The stall condition is registered beside the port registers and again in
+the register block, so the counter lags the ports by two cycles. A stall
+sampled at edge ``n`` is in the counter from edge ``n + 2``. ``DISPATCHED``
+has the same lag, so a transfer and a stall sampled at the same edge are
+always counted together, or removed together by a clear.
+
+The core performs a ring request at one rising edge of ``clk_core``, after
+the ``clk_ring`` edge that samples the request's last byte and before the
+first byte of the response leaves. With ``p`` as that edge, requests act on
+the stalls as follows.
+
+================================  =================================================================
+Request performed at edge ``p``   Stalls it acts on
+================================  =================================================================
+read of ``DISPATCH_STALLS``       returns the stalls sampled at every edge up to ``p - 3``
+write of 1 to ``CONTROL`` bit 1   removes the stalls sampled at every edge up to ``p - 1``, and those from ``p`` on are counted
+write of ``CONTROL`` bit 0        the new ``count_enable`` applies to the stalls sampled from edge ``p - 1`` on
+================================  =================================================================
+
+Note that a clear removes the stalls of edge ``p - 1`` although they have
+not reached the counter when the write is performed, because they arrive
+at the edge at which the clear acts. A core reset removes every stall
+sampled before it, and a read performed after the core leaves reset returns
+only the stalls sampled since then. A ring reset alone leaves the counter
+running.
 
 Resets
 ------
