@@ -17,7 +17,7 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 # Files that every layout stage reads
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
-ECO1_PHONY = eco1-sources eco1 lef-check
+ECO1_PHONY = eco1-sources eco1 lef-check correlation min-rc-hold
 .PHONY: $(ECO1_PHONY) all synth breakdown floorplan place equiv check picture early survivors ci-flow ci gate cts route eco gds timing targets \
   scan-shift shift-ir four-state bump-sources signoff views clean FORCE
 .DELETE_ON_ERROR:
@@ -583,7 +583,40 @@ build/eco1/final/$(DESIGN).odb: build/eco1/final/inputs.sum
 	  last=repair$$round; round=$$((round + 1)); \
 	done; \
 	ECO1_LAST=$$last $(LAYOUT) flow/eco1_final.tcl > build/eco1/final/log.txt 2>&1 || { tail -30 build/eco1/final/log.txt; exit 1; }; \
+	echo build/eco1/extract$$round > build/eco1/final/extraction.txt; \
 	grep -E '^ECO:' build/eco1/final/log.txt
+
+build/eco1/final/extraction.txt: build/eco1/final/$(DESIGN).odb
+
+# Router's slack beside sign-off's on the ten worst endpoints of each mode and check
+build/eco1/final/correlation.sum: build/eco1/final/$(DESIGN).odb build/eco1/final/extraction.txt flow/correlation.py \
+  flow/correlation.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/eco1/final/correlation.rst: build/eco1/final/correlation.sum
+	@echo "ECO: router against sign-off on the worst paths"
+	python3 flow/correlation.py endpoints --timing $$(cat build/eco1/final/extraction.txt)/timing \
+	  --endpoints build/eco1/final/correlation_endpoints.txt
+	CORRELATION_DB=build/eco1/final/$(DESIGN).odb CORRELATION_ENDPOINTS=build/eco1/final/correlation_endpoints.txt \
+	  CORRELATION_OUTPUT=build/eco1/final/correlation_router.txt $(LAYOUT) flow/correlation.tcl > build/eco1/final/correlation.log 2>&1 || \
+	  { tail -20 build/eco1/final/correlation.log; exit 1; }
+	python3 flow/correlation.py table --timing $$(cat build/eco1/final/extraction.txt)/timing \
+	  --endpoints build/eco1/final/correlation_endpoints.txt --router build/eco1/final/correlation_router.txt --output $@
+
+# Hold at FF with sign-off's wires scaled to 80%, an estimate of minimum-RC wires
+build/eco1/final/min_rc.sum: build/eco1/final/$(DESIGN).odb build/eco1/final/extraction.txt flow/scale_spef.py \
+  flow/min_rc_hold.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/eco1/final/min_rc.txt: build/eco1/final/min_rc.sum
+	@echo "ECO: hold at FF with minimum-RC wires, an estimate"
+	python3 flow/scale_spef.py $$(cat build/eco1/final/extraction.txt)/parasitics/FF.spef build/eco1/final/min_rc.spef --scale 0.8
+	MIN_RC_DB=build/eco1/final/$(DESIGN).odb MIN_RC_SPEF=build/eco1/final/min_rc.spef MIN_RC_OUTPUT=build/eco1/final/min_rc \
+	  $(LAYOUT) flow/min_rc_hold.tcl > build/eco1/final/min_rc.log 2>&1 || { tail -20 build/eco1/final/min_rc.log; exit 1; }
+	@cat $@
+
+correlation: build/eco1/final/correlation.rst
+min-rc-hold: build/eco1/final/min_rc.txt
 
 build/eco1/final/$(DESIGN).v build/eco1/final/$(DESIGN).def: build/eco1/final/$(DESIGN).odb
 

@@ -288,23 +288,16 @@ if {$signal_layers ne "M2-M7"} {
 }
 
 # Find each shift group's clock root
-# A root is the output of the mux that selects clk_shift<g> or clk_core, or clk_ring for the
-# ring client's tree in group 0.
+# A root is the output of a group's clock mux, which selects clk_shift<g> or clk_core, or of the
+# ring client's mux, which shifts on clk_shift0 and so belongs to group 0.
 set root_group {}
-for {set group 0} {$group < 4} {incr group} {
-  set gate [$block findInst u_clock.u_shift_gate$group.u_cell]
-  if {$gate eq "NULL"} {
-    fail "shift clock gate $group is missing"
+foreach {mux group} {u_group_mux0 0 u_group_mux1 1 u_group_mux2 2 u_group_mux3 3 u_ring_mux 0} {
+  set cell [$block findInst u_clock.$mux.u_cell]
+  if {$cell eq "NULL" || [[$cell findITerm Y] getNet] eq "NULL"} {
+    fail "clock mux u_clock.$mux is missing"
     continue
   }
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    foreach out [[$iterm getInst] getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        dict set root_group [[$out getNet] getName] $group
-      }
-    }
-  }
+  dict set root_group [[[$cell findITerm Y] getNet] getName] $group
 }
 
 # Trace a flop's clock through buffers, inverters and clock gates to its group root
@@ -331,7 +324,7 @@ proc clock_group {inst} {
   return -1
 }
 
-# Source of a net behind the buffers that repair may have added
+# Source of a net behind the buffers and inverter pairs that repair may have added
 proc buffered_source {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver NULL
@@ -340,7 +333,7 @@ proc buffered_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]

@@ -66,8 +66,10 @@ proc distance {a b} {
 
 # Link of a chain into a sink
 # From a sink pin, the walk goes back through the buffers and inverters that serve this link alone,
-# up to the net of the flop or scan input that feeds it. Moving the link moves the first pin on that
-# net, so hold buffers on the link stay with its sink.
+# up to the net of the flop that feeds it. Moving the link moves the first pin on that net, so hold
+# buffers on the link stay with its sink. A chain's scan input is the net at its first flop's scan
+# pin, so the buffers from the port stay with the chain's head, and the flop that leaves the head
+# takes its new link straight.
 proc link_head {net pin} {
   while 1 {
     set driver [net_driver $net]
@@ -130,9 +132,8 @@ set scan_in_net {}
 set chain 0
 foreach order $chains {
   set first [lindex $order 0]
-  lassign [link_head [[$first findITerm SI] getNet] [$first findITerm SI]] pin net
-  dict set head $first $pin
-  dict set scan_in_net $chain $net
+  dict set head $first [$first findITerm SI]
+  dict set scan_in_net $chain [[$first findITerm SI] getNet]
   foreach inst [lrange $order 1 end] {
     dict set head $inst [lindex [link_head [[$inst findITerm SI] getNet] [$inst findITerm SI]] 0]
   }

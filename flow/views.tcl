@@ -54,7 +54,7 @@ if {$view eq "abstract"} {
   read_db $input_db
 
   # Write the abstract
-  write_abstract_lef $output/mts_sorter.lef
+  write_abstract_lef -bloat_occupied_layers $output/mts_sorter.lef
 
   # Extract the routed wires
   # The eco stage's route.spef was extracted ahead of its repair and lacks the hold buffers, so the
