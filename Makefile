@@ -569,12 +569,12 @@ build/eco1/final/$(DESIGN).odb: build/eco1/final/inputs.sum
 	@last=route; round=1; \
 	while :; do \
 	  echo "ECO: sign-off extraction and timing of $$last"; \
-	  signoff run signoff/$(DESIGN)_eco1.toml -D layout=$$last --only parasitics,slack -j $(SIGNOFF_JOBS) \
+	  signoff run signoff/$(DESIGN)_eco1.toml -D layout=$$last --only parasitics,slack,electrical -j $(SIGNOFF_JOBS) \
 	    --out build/eco1/extract$$round > build/eco1/extract$$round.log 2>&1; \
-	  grep -E '^(PASS|FAIL)  (parasitics|slack)' build/eco1/extract$$round.log; \
+	  grep -E '^(PASS|FAIL)  (parasitics|slack|electrical)' build/eco1/extract$$round.log; \
 	  grep -q '^PASS  parasitics' build/eco1/extract$$round.log || { echo "ECO: extraction of $$last failed"; exit 1; }; \
-	  if grep -q '^PASS  slack' build/eco1/extract$$round.log; then break; fi; \
-	  if [ $$round -gt $(ECO1_ROUNDS) ]; then echo "ECO: timing still fails after $(ECO1_ROUNDS) rounds"; exit 1; fi; \
+	  if grep -q '^PASS  slack' build/eco1/extract$$round.log && grep -q '^PASS  electrical' build/eco1/extract$$round.log; then break; fi; \
+	  if [ $$round -gt $(ECO1_ROUNDS) ]; then echo "ECO: timing or electrical checks still fail after $(ECO1_ROUNDS) rounds"; exit 1; fi; \
 	  echo "ECO stage repair$$round"; \
 	  mkdir -p build/eco1/repair$$round; \
 	  ECO1_ROUND=$$round $(LAYOUT) flow/eco1_repair.tcl > build/eco1/repair$$round/log.txt 2>&1 || \

@@ -1000,14 +1000,18 @@ Clocks and scan
 ~~~~~~~~~~~~~~~
 
 A flop's shift group is the group tree that clocks it, so each new clock
-domain's group is chosen before its clock is joined. The east-edge stall
-flops join the leaf net of the port registers beside them, and the register
-block's stall flops that of the other event registers. Both lie in group 0.
+domain's group is chosen before its clock is joined. The stall flops in
+dispatch take the group of the port registers, and the register block's
+stall flops that of the other event registers, both group 0. Each set joins
+the ungated leaf net of that group whose buffer lies nearest to it, which
+keeps the new clock wire and its slew short.
 The counter's gate goes on the group with the fewest flops, group 2 with
 2,786 flops in release 1.2. Its tap is the group's clock net, within 60 um
 of the gate, that brings the counter's flops nearest the mean arrival of
 the group's flops at SS, and a ``BUFx6f`` clock buffer behind the gate
-drives the 32 flops.
+drives the 32 flops. The gate's test enable joins the buffered scan enable
+net of the nearest clock gate of release 1.2, since synthesis ties it to the
+``scan_en`` port directly.
 
 Each new flop is a scan flop in its own group's chains. Each clock domain is
 inserted as a run where it adds the least wire, and each group that gained
@@ -1022,12 +1026,13 @@ Timing repair
 
 The router's extraction of release 1.2 read the worst ``shift`` hold link
 about 29 ps kinder than sign-off, so the ECO is repaired on sign-off's own
-extraction. Each round runs the sign-off command's parasitics and slack
-checks on the layout before it. If the slack check fails, the round reads
-sign-off's SPEF files at SS and FF, repairs hold in ``shift`` and setup and
-hold in ``func`` with a hold margin of 2 ps, legalizes the new cells, puts
-the fill back and routes the touched nets again. The first layout whose
-sign-off timing passes becomes the final one.
+extraction. Each round runs the sign-off command's parasitics, slack and
+electrical checks on the layout before it. If the slack or electrical check
+fails, the round reads sign-off's SPEF files at SS and FF, repairs hold in
+``shift``, then slew and load, then setup and hold in ``func`` with a hold
+margin of 2 ps, legalizes the new cells, puts the fill back and routes the
+touched nets again. The first layout whose sign-off timing and electrical
+checks pass becomes the final one.
 
 Sign-off
 ~~~~~~~~

@@ -78,15 +78,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set clock_cells [lmap entry $eco_clock_pins { lindex $entry 0 }]
 lappend clock_cells {*}[lmap entry $eco_clock_pins { expr {[lindex $entry 1] eq "group" ? "[lindex $entry 0]_buffer" : [continue]} }]
 set gated_flops {}
+set joined_flops {}
 set gate_name {}
 foreach entry $eco_clock_pins {
   lassign $entry name kind reference
   set clock_pin [[find_inst $block $name] findITerm CLK]
   switch $kind {
     join {
-      set net [[[find_inst $block $reference] findITerm CLK] getNet]
-      $clock_pin connect $net
-      puts "ECO: $name joins [$net getName], the clock of $reference"
+      dict lappend joined_flops $reference [find_inst $block $name]
     }
     gated {
       dict lappend gated_flops $reference [find_inst $block $name]
@@ -97,6 +96,57 @@ foreach entry $eco_clock_pins {
       }
       lappend gate_name $name
     }
+  }
+}
+
+# Join each set of new flops to the leaf of its reference's group nearest to them
+# The reference register gives the group and an ungated clock. A leaf is a clock net driven by a
+# buffer of the tree that clocks flops; the nearest one keeps the new wire, and so the slew at the
+# new clock pins, short.
+dict for {reference flops} $joined_flops {
+  lassign [clock_group [[find_inst $block $reference] findITerm CLK]] group gated
+  if {$group < 0 || $gated} {
+    error "ECO: $reference is in no shift group or behind a clock gate"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $flops]}]
+  set centre_y [expr {$sum_y / [llength $flops]}]
+  set best {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {![regexp {^BUF} [[$cell getMaster] getName]]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} continue
+    lassign [clock_group [$cell findITerm A]] net_group net_gated
+    if {$net_group != $group || $net_gated} continue
+    lassign [$cell getLocation] x y
+    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {![llength $best]} {
+    error "ECO: no leaf of group $group for the flops joined to $reference"
+  }
+  lassign $best distance net
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $net
+    puts [format "ECO: %s joins %s of group %d, its driver %.1f um from the new flops" [$flop getName] [$net getName] $group $distance]
   }
 }
 

@@ -70,6 +70,9 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 puts "ECO: func setup before, [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
 puts "ECO: func hold before, [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+# Repair slew and load on sign-off's parasitics first: a chain cut again can leave a start flop
+# driving a scan output across the core.
+repair_design
 repair_timing -setup -setup_margin 10 -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 puts "ECO: func setup after, [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"

@@ -204,6 +204,7 @@ dict for {group flops} $new_flops {
 }
 
 # Join the new flops to the scan enable of their nearest scan flop
+set touched {}
 set old_flops [concat {*}$chains]
 dict for {group flops} $new_flops {
   foreach inst $flops {
@@ -213,10 +214,33 @@ dict for {group flops} $new_flops {
   }
 }
 
+# Join each new clock gate's test enable to that of its nearest clock gate of the start
+# Synthesis ties it to the scan_en port, which would leave the port with no buffer before logic.
+set eco_cell_names [read_eco_cells build/eco1/clock/eco_cells.txt]
+set old_gates {}
+set new_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[dict exists $eco_cell_names [$inst getName]]} {
+    lappend new_gates $inst
+  } else {
+    lappend old_gates $inst
+  }
+}
+foreach inst $new_gates {
+  set nearest [lindex [lsort -real -index 0 [lmap old $old_gates { list [distance $inst $old] $old }]] 0 1]
+  set net [[$nearest findITerm SE] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    error "Scan ECO: the clock gate [$nearest getName] has no buffered test enable"
+  }
+  [$inst findITerm SE] connect $net
+  puts "Scan ECO: [$inst getName] takes its test enable from [$net getName], as [$nearest getName] does"
+  lappend touched [$net getName]
+}
+
 # Move every link whose source changed
 # A sink's source is the flop before it, or the scan input's net for the first flop of a chain.
 set moved 0
-set touched {}
 set chain 0
 foreach order $new_chains {
   set source [dict get $scan_in_net $chain]

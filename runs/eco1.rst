@@ -1,0 +1,236 @@
+Dispatch stall ECO
+==================
+
+Release 1.3 adds the ``DISPATCH_STALLS`` counter (register 0x1E) and the new
+``ID`` value 0x4D545302 as a functional ECO on release 1.2's routed
+database, as the specification's section Functional ECO: dispatch stall
+counter describes. This record gives the runs of ``make eco1`` and
+``make signoff`` at commit 524cdcc. ``make eco1`` rebuilt release 1.2's
+synthesized netlist, DEF and GDS byte for byte (``sha256sum -c
+eco/dispatch_stalls/start.sha256``) and then ran the ECO stages in
+32 minutes from an empty build folder, with four threads for each layout
+stage.
+
+Logic delta
+-----------
+
+Synthesis of the patched RTL gives the netlist that the equivalence check
+holds the ECO to. ``flow/eco_delta.py`` compares it with release 1.2's
+netlist by register and copies the fan-in cone of every new or changed
+register input (``build/eco1/delta/report.txt``): 321 cells, of which 40
+are new flops, one is the counter's clock gate, and 32 are the read data
+registers ``ack_rdata``, whose D inputs are joined to the new read
+multiplexer.
+
+===========================  ======
+Kind                         Cells
+===========================  ======
+Flops (DFFHQN, then scan)    40
+Clock gate (ICG)             1
+AO21, AO32, AO33, AO331      94
+OA22, OA211, OA331, OAI21    14
+AND2 to AND4                 27
+OR2 to OR4                   24
+NAND2, NOR2                  24
+INV                          90
+BUF                          4
+FA                           3
+Total                        321
+===========================  ======
+
+The 40 flops are ``ev_stalls[3:0]`` in dispatch (one stall a port,
+registered), ``stalls_q[3:0]`` in the register block (its copy one cycle
+later) and the counter ``dispatch_stalls_q[31:0]``.
+
+Stages
+------
+
+======  =================================================================
+Stage   Result
+======  =================================================================
+add     321 cells added and connected, 32 ``ack_rdata`` D pins moved to
+        the new multiplexer
+place   321 cells placed legally with every start cell locked, mean move
+        2.2 um, farthest 9.3 um (75 cells moved more than a row from the
+        placer's spot, since no site was free nearer)
+clock   ``ev_stalls`` joins ``clknet_leaf_54__012036_`` (the leaf of
+        ``isect_valid``) and ``stalls_q`` ``clknet_leaf_64__012036_`` (the
+        leaf of ``dispatched_q``), both in shift group 0. The counter's
+        gate goes on group 2, which had the fewest flops (2,801, 2,801,
+        2,786 and 2,800), and taps ``clknet_leaf_3__012033_``, whose
+        estimate gives its flops 289.0 ps against the group's mean of
+        276.5 ps; a clock buffer follows the gate
+scan    the 4 ``ev_stalls`` flops go into a group 0 chain after
+        ``u_queue.g_bank_input[6].wdata[15]``, the 4 ``stalls_q`` flops into
+        a group 0 chain after the core reset synchronizer's second stage,
+        and the 32 counter flops into a group 2 chain; the group's chains
+        are cut again at their boundaries. 58 links moved, 16 chains of
+        11,220 flops
+route   357 start fillers removed under new cells (89,121 kept), 433 nets
+        routed again, 0 router and 0 antenna violations
+repair  one round (below): 2 hold and 51 setup buffers, 24 cells resized
+        (9 up, 15 to a faster Vt), 407 start fillers removed, 0 router
+        and 0 antenna violations
+final   fill, DEF, netlist and GDS in ``build/eco1/final``
+======  =================================================================
+
+Chains after the ECO (``build/eco1/scan/scan_chains.txt``):
+
+=======  ==============  ========================  =============
+Group    Flops           Chains                    Release 1.2
+=======  ==============  ========================  =============
+0        2,801 (+8)      700, 700, 700, 701        2,793
+1        2,801           700, 700, 700, 701        2,801
+2        2,818 (+32)     704, 705, 704, 705        2,786
+3        2,800           700, 700, 700, 700        2,800
+=======  ==============  ========================  =============
+
+The longest chain is 0.71% over the shortest, and the largest group 0.64%
+over the smallest, inside the plan's 2% and 1%.
+
+Timing repair
+-------------
+
+Each round extracts the routed ECO layout with sign-off's own rules
+(``signoff run --only parasitics,slack -D layout=<stage>``, in
+``build/eco1/extractN``), repairs both modes at both corners on those
+parasitics with every start cell locked, and routes again. Make allows up
+to four rounds; the second extraction passed, so one round was run.
+
+==========  ===================  ====================  ==========================
+Extraction  ``func`` setup, SS   Hold, FF              Worst path
+==========  ===================  ====================  ==========================
+extract1    -365.0 ps, 19        -9.5 ps, 1            setup: ``stalls_q[2]`` to
+(route)     endpoints miss       endpoint              ``dispatch_stalls_q[31]``;
+                                                       hold: the synchronizer to
+                                                       ``stalls_q[3]/SI``
+extract2    17.2 ps              2.8 ps (``func``),    lane 1 distance stage, as
+(repair1)                        3.2 ps (``shift``)    in release 1.2
+==========  ===================  ====================  ==========================
+
+The counter's 32-bit increment came from synthesis without placement or
+sizing, so it missed by 365 ps before the repair. The new scan link into
+``stalls_q[3]`` missed hold by 9.5 ps at FF. The repair met both.
+
+A first version of the scan stage, before commit 524cdcc, put the new
+``ev_stalls`` flops at a chain's head and left the scan input's hold
+buffers where they were, behind ``dispatched_q[1]`` (20 fF). Sign-off's
+setup then read 9.6 ps. The scan stage now keeps the input's buffers with
+the chain head, which gave the 17.2 ps above.
+
+Router against sign-off
+-----------------------
+
+``make correlation`` times the ten worst endpoints of each mode and check
+from sign-off's run (extract2) again in the router's timer on the final
+database, with its own extraction (``build/eco1/final/correlation.rst``):
+
+=====  =====  =====================================================  ===================  ================  ======================
+Mode   Check  Endpoints                                              Sign-off (ps)        Router (ps)       Router - sign-off (ps)
+=====  =====  =====================================================  ===================  ================  ======================
+func   setup  ``u_lane1.distance_q[1..5]``                           17.2 to 18.6         9.4 to 11.0       -7.6 to -7.8
+func   setup  ``u_regs.ack_rdata``, five bits                        66.6 to 80.6         32.1 to 51.8      -28.2 to -34.5
+func   hold   ``ev_stalls[3]/D`` and nine more                       2.8 to 20.9          4.7 to 21.6       0.1 to 2.3
+shift  setup  reset synchronizers, slope and emit registers          966.7 to 1,418.7     965.8 to 1,396.0  -0.9 to -25.6
+shift  setup  ``scan_phase[1:0]`` (outputs)                          1,258.9 and 1,269.3  -102.3 and -90.3  -1,361.2 and -1,359.6
+shift  hold   ``u_slope.g_axis[2].inverse1_q[14]/SI`` and nine more  3.2 to 6.8           5.1 to 7.7        0.0 to 3.6
+=====  =====  =====================================================  ===================  ================  ======================
+
+The router reads setup 7.6 to 7.8 ps worse than sign-off on the lane paths
+and about 30 ps worse on the read data path, and hold 0 to 3.6 ps kinder.
+The shift hold link of release 1.2 that the router read 29 ps kinder than
+sign-off is now 3.6 ps kinder, since each round repairs on sign-off's own
+parasitics rather than the router's. The ``scan_phase`` outputs read
+-102 ps in the router against +1,259 ps in sign-off: the router takes
+their output delay from a different reference clock edge than sign-off
+does, so the router's figure there is not used. It was not looked into
+further.
+
+Hold with wires at 80%
+----------------------
+
+Sign-off times hold at FF with the SS RC rules. ``make min-rc-hold`` scales
+sign-off's FF SPEF to 80% (``flow/scale_spef.py``) and times hold again in
+the router's timer: ``func`` 0.4 ps and ``shift`` -1.9 ps. At a scale of 1.0
+the same script reads 3.8 ps and 3.6 ps against sign-off's 2.8 ps and
+3.2 ps, so it is 0.4 to 1 ps optimistic. This is an estimate, not a
+corner that sign-off checks, and it shows that the smallest hold margins
+would not hold with wires 20% faster than the SS rules give. It is listed
+as a weakness.
+
+Before and after
+----------------
+
+Release 1.2's figures are from its recorded sign-off (add0409) and own
+checks; the ECO's from the sign-off and own checks of ``make signoff`` at
+commit 524cdcc.
+
+=====================================  ============  ============  ==========================
+Figure                                 Release 1.2   ECO           Cause
+=====================================  ============  ============  ==========================
+Setup, ``func`` SS                     21.4 ps       17.2 ps       lane 1 distance stage, as
+                                                                   before; the repair buffers
+                                                                   beside it load its cells
+Hold, ``func`` FF                      4.7 ps        2.8 ps        new path ``isect3_ready``
+                                                                   to ``ev_stalls[3]/D``
+Hold, ``shift`` FF                     2.7 ps        3.2 ps        same link, repaired on
+                                                                   sign-off's parasitics
+Core clock insertion (SS)              295.6 ps      306.1 ps      the counter's flops behind
+                                                                   the gate and its buffer
+Core clock skew, SS / FF               31.6 / 32.6   42.0 / 34.9   the same flops are the
+                                       ps            ps            latest
+Shift clock skew, worst                28.4 ps       37.6 ps       the same flops in group 2
+SLVT share                             9.2%          9.2%
+Hold buffers                           1.4%          1.3%
+Chains                                 696 to 701    700 to 705
+Cells added, moved, removed            \-            375, 0, 0     321 from the delta, one
+                                                                   clock buffer, 53 repair
+                                                                   buffers; fill not counted
+=====================================  ============  ============  ==========================
+
+First full sign-off
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 524cdcc, on a new machine
+with an empty build folder, rebuilt release 1.2 byte for byte (the three
+SHA-256 sums matched) and gave SIGNOFF PASS for ``mts_sorter`` (28 passed,
+every figure equal to its record). ``mts_sorter_eco1`` gave SIGNOFF FAIL,
+27 passed, failed clocks and electrical::
+
+   FAIL  electrical   10 of 13 items passed, 878 s
+           fail slew/func/SS: 4 pins over; worst output8188/A 0.388 ns (at most 0.32), _085124_/B2 0.3797 ns (at most 0.32)
+           fail slew/shift/SS: 4 pins over; worst output8188/A 0.388 ns (at most 0.32), _085124_/B2 0.3797 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+   FAIL  clocks       23 of 25 items passed, 7621 s
+           fail slew/func/TT: 76.021 ps (at most 60), u_dispatch.ev_stalls[3]$_SDFF_PP0_/CLK; 4 of 11222 pins over
+           fail slew/shift/TT: 76.021 ps (at most 60), u_dispatch.ev_stalls[3]$_SDFF_PP0_/CLK; 4 of 11222 pins over
+   SIGNOFF FAIL mts_sorter_eco1 (not signed off): 27 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The repair rounds had run sign-off's parasitics and slack checks only, so
+none of the three was seen before. Causes, read from the final netlist and
+DEF:
+
+- Clock slew. The four ``ev_stalls`` flops were placed at about
+  (131, 52) um and joined the leaf of ``isect_valid[0]``, whose buffer
+  stands at (188, 113) um, about 117 um away. The ``stalls_q`` flops' leaf
+  buffer was 93 um from them. The clock stage now joins each set to the
+  ungated leaf of the reference's group whose buffer is nearest to it.
+- Slew at ``scan_out[2]``. Cutting group 0's chains again made
+  ``g_context[0].u_context.u_emit.g_entry[6].handle_q[19]``, a start flop,
+  the tail of chain 2, so its output net now runs to the scan output's
+  buffer at the edge as well as to its own logic (``_085124_``). Each repair
+  round now runs a slew and load repair on sign-off's parasitics before the
+  setup repair, and the loop also requires sign-off's electrical check to
+  pass.
+- ``scan_en`` without a buffer. Synthesis ties the new clock gate's test
+  enable to the ``scan_en`` port, and the add stage kept that net. The scan
+  stage now joins it to the buffered test enable of the nearest clock gate
+  of release 1.2.
+
+The own checks of that ``make signoff`` on the failing layout all passed:
+core insertion 306.1 ps, skew 42.0 ps (SS) and 34.9 ps (FF), shift clock
+skew at most 37.6 ps (``clk_shift0`` at FF), SLVT 9.2%, hold buffers 1.3%,
+floorplan and chain check PASS (groups 2,801, 2,801, 2,818 and 2,800), SCAN
+PASS on 16 chains of 11,220 flops, worst shift window drop 0.764% (group 1,
+VSS, at 1.25 times its power), the four-state runs, and the views, whose
+LEF equals release 1.2's.

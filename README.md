@@ -54,6 +54,24 @@ Release 1.2 is commit 1c58cac and is signed off. Its release run on a clean chec
 | 1.1.1 | 4ed87ac | Release 1.1 with a stronger bench: dispatch arbitration checked, `arbitration` run, new rays in `lanes` | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.1.1](runs/release.rst#release-1-1-1) |
 | 1.2 | 1c58cac | Outline re-derived from the netlist of RTL commit bee3921 (31,203 um2, 12.2% smaller), macros and bumps placed for the smaller core | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.2](runs/release.rst#release-1-2) |
 
+### Release 1.3: dispatch stall counter as a functional ECO (open)
+
+Release 1.3 adds the `DISPATCH_STALLS` counter (register 0x1E) and the `ID` 0x4D545302 as a
+functional ECO on release 1.2's routed database ([Sorter specification, Functional ECO: dispatch
+stall counter](doc/specification.rst); [Dispatch stall ECO](runs/eco1.rst)). `make eco1` rebuilds
+release 1.2 byte for byte, synthesizes the patched RTL, derives the 321-cell delta from that
+synthesis and runs the ECO stages on the routed database. It is not signed off yet:
+
+- The first full sign-off of the ECO, at commit 524cdcc, gave SIGNOFF FAIL on clocks (clock slew
+  76 ps at TT against 60 at the four `ev_stalls` flops) and electrical (slew 388 ps against 320 at
+  the `scan_out[2]` buffer, and `scan_en` reaching the new clock gate without a buffer). Release
+  1.2 passed again in the same run. Every own check passed on that layout. The causes and the fixes
+  in the clock, scan and repair stages are in [Dispatch stall ECO, First full
+  sign-off](runs/eco1.rst#first-full-sign-off); the layout with the fixes is not signed off yet.
+- The ECO's bench, coverage and mutant checks passed on the patched copy (design 14 of 14, bench
+  17 of 17, 100% of lines and branches, mutants 26 of 30 and 20 of 20) in that run.
+- No release run of 1.3 on a clean checkout has been made.
+
 ## Open items and known weaknesses
 
 Each item is given in full in [Releases, What stays open](runs/release.rst#what-stays-open), and the changes of release 1.2 in [Releases, Open after release 1.2](runs/release.rst#open-after-release-1-2).
