@@ -4,8 +4,10 @@ Dispatch stall ECO
 Release 1.3 adds the ``DISPATCH_STALLS`` counter (register 0x1E) and the new
 ``ID`` value 0x4D545302 as a functional ECO on release 1.2's routed
 database, as the specification's section Functional ECO: dispatch stall
-counter describes. This record gives the runs of ``make eco1`` and
-``make signoff`` at commit 524cdcc. ``make eco1`` rebuilt release 1.2's
+counter describes. This record gives the runs of ``make eco1`` and of the
+sign-off at commits 524cdcc (first layout, section First full sign-off)
+and 1e2f52e (final layout), on a new machine with an empty build folder.
+At 524cdcc ``make eco1`` rebuilt release 1.2's
 synthesized netlist, DEF and GDS byte for byte (``sha256sum -c
 eco/dispatch_stalls/start.sha256``) and then ran the ECO stages in
 32 minutes from an empty build folder, with four threads for each layout
@@ -45,6 +47,9 @@ later) and the counter ``dispatch_stalls_q[31:0]``.
 Stages
 ------
 
+The figures are those of ``make eco1`` at commit 1e2f52e, which holds the
+fixes of the first full sign-off (section First full sign-off below).
+
 ======  =================================================================
 Stage   Result
 ======  =================================================================
@@ -53,25 +58,31 @@ add     321 cells added and connected, 32 ``ack_rdata`` D pins moved to
 place   321 cells placed legally with every start cell locked, mean move
         2.2 um, farthest 9.3 um (75 cells moved more than a row from the
         placer's spot, since no site was free nearer)
-clock   ``ev_stalls`` joins ``clknet_leaf_54__012036_`` (the leaf of
-        ``isect_valid``) and ``stalls_q`` ``clknet_leaf_64__012036_`` (the
-        leaf of ``dispatched_q``), both in shift group 0. The counter's
-        gate goes on group 2, which had the fewest flops (2,801, 2,801,
-        2,786 and 2,800), and taps ``clknet_leaf_3__012033_``, whose
-        estimate gives its flops 289.0 ps against the group's mean of
-        276.5 ps; a clock buffer follows the gate
+clock   ``ev_stalls`` takes the group of ``isect_valid`` and ``stalls_q``
+        that of ``dispatched_q``, both group 0. ``ev_stalls`` joins
+        ``clknet_leaf_63__012036_``, whose buffer is 27.8 um from the four
+        flops, and ``stalls_q`` ``clknet_leaf_34__012036_``, 17.7 um away.
+        The counter's gate goes on group 2, which had the fewest flops
+        (2,801, 2,801, 2,786 and 2,800), and taps
+        ``clknet_leaf_3__012033_``, whose estimate gives its flops
+        289.0 ps against the group's mean of 276.5 ps; a clock buffer
+        follows the gate
 scan    the 4 ``ev_stalls`` flops go into a group 0 chain after
         ``u_queue.g_bank_input[6].wdata[15]``, the 4 ``stalls_q`` flops into
         a group 0 chain after the core reset synchronizer's second stage,
         and the 32 counter flops into a group 2 chain; the group's chains
         are cut again at their boundaries. 58 links moved, 16 chains of
-        11,220 flops
-route   357 start fillers removed under new cells (89,121 kept), 433 nets
+        11,220 flops. The gate's test enable joins ``net4725``, the
+        buffered enable of ``u_regs.g_counter[6].u_gate``
+route   357 start fillers removed under new cells (89,121 kept), 444 nets
         routed again, 0 router and 0 antenna violations
-repair  one round (below): 2 hold and 51 setup buffers, 24 cells resized
-        (9 up, 15 to a faster Vt), 407 start fillers removed, 0 router
-        and 0 antenna violations
-final   fill, DEF, netlist and GDS in ``build/eco1/final``
+repair  one round (below): 1 hold buffer, 1 slew buffer (on the net that
+        now drives ``scan_out[2]``), 33 ECO cells resized (13 up, 20 to
+        a faster Vt), 366 start fillers removed, 0 router and 0 antenna
+        violations
+final   fill, DEF, netlist and GDS in ``build/eco1/final``; 324 ECO
+        cells: 321 from the delta, the gate's clock buffer and the two
+        repair buffers
 ======  =================================================================
 
 Chains after the ECO (``build/eco1/scan/scan_chains.txt``):
@@ -92,25 +103,26 @@ Timing repair
 -------------
 
 Each round extracts the routed ECO layout with sign-off's own rules
-(``signoff run --only parasitics,slack -D layout=<stage>``, in
+(``signoff run --only parasitics,slack,electrical -D layout=<stage>``, in
 ``build/eco1/extractN``), repairs both modes at both corners on those
 parasitics with every start cell locked, and routes again. Make allows up
 to four rounds; the second extraction passed, so one round was run.
 
 ==========  ===================  ====================  ==========================
-Extraction  ``func`` setup, SS   Hold, FF              Worst path
+Extraction  ``func`` setup, SS   Hold, FF              Misses
 ==========  ===================  ====================  ==========================
-extract1    -365.0 ps, 19        -9.5 ps, 1            setup: ``stalls_q[2]`` to
+extract1    -354.7 ps, 19        -0.06 ps, 1           setup: ``stalls_q[2]`` to
 (route)     endpoints miss       endpoint              ``dispatch_stalls_q[31]``;
-                                                       hold: the synchronizer to
-                                                       ``stalls_q[3]/SI``
-extract2    17.2 ps              2.8 ps (``func``),    lane 1 distance stage, as
-(repair1)                        3.2 ps (``shift``)    in release 1.2
+                                                       hold: ``scan_in[10]``;
+                                                       slew 388 ps at the
+                                                       ``scan_out[2]`` buffer
+extract2    17.2 ps              4.7 ps (``func``),    none; electrical passes
+(repair1)                        3.3 ps (``shift``)
 ==========  ===================  ====================  ==========================
 
 The counter's 32-bit increment came from synthesis without placement or
-sizing, so it missed by 365 ps before the repair. The new scan link into
-``stalls_q[3]`` missed hold by 9.5 ps at FF. The repair met both.
+sizing, so it missed by 355 ps before the repair, which met it by sizing
+33 of the ECO's cells.
 
 A first version of the scan stage, before commit 524cdcc, put the new
 ``ev_stalls`` flops at a chain's head and left the scan input's hold
@@ -129,17 +141,17 @@ database, with its own extraction (``build/eco1/final/correlation.rst``):
 Mode   Check  Endpoints                                              Sign-off (ps)        Router (ps)       Router - sign-off (ps)
 =====  =====  =====================================================  ===================  ================  ======================
 func   setup  ``u_lane1.distance_q[1..5]``                           17.2 to 18.6         9.4 to 11.0       -7.6 to -7.8
-func   setup  ``u_regs.ack_rdata``, five bits                        66.6 to 80.6         32.1 to 51.8      -28.2 to -34.5
-func   hold   ``ev_stalls[3]/D`` and nine more                       2.8 to 20.9          4.7 to 21.6       0.1 to 2.3
-shift  setup  reset synchronizers, slope and emit registers          966.7 to 1,418.7     965.8 to 1,396.0  -0.9 to -25.6
+func   setup  ``u_regs.ack_rdata``, five bits                        64.6 to 80.4         30.7 to 49.9      -29.2 to -33.9
+func   hold   ``u_gather.u_skid.tail_data[180]/SI`` and nine more    4.7 to 20.9          5.1 to 21.6       0.0 to 1.6
+shift  setup  reset synchronizers, slope and emit registers          966.7 to 1,418.8     965.8 to 1,396.0  -0.9 to -25.7
 shift  setup  ``scan_phase[1:0]`` (outputs)                          1,258.9 and 1,269.3  -102.3 and -90.3  -1,361.2 and -1,359.6
-shift  hold   ``u_slope.g_axis[2].inverse1_q[14]/SI`` and nine more  3.2 to 6.8           5.1 to 7.7        0.0 to 3.6
+shift  hold   ``u_slope.g_axis[2].inverse1_q[14]/SI`` and nine more  3.3 to 6.9           5.1 to 8.2        0.0 to 3.5
 =====  =====  =====================================================  ===================  ================  ======================
 
 The router reads setup 7.6 to 7.8 ps worse than sign-off on the lane paths
-and about 30 ps worse on the read data path, and hold 0 to 3.6 ps kinder.
+and about 30 ps worse on the read data path, and hold 0 to 3.5 ps kinder.
 The shift hold link of release 1.2 that the router read 29 ps kinder than
-sign-off is now 3.6 ps kinder, since each round repairs on sign-off's own
+sign-off is now 3.5 ps kinder, since each round repairs on sign-off's own
 parasitics rather than the router's. The ``scan_phase`` outputs read
 -102 ps in the router against +1,259 ps in sign-off: the router takes
 their output delay from a different reference clock edge than sign-off
@@ -151,42 +163,40 @@ Hold with wires at 80%
 
 Sign-off times hold at FF with the SS RC rules. ``make min-rc-hold`` scales
 sign-off's FF SPEF to 80% (``flow/scale_spef.py``) and times hold again in
-the router's timer: ``func`` 0.4 ps and ``shift`` -1.9 ps. At a scale of 1.0
-the same script reads 3.8 ps and 3.6 ps against sign-off's 2.8 ps and
-3.2 ps, so it is 0.4 to 1 ps optimistic. This is an estimate, not a
-corner that sign-off checks, and it shows that the smallest hold margins
-would not hold with wires 20% faster than the SS rules give. It is listed
-as a weakness.
+the router's timer: ``func`` 0.3 ps and ``shift`` -1.9 ps. On the first
+layout (commit 524cdcc) the same script at a scale of 1.0 read 3.8 ps and
+3.6 ps against sign-off's 2.8 ps and 3.2 ps, so it is 0.4 to 1 ps
+optimistic; that comparison was not repeated on the final layout. This is
+an estimate, not a corner that sign-off checks, and it shows that the
+smallest hold margins would not hold with wires 20% faster than the SS
+rules give. It is listed as a weakness.
 
 Before and after
 ----------------
 
 Release 1.2's figures are from its recorded sign-off (add0409) and own
-checks; the ECO's from the sign-off and own checks of ``make signoff`` at
-commit 524cdcc.
+checks; the ECO's from the sign-off extraction ``extract2`` and the own
+checks on the final layout of commit 1e2f52e.
 
-=====================================  ============  ============  ==========================
-Figure                                 Release 1.2   ECO           Cause
-=====================================  ============  ============  ==========================
-Setup, ``func`` SS                     21.4 ps       17.2 ps       lane 1 distance stage, as
-                                                                   before; the repair buffers
-                                                                   beside it load its cells
-Hold, ``func`` FF                      4.7 ps        2.8 ps        new path ``isect3_ready``
-                                                                   to ``ev_stalls[3]/D``
-Hold, ``shift`` FF                     2.7 ps        3.2 ps        same link, repaired on
-                                                                   sign-off's parasitics
-Core clock insertion (SS)              295.6 ps      306.1 ps      the counter's flops behind
-                                                                   the gate and its buffer
-Core clock skew, SS / FF               31.6 / 32.6   42.0 / 34.9   the same flops are the
-                                       ps            ps            latest
-Shift clock skew, worst                28.4 ps       37.6 ps       the same flops in group 2
-SLVT share                             9.2%          9.2%
-Hold buffers                           1.4%          1.3%
-Chains                                 696 to 701    700 to 705
-Cells added, moved, removed            \-            375, 0, 0     321 from the delta, one
-                                                                   clock buffer, 53 repair
-                                                                   buffers; fill not counted
-=====================================  ============  ============  ==========================
+======================================  ==============  ==============  ========================================
+Figure                                  Release 1.2     ECO             Cause
+======================================  ==============  ==============  ========================================
+Setup, ``func`` SS                      21.4 ps         17.2 ps         lane 1 distance stage, as in release
+                                                                        1.2; the fall was not traced
+Hold, ``func`` FF                       4.7 ps          4.7 ps          same path
+Hold, ``shift`` FF                      2.7 ps          3.3 ps          repaired on sign-off's parasitics
+Core clock insertion (SS)               295.6 ps        296.4 ps
+Core clock skew, SS / FF                31.6 / 32.6 ps  32.3 / 32.6 ps
+Shift clock skew, worst                 28.4 ps         28.7 ps
+SLVT share                              9.2%            9.2%
+Hold buffers                            1.4%            1.3%
+Chains                                  696 to 701      700 to 705      40 new flops
+Shift window drop, worst at 1.25 times  0.77%           0.764%          group 1, VSS
+======================================  ==============  ==============  ========================================
+
+On the first layout (commit 524cdcc) the core clock insertion was 306.1 ps
+and its skew 42.0 ps at SS; the only clock change between the two layouts
+is the leaf that the stall flops join, which is now within 28 um of them.
 
 First full sign-off
 -------------------

@@ -65,11 +65,17 @@ synthesis and runs the ECO stages on the routed database. It is not signed off y
 - The first full sign-off of the ECO, at commit 524cdcc, gave SIGNOFF FAIL on clocks (clock slew
   76 ps at TT against 60 at the four `ev_stalls` flops) and electrical (slew 388 ps against 320 at
   the `scan_out[2]` buffer, and `scan_en` reaching the new clock gate without a buffer). Release
-  1.2 passed again in the same run. Every own check passed on that layout. The causes and the fixes
-  in the clock, scan and repair stages are in [Dispatch stall ECO, First full
-  sign-off](runs/eco1.rst#first-full-sign-off); the layout with the fixes is not signed off yet.
+  1.2 passed again in the same run. The causes and fixes are in [Dispatch stall ECO, First full
+  sign-off](runs/eco1.rst#first-full-sign-off).
+- The layout of commit 1e2f52e, with the fixes, passes sign-off's parasitics, slack and
+  electrical checks (`func` SS setup 17.2 ps, FF hold 4.7 ps `func` and 3.3 ps `shift`), and every
+  own check run on it passes: core insertion 296.4 ps, skew 32.3 / 32.6 ps, shift skew 28.7 ps
+  worst, SLVT 9.2%, hold buffers 1.3%, chains 700 to 705 (groups 2,800 to 2,818), SCAN PASS on 16
+  chains of 11,220 flops, worst shift window drop 0.764%, the four-state runs. Its full sign-off
+  was started and its result is not recorded in this commit.
 - The ECO's bench, coverage and mutant checks passed on the patched copy (design 14 of 14, bench
-  17 of 17, 100% of lines and branches, mutants 26 of 30 and 20 of 20) in that run.
+  17 of 17, 100% of 1,041 lines and 367 branches, mutants 26 of 30 and 20 of 20), and CI passed at
+  commit 1e2f52e.
 - No release run of 1.3 on a clean checkout has been made.
 
 ## Open items and known weaknesses
