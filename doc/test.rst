@@ -1,8 +1,8 @@
 Scan test guide
 ===============
 
-The sorter ``mts_sorter`` has full scan. Its 11,180 scan flops form sixteen
-chains of 696 to 701 flops, and every register of the block is on a chain
+The sorter ``mts_sorter`` has full scan. Its 11,220 scan flops form sixteen
+chains of 700 to 705 flops, and every register of the block is on a chain
 except the two registers of the test clock divider. The block derives four
 shift clocks of 100 MHz from your 400 MHz ``clk_test``. Each shifts one
 group of four chains, and the four rise 2.5 ns apart, so that only a quarter
@@ -110,8 +110,8 @@ Load and unload
 ~~~~~~~~~~~~~~~
 
 Each round of four ``clk_test`` cycles shifts every chain by one flop. The
-longest chain has 701 flops, so 701 rounds (2,804 ``clk_test`` cycles, or
-7.01 us) load a new pattern into every chain and unload the one before it
+longest chain has 705 flops, so 705 rounds (2,820 ``clk_test`` cycles, or
+7.05 us) load a new pattern into every chain and unload the one before it
 at the same time.
 
 After a capture, ``scan_out[k]`` already shows the last flop of chain ``k``
@@ -119,7 +119,7 @@ before the first shift edge. Strobe it once after entering shift and before
 edge ``E`` of its group, and then once in each window after an edge of its
 group. For a chain of ``L`` flops, the strobe after the ``j``-th edge of
 the group shows the flop at position ``L - j``, counted from ``scan_in`` as
-in the flop table. A chain shorter than 701 flops gets more shifts than it
+in the flop table. A chain shorter than 705 flops gets more shifts than it
 has flops, so pad the start of its load with as many bits as it is short.
 Those bits leave it at the end of the unload, after its captured bits.
 
@@ -171,7 +171,8 @@ Leaving shift and capture
 In capture every group's clock mux passes ``clk_core`` and the ring
 client's mux passes ``clk_ring``. The chain table lists the capture clock
 of every flop. The ring client's 108 flops and the two flops of the ring
-reset synchronizer (the first 110 flops of chain 0 in the current layout)
+reset synchronizer (on chain 0, at positions 16 to 128 with three other
+flops among them, in the current layout)
 capture on ``clk_ring``, and every other flop on
 ``clk_core``. Pulse one of the two clocks at a time, because the
 constraints time the crossings between them only as asynchronous paths. With ``scan_en`` low, the clock gates follow the
@@ -215,24 +216,25 @@ Verification
 ------------
 
 The scan shift simulation (``make scan-shift``) runs the routed netlist of
-the eco stage at zero delay, with the kit's models of the combinational
+the ECO's final layout at zero delay, with the kit's models of the combinational
 cells and the project's own models of the scan flop and the clock gate, and
 checks every chain in full. Before it simulates, it traces every link of the
 netlist's chains against the chain list. It then runs twice, once with every
 register unknown at the start and once with a random start, and both runs
 must pass. The toggle rates for the shift window drop come from the second,
 since an unknown flop unloads without a toggle. Its latest run, on the
-layout of commit add0409, gave these results (``build/eco/scan_shift.log``).
+ECO's final layout of commit 1e2f52e, gave these results
+(``build/eco1/final/scan_shift.log``).
 
 ==========================================  ==================================================
 Item                                        Result
 ==========================================  ==================================================
-Links traced against the chain list          11,196, through 541 buffers and inverters
-Chains                                      16 of 16 pass in both runs, 718 to 723 bits checked each, no mismatch
-Scan flops                                  11,180
-Shifts per group                            1,418 (twice the longest chain plus 16), seed 1
-Toggle rate by group, random start          0.569, 0.548, 0.539, 0.552
-``scan_phase`` before every edge             the group of that edge, at all 5,672 edges
+Links traced against the chain list          11,236, through 541 buffers and inverters
+Chains                                      16 of 16 pass in both runs, 722 to 727 bits checked each, no mismatch
+Scan flops                                  11,220
+Shifts per group                            1,426 (twice the longest chain plus 16), seed 1
+Toggle rate by group, random start          0.570, 0.547, 0.542, 0.551
+``scan_phase`` before every edge             the group of that edge, at all 5,704 edges
 ``scan_out`` moves outside its window        none
 ==========================================  ==================================================
 

@@ -260,3 +260,23 @@ clock tree.
      - 0
      - 10,211
      - `Releases <release.rst>`_
+   * - dispatch stall ECO, first layout, full sign-off recorded
+     - 524cdcc
+     - ECO stages, one repair round; SIGNOFF FAIL on clocks and electrical, release 1.2 PASS
+     - 17.2
+     - 0
+     - 2.8
+     - 0
+     - 0
+     - 10,256
+     - `Dispatch stall ECO <eco1.rst>`_
+   * - dispatch stall ECO with the clock, test enable and slew fixes
+     - 1e2f52e
+     - ECO stages, one repair round; sign-off's parasitics, slack and electrical pass, every own check
+     - 17.2
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 
+     - `Dispatch stall ECO <eco1.rst>`_
