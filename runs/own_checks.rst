@@ -200,6 +200,28 @@ which the simulator takes as false, so the output stays at 0.
 The simulator itself exits 0 on ``BENCH FAIL``. The run fails only because
 ``tools/sim.mk`` requires ``BENCH PASS`` as the last line of the log.
 
+Checks of the dispatch stall ECO
+--------------------------------
+
+The floorplan and scan check reads the routed layout and the chain list
+named by ``CHECK_CHAINS``. On the ECO's final layout of commit 1e2f52e, run
+with release 1.2's chain list (``build/scan_chains/scan_chains.txt``) in
+place of the ECO's, it printed::
+
+   FAIL 11180 flops in the chains, but the design has 11220 scan flops
+   FAIL 12 chain links do not follow the listing from scan_in
+   check FAIL
+
+and exited 1. With the ECO's chain list it printed ``check PASS``.
+
+The LEF comparison (``make lef-check``) failed on its first real input:
+the abstract of the ECO's layout, written with the default blockages,
+differed from release 1.2's in its routing obstructions. The abstracts are
+now written with every used layer blocked whole, and then they are equal.
+
+The scan stage stops if the nearest clock gate of release 1.2 has no
+buffered test enable. That guard was not run on a bad input.
+
 Not shown
 ---------
 
