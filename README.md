@@ -9,7 +9,7 @@ corner, with full scan shifted by four staggered shift clocks.
 
 ![Routed sorter](doc/images/layout.png)
 
-The routed layout of release 1.2: the ray table in the north-west corner, two rows of back-to-back bank pairs on the north and south edges with a routing channel between the pairs, the ray state on the south edge west of the banks, and the logic filling the rest of the core.
+The routed layout of the dispatch stall ECO on release 1.2 (commit 1e2f52e), which at this scale looks like release 1.2's: the ray table in the north-west corner, two rows of back-to-back bank pairs on the north and south edges with a routing channel between the pairs, the ray state on the south edge west of the banks, and the logic filling the rest of the core.
 
 ## Targets and results
 
