@@ -142,8 +142,11 @@ be applied to the new ray. The rule is stated in the interface document
 Hand-off views
 --------------
 
-``make views`` builds these views from the routed database and writes them
-under ``build/views/``. It needs the IR maps of ``make shift-ir`` and of the
+``make views`` builds these views from the routed database of the
+dispatch stall ECO (``build/eco1/final``) and writes them under
+``build/views/``. ``make lef-check`` also writes release 1.2's abstract and
+requires the two LEF files to be equal, so the ECO changes no pin, outline
+or obstruction that the chip sees. It needs the IR maps of ``make shift-ir`` and of the
 full sign-off run, and stops with a message if one is missing.
 
 =============  ==============================================================
@@ -151,7 +154,7 @@ View           Contents
 =============  ==============================================================
 GDS            the block's layout, merged with the cells and macros
 LEF            the abstract, with pins on M4 and M5, supplies on M9, and
-               obstructions on every layer
+               each used layer blocked whole outside the pins
 Liberty        timing for each mode (``func``, ``shift``) at SS and FF
 Netlist        the routed Verilog netlist, with the scan chains stitched
 SPEF           the extracted parasitics, one file for both corners, since
