@@ -77,6 +77,14 @@ synthesis and runs the ECO stages on the routed database. It is not signed off y
   17 of 17, 100% of 1,041 lines and 367 branches, mutants 26 of 30 and 20 of 20), and CI passed at
   commit 1e2f52e.
 - No release run of 1.3 on a clean checkout has been made.
+- Weaknesses of the ECO: with sign-off's FF wires scaled to 80%, hold reads 0.3 ps (`func`) and
+  -1.9 ps (`shift`), an estimate only ([Dispatch stall ECO, Hold with wires at
+  80%](runs/eco1.rst#hold-with-wires-at-80)); the router reads the `scan_phase` outputs against
+  a different clock edge than sign-off, not looked into; the bench checks reads during stalls
+  against a range, and a missing reset on `ev_stalls` or `stalls_q` would not be seen; the
+  test-enable guard of the scan stage was not run on a bad input. The ECO's synthesis gives
+  59,278 cells against release 1.2's 60,290 (sign-off's count); the delta is taken by register
+  cones, so this does not enter the layout, and the cause was not looked into.
 
 ## Open items and known weaknesses
 
