@@ -244,3 +244,47 @@ floorplan and chain check PASS (groups 2,801, 2,801, 2,818 and 2,800), SCAN
 PASS on 16 chains of 11,220 flops, worst shift window drop 0.764% (group 1,
 VSS, at 1.25 times its power), the four-state runs, and the views, whose
 LEF equals release 1.2's.
+
+Full sign-off of the final layout
+---------------------------------
+
+``signoff run signoff/mts_sorter_eco1.toml -j 10 --record`` on the final
+layout of commit 1e2f52e (the ECO level alone; release 1.2 had passed in
+the same session on the byte-equal rebuilt database) ended::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 93 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  size         2 of 2 items passed, 122 s
+   PASS  structure    7 of 7 items passed, 143 s
+   PASS  design       14 of 14 items passed, 169 s
+   PASS  macros       15 of 15 items passed, 369 s
+   PASS  bench        17 of 17 items passed, 371 s
+   PASS  frozen       7 of 7 items passed, 550 s
+   PASS  crossings    8 of 8 items passed, 558 s
+   PASS  equiv        6 of 6 items passed, 564 s
+   PASS  electrical   13 of 13 items passed, 681 s
+   PASS  parasitics   3 of 3 items passed, 681 s
+   PASS  slack        36 of 36 items passed, 693 s
+   PASS  corners      11 of 11 items passed, 700 s
+   PASS  lvs          7 of 7 items passed, 766 s
+   PASS  coverage     7 of 7 items passed, 812 s
+   PASS  power        5 of 5 items passed, 1527 s
+   PASS  rtl          7 of 7 items passed, 1541 s
+   PASS  gatesim      24 of 24 items passed, 1760 s
+   PASS  ir           2 of 2 items passed, 1762 s
+   PASS  drc          3 of 3 items passed, 2020 s
+   PASS  routing      5 of 5 items passed, 2160 s
+   PASS  mutants      2 of 2 items passed, 2273 s
+   PASS  exceptions   3 of 3 items passed, 6758 s
+   PASS  constrained  19 of 19 items passed, 6758 s
+   PASS  clocks       25 of 25 items passed, 6758 s
+   PASS  sdc          22 of 22 items passed, 6759 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mts_sorter_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+

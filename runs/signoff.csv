@@ -21,3 +21,25 @@ mts_sorter,setup_slack_ns,0.021368
 mts_sorter,synth_cells,60290
 mts_sorter,timed_endpoints,58362
 mts_sorter,wire_length_um,576795
+mts_sorter_eco1,bench_all_four_busiest_end_ns,5778
+mts_sorter_eco1,bench_all_four_busiest_permille,57
+mts_sorter_eco1,bench_all_four_busiest_start_ns,5280
+mts_sorter_eco1,bench_all_four_emit_permille,26
+mts_sorter_eco1,bench_all_four_longest_cycles,6
+mts_sorter_eco1,bench_all_four_longest_end_ns,8115
+mts_sorter_eco1,bench_all_four_longest_start_ns,8109
+mts_sorter_eco1,bench_beats_per_kcycle,1000
+mts_sorter_eco1,bench_cycles,12463
+mts_sorter_eco1,cell_area_um2,10252.1
+mts_sorter_eco1,core_area_um2,29423.1
+mts_sorter_eco1,die_area_um2,31202.8
+mts_sorter_eco1,excepted_endpoints,388
+mts_sorter_eco1,exceptions,11
+mts_sorter_eco1,hold_slack_ns,0.003268
+mts_sorter_eco1,max_delays_ns,1.111
+mts_sorter_eco1,period_ns,1.111
+mts_sorter_eco1,power_mw,80.9349
+mts_sorter_eco1,setup_slack_ns,0.017205
+mts_sorter_eco1,synth_cells,59278
+mts_sorter_eco1,timed_endpoints,58565
+mts_sorter_eco1,wire_length_um,580927

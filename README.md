@@ -72,7 +72,9 @@ synthesis and runs the ECO stages on the routed database. It is not signed off y
   own check run on it passes: core insertion 296.4 ps, skew 32.3 / 32.6 ps, shift skew 28.7 ps
   worst, SLVT 9.2%, hold buffers 1.3%, chains 700 to 705 (groups 2,800 to 2,818), SCAN PASS on 16
   chains of 11,220 flops, worst shift window drop 0.764%, the four-state runs. Its full sign-off
-  was started and its result is not recorded in this commit.
+  (`signoff run --record`, the ECO level alone) gave SIGNOFF PASS, 29 passed
+  ([Dispatch stall ECO, Full sign-off of the final layout](runs/eco1.rst#full-sign-off-of-the-final-layout)).
+  `make signoff`, which runs both levels in one command, was not run again on this layout.
 - The ECO's bench, coverage and mutant checks passed on the patched copy (design 14 of 14, bench
   17 of 17, 100% of 1,041 lines and 367 branches, mutants 26 of 30 and 20 of 20), and CI passed at
   commit 1e2f52e.
