@@ -44,6 +44,20 @@ The 40 flops are ``ev_stalls[3:0]`` in dispatch (one stall a port,
 registered), ``stalls_q[3:0]`` in the register block (its copy one cycle
 later) and the counter ``dispatch_stalls_q[31:0]``.
 
+The patched netlist has 1,012 cells fewer than release 1.2's (59,288
+against 60,300 in synthesis's own count; sign-off counts 59,278 and
+60,290), though it adds 40 flops and the counter. In the release 1.3 run,
+the two netlists' cell lists were compared by type. The largest
+differences are in SLVT complex gates, inverters and buffers (AO221 SLVT 303 fewer, AO32 SLVT 157, AO22
+SLVT 143, OA331 SLVT 142, INVx1 RVT 278, BUFx2 and BUFx4 RVT 140). Both
+netlists meet the 1,111 ps clock by synthesis's layout estimate with 1 ps
+to spare; their worst slacks with ideal clocks and wires are -172.2 ps
+(release 1.2) and -250.7 ps (patched). This points to the timing-driven
+mapping settling on a different, smaller solution for the changed RTL; the
+mapping itself was not traced. The delta takes only the cones of new or changed registers, so the rest of that
+netlist does not enter the layout; the equivalence check holds the layout
+to the patched netlist as a whole.
+
 Stages
 ------
 

@@ -220,7 +220,15 @@ differed from release 1.2's in its routing obstructions. The abstracts are
 now written with every used layer blocked whole, and then they are equal.
 
 The scan stage stops if the nearest clock gate of release 1.2 has no
-buffered test enable. That guard was not run on a bad input.
+buffered test enable. In a scratch folder, the clock stage's database of
+the release 1.3 run was changed so that the nearest gate,
+``u_regs.g_counter[6].u_gate.u_cell``, took its test enable from the
+``scan_en`` port net in place of ``net4725``, and ``flow/eco1_scan.tcl`` was
+run on it. It stopped with its own message::
+
+   Scan ECO: the clock gate u_regs.g_counter\[6\].u_gate.u_cell has no buffered test enable
+
+exited 1 and wrote no database.
 
 Not shown
 ---------
