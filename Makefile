@@ -589,30 +589,42 @@ build/eco1/final/$(DESIGN).odb: build/eco1/final/inputs.sum
 build/eco1/final/extraction.txt: build/eco1/final/$(DESIGN).odb
 
 # Router's slack beside sign-off's on the ten worst endpoints of each mode and check
+# Each mode is timed at each corner in a session of its own.
 build/eco1/final/correlation.sum: build/eco1/final/$(DESIGN).odb build/eco1/final/extraction.txt flow/correlation.py \
-  flow/correlation.tcl $(LAYOUT_COMMON) FORCE
+  flow/correlation.tcl flow/open_corner.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
 build/eco1/final/correlation.rst: build/eco1/final/correlation.sum
 	@echo "ECO: router against sign-off on the worst paths"
 	python3 flow/correlation.py endpoints --timing $$(cat build/eco1/final/extraction.txt)/timing \
 	  --endpoints build/eco1/final/correlation_endpoints.txt
-	CORRELATION_DB=build/eco1/final/$(DESIGN).odb CORRELATION_ENDPOINTS=build/eco1/final/correlation_endpoints.txt \
-	  CORRELATION_OUTPUT=build/eco1/final/correlation_router.txt $(LAYOUT) flow/correlation.tcl > build/eco1/final/correlation.log 2>&1 || \
-	  { tail -20 build/eco1/final/correlation.log; exit 1; }
+	@rm -f build/eco1/final/correlation_router.txt
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  CORRELATION_DB=build/eco1/final/$(DESIGN).odb CORRELATION_ENDPOINTS=build/eco1/final/correlation_endpoints.txt \
+	    CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_OUTPUT=build/eco1/final/correlation_$$mode.$$corner.txt \
+	    $(LAYOUT) flow/correlation.tcl > build/eco1/final/correlation_$$mode.$$corner.log 2>&1 || \
+	    { tail -20 build/eco1/final/correlation_$$mode.$$corner.log; exit 1; }; \
+	  cat build/eco1/final/correlation_$$mode.$$corner.txt >> build/eco1/final/correlation_router.txt; \
+	done
 	python3 flow/correlation.py table --timing $$(cat build/eco1/final/extraction.txt)/timing \
 	  --endpoints build/eco1/final/correlation_endpoints.txt --router build/eco1/final/correlation_router.txt --output $@
 
 # Hold at FF with sign-off's wires scaled to 80%, an estimate of minimum-RC wires
+# Each mode is timed in a session of its own, with the fast corner alone.
 build/eco1/final/min_rc.sum: build/eco1/final/$(DESIGN).odb build/eco1/final/extraction.txt flow/scale_spef.py \
-  flow/min_rc_hold.tcl $(LAYOUT_COMMON) FORCE
+  flow/min_rc_hold.tcl flow/open_corner.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
 build/eco1/final/min_rc.txt: build/eco1/final/min_rc.sum
 	@echo "ECO: hold at FF with minimum-RC wires, an estimate"
 	python3 flow/scale_spef.py $$(cat build/eco1/final/extraction.txt)/parasitics/FF.spef build/eco1/final/min_rc.spef --scale 0.8
-	MIN_RC_DB=build/eco1/final/$(DESIGN).odb MIN_RC_SPEF=build/eco1/final/min_rc.spef MIN_RC_OUTPUT=build/eco1/final/min_rc \
-	  $(LAYOUT) flow/min_rc_hold.tcl > build/eco1/final/min_rc.log 2>&1 || { tail -20 build/eco1/final/min_rc.log; exit 1; }
+	for mode in func shift; do \
+	  MIN_RC_DB=build/eco1/final/$(DESIGN).odb MIN_RC_SPEF=build/eco1/final/min_rc.spef MIN_RC_OUTPUT=build/eco1/final/min_rc \
+	    MIN_RC_MODE=$$mode $(LAYOUT) flow/min_rc_hold.tcl > build/eco1/final/min_rc.$$mode.log 2>&1 || \
+	    { tail -20 build/eco1/final/min_rc.$$mode.log; exit 1; }; \
+	done
+	cat build/eco1/final/min_rc.func.txt build/eco1/final/min_rc.shift.txt > $@
 	@cat $@
 
 correlation: build/eco1/final/correlation.rst

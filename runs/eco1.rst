@@ -149,7 +149,11 @@ Router against sign-off
 
 ``make correlation`` times the ten worst endpoints of each mode and check
 from sign-off's run (extract2) again in the router's timer on the final
-database, with its own extraction (``build/eco1/final/correlation.rst``):
+database, with its own extraction (``build/eco1/final/correlation.rst``).
+Each mode is timed at each corner in a session of its own: setup at SS,
+hold at FF. The figures below come from the recipe's commands, run in a
+scratch folder on the final database and ``extract2`` of the release 1.3
+run, which equal those of commit 1e2f52e (same sign-off figures):
 
 =====  =====  =====================================================  ===================  ================  ======================
 Mode   Check  Endpoints                                              Sign-off (ps)        Router (ps)       Router - sign-off (ps)
@@ -158,7 +162,8 @@ func   setup  ``u_lane1.distance_q[1..5]``                           17.2 to 18.
 func   setup  ``u_regs.ack_rdata``, five bits                        64.6 to 80.4         30.7 to 49.9      -29.2 to -33.9
 func   hold   ``u_gather.u_skid.tail_data[180]/SI`` and nine more    4.7 to 20.9          5.1 to 21.6       0.0 to 1.6
 shift  setup  reset synchronizers, slope and emit registers          966.7 to 1,418.8     965.8 to 1,396.0  -0.9 to -25.7
-shift  setup  ``scan_phase[1:0]`` (outputs)                          1,258.9 and 1,269.3  -102.3 and -90.3  -1,361.2 and -1,359.6
+shift  setup  ``scan_phase[1:0]`` (outputs)                          1,258.9 and 1,269.3  1,256.4 and        -2.5 and -0.6
+                                                                                          1,268.7
 shift  hold   ``u_slope.g_axis[2].inverse1_q[14]/SI`` and nine more  3.3 to 6.9           5.1 to 8.2        0.0 to 3.5
 =====  =====  =====================================================  ===================  ================  ======================
 
@@ -166,23 +171,34 @@ The router reads setup 7.6 to 7.8 ps worse than sign-off on the lane paths
 and about 30 ps worse on the read data path, and hold 0 to 3.5 ps kinder.
 The shift hold link of release 1.2 that the router read 29 ps kinder than
 sign-off is now 3.5 ps kinder, since each round repairs on sign-off's own
-parasitics rather than the router's. The ``scan_phase`` outputs read
--102 ps in the router against +1,259 ps in sign-off: the router takes
-their output delay from a different reference clock edge than sign-off
-does, so the router's figure there is not used. It was not looked into
-further.
+parasitics rather than the router's.
+
+The first version of this script timed both modes in one session, reading
+the ``shift`` constraints on top of the ``func`` ones. It read the
+``scan_phase`` outputs at -102.3 and -90.3 ps against sign-off's
++1,258.9 and +1,269.3 ps, since the ``func`` constraints' maximum delay of
+1,111 ps from ``clk_test`` to ``scan_phase`` still stood in ``shift``.
+Read alone, the ``shift`` constraints give the figures above; the other
+endpoints' ranges read the same in both versions.
 
 Hold with wires at 80%
 ----------------------
 
 Sign-off times hold at FF with the SS RC rules. ``make min-rc-hold`` scales
 sign-off's FF SPEF to 80% (``flow/scale_spef.py``) and times hold again in
-the router's timer: ``func`` 0.3 ps and ``shift`` -1.9 ps. On the first
-layout (commit 524cdcc) the same script at a scale of 1.0 read 3.8 ps and
-3.6 ps against sign-off's 2.8 ps and 3.2 ps, so it is 0.4 to 1 ps
-optimistic; that comparison was not repeated on the final layout. This is
-an estimate, not a corner that sign-off checks, and it shows that the
-smallest hold margins would not hold with wires 20% faster than the SS
+the router's timer, one mode a session with the fast corner alone, the
+parasitics read before the constraints so that the port budgets take
+their reference pins from the clock arrivals with wires. On the release
+1.3 run's final database (the recipe's commands in a scratch folder) it
+read ``func`` 0.4 ps and ``shift`` -1.9 ps, the worst at ``scan_in[2]``
+and ``scan_in[14]``, whose budgets set a minimum input delay of 0 at the
+mean clock arrival. At a scale of 1.0 the same script read 4.7 ps and
+3.7 ps against sign-off's 4.7 ps and 3.3 ps, so it is up to 0.4 ps
+optimistic. The first version of the script, with both corners and both
+modes in one session, read 0.3 ps and -1.9 ps at 80%.
+
+This is an estimate, not a corner that sign-off checks, and it shows that
+the smallest hold margins would not hold with wires 20% faster than the SS
 rules give. It is listed as a weakness.
 
 Before and after
