@@ -200,8 +200,8 @@ abstract's ports. Note the following when you use them:
   slow figures. The memories' typical view serves both corners.
 - The views at FF are written from timing without drivers, with no
   minimum input delay and an ideal edge. In that timing the worst hold at
-  FF is 5.1 ps in ``func`` and 0.8 ps in ``shift`` (layout of commit
-  add0409). Release 1.1's layout missed by 0.9 and 1.1 ps at the setup skid
+  FF is 5.1 ps in ``func`` and 1.4 ps in ``shift`` (release 1.3's layout,
+  release run of commit f03b11c). Release 1.1's layout missed by 0.9 and 1.1 ps at the setup skid
   buffer, so keep at least a ``BUFx4_ASAP7_75t_L``'s delay on every
   functional input, as the block's sign-off assumes.
 - The model leaves out the exceptions that name ``-to`` or ``-through``
@@ -221,12 +221,12 @@ description.
 Power
 -----
 
-The ``func`` figure is that of the recorded sign-off of release 1.2 (layout
-of commit add0409), over the 500 ns of the sustained workload (bench run
+The ``func`` figure is that of the sign-off of release 1.3 (level
+``mts_sorter_eco1``, release run of commit f03b11c), over the 500 ns of the sustained workload (bench run
 ``workload``, seed 1, 5,280 to 5,779 ns) in which all four contexts emit
 most often, at TT and 0.7 V. The memories count with the specification's
 fixed figures on top of their Liberty power. The ``shift`` figures come
-from ``make shift-ir`` on the same layout (DEF checksum da4c94b7), from the
+from ``make shift-ir`` on the same layout (DEF checksum 9bb4c669), from the
 toggle rates of the scan shift simulation, with each group's power averaged
 over its own 2.5 ns window at 0.63 V. The memories are disabled in shift
 and are left out.
@@ -234,12 +234,12 @@ and are left out.
 =======================  ==========  ===========================================
 Mode and window          Power (mW)  Parts
 =======================  ==========  ===========================================
-``func``                 80.91       memories 52.63, flops 10.78, logic 9.67,
-                                     clock 7.83
-``shift``, group 0       6.42        flops 2.12, logic 3.19, clock 1.11
-``shift``, group 1       10.44       flops 2.11, logic 7.12, clock 1.21
-``shift``, group 2       6.38        flops 2.06, logic 3.17, clock 1.15
-``shift``, group 3       8.90        flops 2.10, logic 5.63, clock 1.17
+``func``                 80.94       memories 52.63, flops 10.79, logic 9.67,
+                                     clock 7.84
+``shift``, group 0       6.46        flops 2.13, logic 3.21, clock 1.11
+``shift``, group 1       10.43       flops 2.11, logic 7.11, clock 1.21
+``shift``, group 2       6.44        flops 2.09, logic 3.19, clock 1.15
+``shift``, group 3       8.90        flops 2.10, logic 5.64, clock 1.17
 =======================  ==========  ===========================================
 
 IR budget
@@ -261,15 +261,16 @@ Mode                   Rail  Own power        At 1.25x      Left for package and
 ``func``               VDD   11.41 mV, 1.63%  2.04%         0.96% (6.7 mV)
 ``func``               VSS   11.24 mV, 1.61%  2.01%         0.99% (6.9 mV)
 ``shift``, group 1     VDD   3.34 mV, 0.53%   0.66%         2.34% (14.7 mV)
-``shift``, group 1     VSS   3.86 mV, 0.61%   0.77%         2.23% (14.1 mV)
+``shift``, group 1     VSS   3.85 mV, 0.61%   0.76%         2.24% (14.1 mV)
 =====================  ====  ===============  ============  =======================
 
-The ``func`` rows are those of the recorded sign-off of release 1.2
-(layout of commit add0409), at 0.7 V (VDD 1.63%, VSS 1.6061%). The
-``shift`` rows are the worst of the four stagger windows in
-``make shift-ir`` on the same layout, at 0.63 V. Release 1.1 left the
+The ``func`` rows are those of the sign-off of release 1.3 (release run
+of commit f03b11c), at 0.7 V (VDD 1.6303%, VSS 1.6064%); release 1.2's
+recorded sign-off read the same to 0.01%. The ``shift`` rows are the worst
+of the four stagger windows in ``make shift-ir`` on the same layout, at
+0.63 V. Release 1.1 left the
 package only 0.52% on VSS, because its ray state lay 39 um from the nearest
-VSS bump. In release 1.2 both rails leave about 0.96%, and a chip that needs
+VSS bump. In releases 1.2 and 1.3 both rails leave about 0.96%, and a chip that needs
 more for its own path must take a smaller share for the block or have the
 block's grid strengthened.
 
@@ -294,20 +295,20 @@ grid. ``make ir-pictures`` draws the pictures again from the maps.
 
 .. figure:: images/ir_func_VDD.png
 
-   VDD drop of the ``func`` workload, recorded sign-off of release 1.2
-   (layout of commit add0409), scale 0 to 12 mV.
+   VDD drop of the ``func`` workload, sign-off of release 1.3 (release
+   run of commit f03b11c), scale 0 to 12 mV.
 
 .. figure:: images/ir_func_VSS.png
 
-   VSS drop of the ``func`` workload, recorded sign-off of release 1.2
-   (layout of commit add0409), scale 0 to 12 mV.
+   VSS drop of the ``func`` workload, sign-off of release 1.3 (release
+   run of commit f03b11c), scale 0 to 12 mV.
 
 .. figure:: images/ir_shift_VDD.png
 
    VDD drop of shift window 1, the worst of the four, ``make shift-ir`` on
-   the layout of commit add0409, scale 0 to 4 mV.
+   release 1.3's layout (release run of commit f03b11c), scale 0 to 4 mV.
 
 .. figure:: images/ir_shift_VSS.png
 
-   VSS drop of shift window 1, ``make shift-ir`` on the layout of commit
-   add0409, scale 0 to 4 mV.
+   VSS drop of shift window 1, ``make shift-ir`` on release 1.3's layout
+   (release run of commit f03b11c), scale 0 to 4 mV.

@@ -82,13 +82,16 @@ def read_layout(def_path, lef_folder):
     return die, macros
 
 
-def layout_checksum(record_path):
-    # Name the layout that the run read, by its DEF's checksum in the run's record
+def layout_checksum(record_path, def_path):
+    # Name the layout that the run read, by the checksum that the run's record gives the DEF
+    # A record may name several DEFs (an ECO's sign-off also reads its start's DEF), so the
+    # checksum is the one recorded for this DEF's path.
     with open(record_path) as handle:
         text = handle.read()
-    found = re.search(r'([0-9a-f]{64})\s+\S*\.def\s*$|"[^"]*\.def":\s*"([0-9a-f]{64})"', text, re.MULTILINE)
+    path = re.escape(def_path)
+    found = re.search(rf'^([0-9a-f]{{64}})\s+{path}\s*$|"{path}":\s*"([0-9a-f]{{64}})"', text, re.MULTILINE)
     if not found:
-        sys.exit(f"IR picture: {record_path} names no DEF checksum")
+        sys.exit(f"IR picture: {record_path} names no checksum for {def_path}")
     return found.group(1) or found.group(2)
 
 
@@ -117,7 +120,7 @@ def main():
 
     print(f"IR picture: {options.map}")
     supply = supply_volts(options.map, options.net)
-    checksum = layout_checksum(options.record)
+    checksum = layout_checksum(options.record, options.def_path)
     title = f"{options.title}, layout DEF {checksum[:8]}"
 
     # Refuse outlines from another layout than the map's

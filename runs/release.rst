@@ -1,6 +1,168 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit f03b11c and is signed off at both levels. It adds the
+``DISPATCH_STALLS`` counter (register 0x1E) and the ``ID`` value 0x4D545302
+as a functional ECO on release 1.2's routed database (specification,
+section Functional ECO: dispatch stall counter; run record Dispatch stall
+ECO). ``rtl/``, ``tb/``, ``model/`` and ``models/`` are those of commit
+bc4f0d7, with the locked ``tb/pending``, and the change stands as patches
+in ``eco/dispatch_stalls``. The layout is that of commit 1e2f52e; the
+commits after it up to f03b11c change only documents and the sign-off
+record.
+
+Release run
+~~~~~~~~~~~
+
+The release was run on a clean clone of commit f03b11c at
+``/work/mts_release13``, beside the project's folder, so that the lock check
+compared the locked files, with its build folder linked to an empty cache
+folder::
+
+   git clone /work/main /work/mts_release13
+   cd /work/mts_release13
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release13/build
+   make views BUILD_CACHE=/var/cache/mts/release13/build
+
+``make signoff`` rebuilt release 1.2 from synthesis to GDS, checked it
+against ``eco/dispatch_stalls/start.sha256``, ran the ECO's stages (one
+repair round, as recorded) and then the sign-off command on both levels
+side by side, under the release bars::
+
+   Release 1.2 rebuilt byte for byte
+   build/synth/mts_sorter.v: OK
+   build/eco/mts_sorter.def: OK
+   build/eco/mts_sorter.gds: OK
+   ...
+   PASS  lock         3 of 3 items passed, 0 s
+           lock files 0 of 38 locked files are missing or changed
+   PASS  goals        2 of 2 items passed, 0 s
+           goals die_area_um2 31203 (at most 31203)
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS mts_sorter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ...
+   PASS  lock         2 of 2 items passed, 0 s
+           lock files 0 of 38 locked files are missing or changed
+   PASS  frozen       7 of 7 items passed, 170 s
+   PASS  goals        5 of 5 items passed, 0 s
+           goals cells_added 324 (at most 642)
+           goals cells_moved 0 (at most 0)
+           goals cells_removed 0 (at most 0)
+           note: nets_rerouted = 513, with no bound
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS mts_sorter_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ...
+   Views: the ECO's LEF equals release 1.2's
+   make signoff: PASS
+
+(The item lines under ``lock`` and ``goals`` are taken from each run's
+``report.json``; the rest are the logs' own lines.) Every check passed at
+both levels under the release bars, which allow nothing open. Each level's
+24 recorded figures equalled the record exactly (``runs/signoff.csv``): for
+the ECO, setup 17.205 ps, hold 3.268 ps, 324 cells added, cell area
+10,252 um2, wire length 580,927 um, power 80.935 mW. Every own check of
+``make signoff`` passed on the ECO's layout: targets (core insertion
+296.4 ps, skew 32.3 / 32.6 ps, shift skew at most 28.7 ps, SLVT 9.2%, hold
+buffers 1.3%), bump sources, floorplan and scan check (chains 700 to 705,
+groups 2,800 to 2,818), SCAN PASS on 16 chains of 11,220 flops, shift
+window drop 0.764% at worst (group 1, VSS), the eleven four-state runs,
+and the views, whose LEF equals release 1.2's. ``make views`` then exited
+0. ``make signoff`` took 81 minutes on 15 cores, of which the two
+sign-off runs, side by side, took 56.
+
+Release 1.2's netlist, DEF and GDS came out the same byte for byte as its
+release (SHA-256 ``23b8b8b2...``, ``da4c94b7...`` and ``099f29d1...``). The
+ECO's files of this run have these SHA-256 sums, the first record of them:
+
+====================================  ====================
+File                                  SHA-256 (first 16)
+====================================  ====================
+``build/eco1/synth/mts_sorter.v``     ``0b33d2d55920e56e``
+``build/eco1/final/mts_sorter.v``     ``59da741e1db64707``
+``build/eco1/final/mts_sorter.def``   ``9bb4c669366f56bb``
+``build/eco1/final/mts_sorter.gds``   ``1ca6eaa84b168d25``
+====================================  ====================
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed at
+commit 1e2f52e in 1,749 s; it was not run by hand at f03b11c, whose
+changes after 1e2f52e are documents and the record.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are those of its release section below. Release
+1.3's come from this release run (sign-off of ``mts_sorter_eco1`` and the
+own checks of ``make signoff``).
+
+=============================================  ====================  ====================
+Figure                                         Release 1.2           Release 1.3
+=============================================  ====================  ====================
+Die                                            31,203 um2            31,203 um2
+Setup, ``func`` SS, sign-off                   21.4 ps               17.2 ps
+Setup, ``shift`` SS, sign-off                  966.8 ps              966.7 ps
+Hold, worst at FF, sign-off                    4.7 ps ``func``,      4.7 ps ``func``,
+                                               2.7 ps ``shift``      3.3 ps ``shift``
+Static drop, ``func``, VDD / VSS               1.63% / 1.61%         1.63% / 1.61%
+Power, ``func`` workload window                80.91 mW              80.94 mW
+Core clock insertion, SS                       295.6 ps              296.4 ps
+Core clock skew, SS / FF                       31.6 / 32.6 ps        32.3 / 32.6 ps
+Shift clock skew, worst                        28.4 ps               28.7 ps
+Shift window drop, worst at 1.25 times         0.77% (group 1, VSS)  0.764% (group 1, VSS)
+SLVT share                                     9.2%                  9.2%
+Hold buffers, share of cell area               1.4% (1,744 cells)    1.3%
+Chains                                         696 to 701 (0.72%)    700 to 705 (0.71%)
+Scan flops                                     11,180                11,220
+Cells, synthesis (sign-off's count)            60,290                59,278
+Cells, routed, without taps and fill           68,703                69,027
+Cell area, routed                              10,211 um2            10,252 um2
+Wire length                                    576,795 um            580,927 um
+Coverage, lines and branches                   100% of 1,029         100% of 1,041
+                                               and 360               and 367
+Mutants, all / control                         26 of 30, 20 of 20    26 of 30, 20 of 20
+Hand-off views, FF hold without port drivers   5.1 / 0.8 ps          5.1 / 1.4 ps
+(``func`` / ``shift``)
+Sustained rate                                 1000                  1000
+=============================================  ====================  ====================
+
+These fell:
+
+- Setup in ``func``, 21.4 to 17.2 ps. The worst path is still in lane 1's
+  distance stage, which the ECO did not touch; the fall was not traced. The
+  counter's most significant bit reads 19.1 ps in sign-off, second worst.
+- Setup in ``shift`` (966.8 to 966.7 ps), core clock insertion and skew
+  at SS (295.6 to 296.4 ps, 31.6 to 32.3 ps) and shift clock skew (28.4 to
+  28.7 ps), each by under 1 ps. The new flops and the counter's gate hang
+  on existing leaves and a group net; these changes were not traced
+  further.
+
+``shift`` hold at FF rose from 2.7 to 3.3 ps, since the ECO's repair round
+worked on sign-off's own parasitics.
+
+Open after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The items of release 1.2 below stand, with these changes and additions.
+
+- Hold at FF with sign-off's wires scaled to 80% reads 0.4 ps (``func``)
+  and -1.9 ps (``shift``) on the ECO's layout, an estimate that sign-off
+  does not check (run record Dispatch stall ECO, section Hold with wires
+  at 80%).
+- The router's own extraction reads the counter's most significant bit at
+  -2.6 ps in ``func`` at SS (in ``make views``), where sign-off reads
+  19.1 ps; the cause was not traced.
+- The bench checks reads of ``DISPATCH_STALLS`` while ports stall against
+  a range, not an exact count. A missing reset on ``ev_stalls`` or
+  ``stalls_q`` would not be seen; by reasoning, it would also change no
+  output once the core reset lasts two cycles, since both take their next
+  state from reset registers.
+- The directed stall cases run inside the ``ring``, ``core_reset`` and
+  ``ring_reset`` runs, since sign-off allows at most 12 bench runs.
+- Sign-off's RTL check rests 181 of 35,093 compare points on random
+  cycles for the ECO's design.
+
 Release 1.2
 -----------
 

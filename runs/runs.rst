@@ -278,5 +278,15 @@ clock tree.
      - 3.3
      - 0
      - 0
-     - 
+     - 10,252
      - `Dispatch stall ECO <eco1.rst>`_
+   * - release 1.3 from a clean checkout, release bars, both levels
+     - f03b11c
+     - SIGNOFF PASS for ``mts_sorter`` (29 passed) and ``mts_sorter_eco1`` (30 passed), lock compared, every own check, views
+     - 17.2
+     - 0
+     - 3.3
+     - 0
+     - 0
+     - 10,252
+     - `Releases <release.rst>`_
