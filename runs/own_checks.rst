@@ -230,6 +230,18 @@ run on it. It stopped with its own message::
 
 exited 1 and wrote no database.
 
+The IR picture script (``flow/ir_picture.py``) refuses a map whose run's
+record does not give the drawn DEF's checksum. On its first ECO input, in
+the release 1.3 run's build, it stopped with ``IR picture:
+build/signoff_eco1/ir/VDD.voltage.csv is of DEF da4c94b7, but
+build/eco1/final/mts_sorter.def is 9bb4c669``: it had taken the first DEF
+that the record names, which for the ECO is release 1.2's (the frozen
+reference). It now takes the checksum recorded for the DEF's own path. Given
+``build/eco1/route/mts_sorter.def``, which the record does not name, it
+printed ``IR picture: build/signoff_eco1/report.json names no checksum for
+build/eco1/route/mts_sorter.def`` and exited 1. The ECO's record also names
+release 1.2's DEF, so a map drawn on that DEF would not be refused.
+
 Not shown
 ---------
 
