@@ -44,6 +44,18 @@ The figures are release 1.3's, from its release run on a clean checkout of commi
 
 Against release 1.2, `func` setup fell from 21.4 to 17.2 ps (the worst path is still in lane 1's distance stage, not traced), `shift` hold at FF rose from 2.7 to 3.3 ps, and the clock and drop figures moved by under 1 ps; [Releases, Release 1.3](runs/release.rst#release-1-3) tabulates every margin.
 
+### Checks not applicable
+
+The release run's reports give these reasons, at both levels unless named:
+
+| Check | Reason in the report |
+|---|---|
+| `antenna` | the kit has no antenna rules |
+| `rebuilt` | no [[rebuilt]] view is listed |
+| `levels` | no macro is a hardened block with a gds and no netlist |
+| `faults` | no [[fault]] is listed for this run |
+| `frozen` (`mts_sorter` only) | the configuration freezes nothing; release 1.2 is the start, and the ECO's level freezes it |
+
 ## Status
 
 Release 1.3 is commit f03b11c and is signed off at both levels. It adds the `DISPATCH_STALLS` counter (register 0x1E) and the `ID` 0x4D545302 as a functional ECO on release 1.2's routed database ([Sorter specification, Functional ECO: dispatch stall counter](doc/specification.rst); [Dispatch stall ECO](runs/eco1.rst)). Its release run on a clean checkout gave SIGNOFF PASS under the release bars for `mts_sorter` and `mts_sorter_eco1`, every own check passed and every view was written. The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, and `make` still builds release 1.2 byte for byte.
