@@ -173,6 +173,16 @@ The shift hold link of release 1.2 that the router read 29 ps kinder than
 sign-off is now 3.5 ps kinder, since each round repairs on sign-off's own
 parasitics rather than the router's.
 
+The counter's most significant bit (``u_regs.dispatch_stalls_q[31]``),
+which sign-off reads at 19.1 ps and so just outside its five worst, reads
+-2.6 ps in the router with its own extraction (in the session of ``make
+views`` that writes the ``func`` constraints). Timed in the router with
+sign-off's SS SPEF, the same path reads 20.9 ps. Stage by stage, the
+router's own extraction makes each of the path's 35 stages 0.3 to 3.9 ps
+slower, so that the data arrive 22.9 ps later: the counter's long carry
+and select chain gathers the difference that the lane path shows over
+fewer stages.
+
 The first version of this script timed both modes in one session, reading
 the ``shift`` constraints on top of the ``func`` ones. It read the
 ``scan_phase`` outputs at -102.3 and -90.3 ps against sign-off's

@@ -152,7 +152,10 @@ The items of release 1.2 below stand, with these changes and additions.
   at 80%).
 - The router's own extraction reads the counter's most significant bit at
   -2.6 ps in ``func`` at SS (in ``make views``), where sign-off reads
-  19.1 ps; the cause was not traced.
+  19.1 ps. In the router's timer with sign-off's SS parasitics the same
+  path reads 20.9 ps; with its own extraction each of the path's 35
+  stages (the counter's carry and the select) comes out 0.3 to 3.9 ps
+  slower. The router's figure is not used.
 - The bench checks reads of ``DISPATCH_STALLS`` while ports stall against
   a range, not an exact count. A missing reset on ``ev_stalls`` or
   ``stalls_q`` would not be seen; by reasoning, it would also change no

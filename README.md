@@ -91,7 +91,8 @@ Each item is given in full in [Releases, Open after release 1.3](runs/release.rs
   check ([Dispatch stall ECO, Hold with wires at 80%](runs/eco1.rst#hold-with-wires-at-80)).
 - Setup at `func` SS passes with 17.2 ps, worst inside lane 1's distance stage; the counter's most
   significant bit follows at 19.1 ps. The router's own extraction reads that bit at -2.6 ps (in the
-  views' timing), 21.7 ps worse than sign-off; not traced.
+  views' timing): each of the path's 35 stages comes out 0.3 to 3.9 ps slower than with sign-off's
+  parasitics, with which the router reads 20.9 ps.
 - Hold at FF in `shift` passes with 3.3 ps on one scan link into slope axis 2.
 - The worst drop lies at the ray state on both rails (VDD 1.63%, VSS 1.61% against 2.4%), which leaves the
   chip about 0.96% of the 3% at 1.25 times the power for its own path.
