@@ -87,8 +87,9 @@ File                                  SHA-256 (first 16)
 ====================================  ====================
 
 CI (``.ci/run`` on a clean clone with an empty home folder) passed at
-commit 1e2f52e in 1,749 s; it was not run by hand at f03b11c, whose
-changes after 1e2f52e are documents and the record.
+commit 1e2f52e in 1,749 s, and after the release run at commit 7c3843b in
+757 s. It was not run at f03b11c itself, whose changes after 1e2f52e are
+documents and the record.
 
 Before and after
 ~~~~~~~~~~~~~~~~
