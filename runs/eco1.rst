@@ -11,7 +11,9 @@ At 524cdcc ``make eco1`` rebuilt release 1.2's
 synthesized netlist, DEF and GDS byte for byte (``sha256sum -c
 eco/dispatch_stalls/start.sha256``) and then ran the ECO stages in
 32 minutes from an empty build folder, with four threads for each layout
-stage.
+stage. The release run of commit f03b11c (Releases, Release 1.3) built the
+same final layout on another machine: every figure of its sign-off equalled
+the record, and release 1.2 and the ECO passed under the release bars.
 
 Logic delta
 -----------
