@@ -11,9 +11,11 @@ At 524cdcc ``make eco1`` rebuilt release 1.2's
 synthesized netlist, DEF and GDS byte for byte (``sha256sum -c
 eco/dispatch_stalls/start.sha256``) and then ran the ECO stages in
 32 minutes from an empty build folder, with four threads for each layout
-stage. The release run of commit f03b11c (Releases, Release 1.3) built the
-same final layout on another machine: every figure of its sign-off equalled
-the record, and release 1.2 and the ECO passed under the release bars.
+stage. The release run of commit f03b11c (Releases, Release 1.3), on
+another machine, built a final layout whose every recorded sign-off figure
+equalled the record, and release 1.2 and the ECO passed under the release
+bars. No checksum of the ECO's files was kept from commit 1e2f52e, so byte
+equality with that build is not shown.
 
 Logic delta
 -----------
