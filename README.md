@@ -13,7 +13,7 @@ The routed layout of release 1.3, the dispatch stall ECO on release 1.2's routed
 
 ## Targets and results
 
-The figures are release 1.3's, from its release run on a clean checkout of commit f03b11c (sign-off of the level `mts_sorter_eco1` and the own checks of `make signoff`; [Releases, Release 1.3](runs/release.rst#release-1-3)). That run rebuilt release 1.2 byte for byte, gave the same ECO layout as the recorded sign-off of commit 1e2f52e, and every figure equalled the record. Release 1.2's own figures are in [Releases, Release 1.2](runs/release.rst#release-1-2).
+The figures are release 1.3's, from its release run on a clean checkout of commit f03b11c (sign-off of the level `mts_sorter_eco1` and the own checks of `make signoff`; [Releases, Release 1.3](runs/release.rst#release-1-3)). That run rebuilt release 1.2 byte for byte and built an ECO layout whose every recorded figure equalled the recorded sign-off of commit 1e2f52e. Release 1.2's own figures are in [Releases, Release 1.2](runs/release.rst#release-1-2).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
