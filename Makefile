@@ -456,8 +456,8 @@ early: build/detail_place/$(DESIGN).def
 
 # Full sign-off
 # It rebuilds every stage that is out of date, from synthesis to the GDS of release 1.2 and of the
-# dispatch stall ECO, checks that release 1.2's netlist, DEF and GDS are byte for byte those of its
-# release, runs the sign-off command on both levels side by side, then the project's own checks on
+# dispatch stall ECO, checks that release 1.2's netlist, DEF and GDS and release 1.3's netlists,
+# DEF and GDS are byte for byte those of their releases, runs the sign-off command on both levels side by side, then the project's own checks on
 # the ECO's layout, and writes the hand-off views. Every check runs even if one before it fails,
 # and only SIGNOFF PASS at both levels counts as a pass.
 # A release passes SIGNOFF_ARGS=--release, whose bars allow nothing open.
@@ -465,10 +465,12 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
 signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v build/$(FINAL)/$(DESIGN).gds \
-  build/$(FINAL)/$(DESIGN).def build/eco1/synth/$(DESIGN).v
+  build/$(FINAL)/$(DESIGN).def build/$(FINAL)/$(DESIGN).v build/eco1/synth/$(DESIGN).v
 	@status=0; \
 	echo "Release 1.2 rebuilt byte for byte"; \
 	sha256sum -c $(ECO1)/start.sha256 || status=1; \
+	echo "Release 1.3 rebuilt byte for byte"; \
+	sha256sum -c $(ECO1)/release.sha256 || status=1; \
 	echo "Sign-off of $(DESIGN) and $(DESIGN)_eco1"; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1 & \
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \

@@ -956,6 +956,9 @@ File                   Contents
 ``design.json``        the design description of the patched copy, with the new tests
 ``eco.txt``            the ECO's cut points and clock joins
 ``start.sha256``       checksums of release 1.2's netlist, DEF and GDS
+``release.sha256``     checksums of release 1.3's synthesized and final netlists, DEF and GDS,
+                       written by ``sha256sum`` after the release run; its build and a
+                       second one gave the same files
 =====================  ==================================================================
 
 The RTL patch keeps release 1.2's next read data as a net of its own
@@ -1046,6 +1049,7 @@ pin order, outline, every start cell's place and the clock tree to release
 stall flops listed as additions. Its goals are no start cell moved or
 removed, at most twice the synthesized delta in added cells, and the count
 of rerouted nets. ``make signoff`` checks that release 1.2's netlist, DEF
-and GDS are rebuilt byte for byte, runs the sign-off command on both
-levels, then every own check on the ECO's layout, and writes the hand-off
-views of the ECO'd block, whose LEF must equal release 1.2's.
+and GDS and release 1.3's netlists, DEF and GDS are rebuilt byte for byte,
+runs the sign-off command on both levels, then every own check on the ECO's
+layout, and writes the hand-off views of the ECO'd block, whose LEF must
+equal release 1.2's.

@@ -157,7 +157,9 @@ database, with its own extraction (``build/eco1/final/correlation.rst``).
 Each mode is timed at each corner in a session of its own: setup at SS,
 hold at FF. The figures below come from the recipe's commands, run in a
 scratch folder on the final database and ``extract2`` of the release 1.3
-run, which equal those of commit 1e2f52e (same sign-off figures):
+run, whose sign-off figures equal those of commit 1e2f52e. ``make
+correlation`` in a second build of the same files, at commit a87fdbe, gave
+the same table:
 
 =====  =====  =====================================================  ===================  ================  ======================
 Mode   Check  Endpoints                                              Sign-off (ps)        Router (ps)       Router - sign-off (ps)
@@ -203,7 +205,8 @@ sign-off's FF SPEF to 80% (``flow/scale_spef.py``) and times hold again in
 the router's timer, one mode a session with the fast corner alone, the
 parasitics read before the constraints so that the port budgets take
 their reference pins from the clock arrivals with wires. On the release
-1.3 run's final database (the recipe's commands in a scratch folder) it
+1.3 run's final database (the recipe's commands in a scratch folder), and
+again through ``make min-rc-hold`` in a second build of the same files, it
 read ``func`` 0.4 ps and ``shift`` -1.9 ps, the worst at ``scan_in[2]``
 and ``scan_in[14]``, whose budgets set a minimum input delay of 0 at the
 mean clock arrival. At a scale of 1.0 the same script read 4.7 ps and

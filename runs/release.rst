@@ -86,6 +86,14 @@ File                                  SHA-256 (first 16)
 ``build/eco1/final/mts_sorter.gds``   ``1ca6eaa84b168d25``
 ====================================  ====================
 
+A second build of the ECO from an empty build folder on the same machine
+(``make eco1`` in the project's folder at commit a87fdbe, whose changes
+after f03b11c leave the stages' inputs as they were) gave the same four
+files byte for byte. Their sums are now
+``eco/dispatch_stalls/release.sha256``, and ``make signoff`` checks them
+after release 1.2's (a copy with one altered sum failed
+``sha256sum -c``, as it should).
+
 CI (``.ci/run`` on a clean clone with an empty home folder) passed at
 commit 1e2f52e in 1,749 s, and after the release run at commit 7c3843b in
 757 s. It was not run at f03b11c itself, whose changes after 1e2f52e are
