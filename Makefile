@@ -134,15 +134,18 @@ gds: build/eco/$(DESIGN).gds
 FINAL = eco1/final
 FINAL_CHAINS = build/eco1/scan/scan_chains.txt
 
-# Routed timing by mode, from the router's own extraction
+# Routed timing by mode, from the router's own extraction, each corner in a session of its own
 define timing_report
-build/$(FINAL)/timing_$(1).sum: build/$(FINAL)/$(DESIGN).odb flow/report_route.tcl flow/open_corners.tcl $(LAYOUT_COMMON) FORCE
+build/$(FINAL)/timing_$(1).sum: build/$(FINAL)/$(DESIGN).odb flow/report_route.tcl flow/open_corner.tcl $(LAYOUT_COMMON) FORCE
 	$$(stamp)
 
 build/$(FINAL)/timing_$(1).txt: build/$(FINAL)/timing_$(1).sum
 	@echo "Timing of the routed design in $(1)"
-	REPORT_STAGE=$(FINAL) MODE=$(1) $$(LAYOUT) flow/report_route.tcl > build/$(FINAL)/timing_$(1).log 2>&1 || \
-	  { tail -30 build/$(FINAL)/timing_$(1).log; exit 1; }
+	for corner in slow fast; do \
+	  REPORT_STAGE=$(FINAL) MODE=$(1) REPORT_CORNER=$$$$corner $$(LAYOUT) flow/report_route.tcl \
+	    > build/$(FINAL)/timing_$(1)_$$$$corner.log 2>&1 || { tail -30 build/$(FINAL)/timing_$(1)_$$$$corner.log; exit 1; }; \
+	done
+	cat build/$(FINAL)/timing_$(1)_slow.txt build/$(FINAL)/timing_$(1)_fast.txt > $$@
 	@cat $$@
 endef
 

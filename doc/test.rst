@@ -98,8 +98,9 @@ Port                Clock in the constraints  Budget (max, min)                 
 ==================  ========================  ================================  ====================================
 
 For ``scan_phase``, ``E`` is every rising edge of ``clk_test``. In the
-routed timing of the ``shift`` mode (``make timing``), ``scan_phase`` is
-valid 247 ps after the edge at SS, well inside its budget.
+routed timing of the ``shift`` mode (``make timing`` on release 1.3's
+layout), ``scan_phase`` is valid 240 ps after the edge at SS, well inside
+its budget.
 
 In capture the ``func`` constraints time ``scan_en``, ``scan_in``,
 ``scan_out`` and ``scan_phase`` with 500 ps each against ``clk_core``. The
@@ -245,11 +246,12 @@ is low.
 The chain description traces the routed database on its own and finds the
 same chains.
 
-The latest ``make timing`` on the eco layout gave the ``shift`` mode a
-setup WNS of 966.0 ps at SS and a hold WNS of 4.4 ps at FF, with the
-router's extraction, and sign-off gave 966.8 ps and 2.7 ps. The latest
-``make shift-ir`` found at most 0.77% static drop in any 2.5 ns stagger
-window (group 1, VSS, at 1.25 times the window's power) against 3%.
+``make timing`` on release 1.3's layout, one corner a session, gave the
+``shift`` mode a setup WNS of 965.8 ps at SS and a hold WNS of 4.0 ps at
+FF with the router's extraction, and sign-off gave 966.7 ps and 3.3 ps
+(release run of commit f03b11c). ``make shift-ir`` in that release run
+found at most 0.764% static drop in any 2.5 ns stagger window (group 1,
+VSS, at 1.25 times the window's power) against 3%.
 
 The following were not run:
 

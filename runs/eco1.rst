@@ -197,6 +197,14 @@ the ``shift`` constraints on top of the ``func`` ones. It read the
 Read alone, the ``shift`` constraints give the figures above; the other
 endpoints' ranges read the same in both versions.
 
+``make timing`` times the final layout in the router with its own
+extraction, now one mode at one corner a session. It reads ``func`` setup
+-2.6 ps at SS (the counter's top bit, above) and hold 5.1 ps at FF, and
+``shift`` setup 965.8 ps at SS and hold 4.0 ps at FF. The earlier version
+of the script, with both corners in one session, read ``shift`` hold at FF
+0.6 ps kinder (4.6 ps) and at SS 1.1 ps harsher (13.2 against 14.3 ps) on
+the same layout, as a generated clock's latency mixes the corners there.
+
 Hold with wires at 80%
 ----------------------
 

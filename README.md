@@ -24,6 +24,7 @@ The figures are release 1.3's, from its release run on a clean checkout of commi
 | Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.63%, VSS 1.61% at 80.94 mW, over the busiest 500 ns of all four contexts emitting | release run f03b11c |
 | Coverage at least 90% of lines and branches | 100% of 1,041 lines and 367 branches, with the listed exclusions | release run f03b11c |
 | Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20 | release run f03b11c ([Mutants](runs/mutants.rst)) |
+| Setup and hold, router's own extraction (not a target; sign-off's figures above rule) | `func` SS setup -2.6 ps at the counter's top bit (sign-off 19.1 ps), FF hold 5.1 ps; `shift` SS setup 965.8 ps, FF hold 4.0 ps | `make timing`, commit 98ab517 on the release's layout |
 | Die at most 31,203 um2 (release 1.2's) | 31,203 um2, 208.98 x 149.31 um, the ECO's LEF equal to release 1.2's | release run f03b11c, `make lef-check` |
 | Every macro has a bump of each rail within half the bump pitch | 25.05 um worst (banks), ray state 20.92 um | `make check`, release run f03b11c |
 | Core clock insertion at most 350 ps, skew at most 80 ps | 296.4 ps, skew 32.3 ps (SS) and 32.6 ps (FF) | `make targets`, release run f03b11c |
@@ -108,8 +109,6 @@ Each item is given in full in [Releases, Open after release 1.3](runs/release.rs
 - Timing on macro paths and the macros' power are estimates (typical-only Liberty views, fixed power).
 - The power of the shift windows is estimated by toggle propagation, not from waveforms.
 - No ATPG was run and no capture pattern exists, so the scan fault coverage is not known.
-- `make timing` loads both corners in one session, where a generated clock's latency can mix them,
-  so its `shift` figures at FF may differ from sign-off's; none of its figures is used for release 1.3.
 - The FF hand-off Liberty views, timed without input drivers, show hold WNS of 5.1 ps (`func`) and
   1.4 ps (`shift`), inside the 8 ps hold uncertainty.
 - Synthesis warns that `test_mode` reaches clock pins by two opposing paths, which is safe
@@ -126,7 +125,7 @@ is rerun when the content of its inputs changes.
 |---|---|
 | `make synth`, `make breakdown` | synthesized netlist in `build/synth/`, and cells and area by unit from a synthesis with the units kept apart, with flip-flops by register group |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | floorplan, grid, scan, placement and report in `build/detail_place/`, then clock trees, routing and the timing ECO, each in its own folder, and the GDS of the eco stage in `build/eco/mts_sorter.gds` |
-| `make timing`, `make targets` | routed timing by mode and corner, and clock insertion and skew, SLVT share and hold buffers, failing on a miss |
+| `make timing`, `make targets` | routed timing by mode and corner with the router's own extraction, one corner a session (reported, not judged), and clock insertion and skew, SLVT share and hold buffers, failing on a miss |
 | `make check`, `make equiv`, `make early` | floorplan, utilization and chain balance on the placed design, equivalence of the placed netlist against the RTL, and early sign-off of constraints and taps on the placed DEF |
 | `make scan-shift`, `make shift-ir`, `make four-state`, `make bump-sources` | scan shift simulation of the ECO's final netlist, static drop of each shift stagger window of the ECO's layout, four-state simulation of every bench run on the patched sources, and a check of the sign-off's power sources against the grid |
 | `make views` | hand-off views of the ECO's layout in `build/views/`: LEF, Liberty per mode and corner, netlist, SPEF, SDC written by the timer and read back with the views alone, GDS, IR maps, chain list and chain description |
