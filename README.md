@@ -24,7 +24,7 @@ The figures are release 1.3's, from its release run on a clean checkout of commi
 | Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.63%, VSS 1.61% at 80.94 mW, over the busiest 500 ns of all four contexts emitting | release run f03b11c |
 | Coverage at least 90% of lines and branches | 100% of 1,041 lines and 367 branches, with the listed exclusions | release run f03b11c |
 | Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20 | release run f03b11c ([Mutants](runs/mutants.rst)) |
-| Setup and hold, router's own extraction (not a target; sign-off's figures above rule) | `func` SS setup -2.6 ps at the counter's top bit (sign-off 19.1 ps), FF hold 5.1 ps; `shift` SS setup 965.8 ps, FF hold 4.0 ps | `make timing`, commit 98ab517 on the release's layout |
+| Setup and hold, router's own extraction (not a target; sign-off's figures above rule) | `func` SS setup -2.6 ps at the counter's top bit (sign-off 19.1 ps), FF hold 5.1 ps; `shift` SS setup 965.8 ps, FF hold 4.0 ps | `make timing` at commit 09de374, on the release's layout (byte-equal second build) |
 | Die at most 31,203 um2 (release 1.2's) | 31,203 um2, 208.98 x 149.31 um, the ECO's LEF equal to release 1.2's | release run f03b11c, `make lef-check` |
 | Every macro has a bump of each rail within half the bump pitch | 25.05 um worst (banks), ray state 20.92 um | `make check`, release run f03b11c |
 | Core clock insertion at most 350 ps, skew at most 80 ps | 296.4 ps, skew 32.3 ps (SS) and 32.6 ps (FF) | `make targets`, release run f03b11c |
