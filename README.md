@@ -69,7 +69,7 @@ Release 1.3 is commit f03b11c and is signed off at both levels. It adds the `DIS
 | 1.2 | 1c58cac | Outline re-derived from the netlist of RTL commit bee3921 (31,203 um2, 12.2% smaller), macros and bumps placed for the smaller core | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.2](runs/release.rst#release-1-2) |
 | 1.3 | f03b11c | Dispatch stall counter and new `ID` as a functional ECO on release 1.2's routed database (324 cells added, none moved), layout of commit 1e2f52e | SIGNOFF PASS, release bars, `mts_sorter` 29 passed and `mts_sorter_eco1` 30 passed | [Releases, Release 1.3](runs/release.rst#release-1-3) |
 
-Commits after f03b11c change documents, the own checks' records, the IR pictures and the scripts that compare the router with sign-off, estimate minimum-RC hold and draw the IR pictures, with their Makefile recipes; not the design, its layout scripts or its sign-off configurations.
+Commits after f03b11c change documents and records, the IR pictures, the analysis scripts (router against sign-off, minimum-RC hold, routed timing, IR pictures) with their Makefile recipes, and add release 1.3's checksums to `make signoff`; not the design, its layout scripts or its sign-off configurations.
 
 ## Open items and known weaknesses
 
