@@ -94,6 +94,15 @@ files byte for byte. Their sums are now
 after release 1.2's (a copy with one altered sum failed
 ``sha256sum -c``, as it should).
 
+In that second build, a ``make -n signoff`` meant to print the recipe ran
+the two sign-off runs, since make runs a recipe line that calls ``$(MAKE)``
+even with ``-n``; the own checks, which the recipe runs through sub-makes,
+were only printed. ``mts_sorter_eco1`` gave SIGNOFF PASS, 30 passed (not
+under the release bars). ``mts_sorter`` gave ERROR on ``drc`` and ``lvs``
+(``files.gds: there is no file build/eco/mts_sorter.gds``), since ``make
+eco1`` does not build release 1.2's GDS and ``-n`` built nothing; its other
+27 checks passed. This run is not a sign-off of either level.
+
 CI (``.ci/run`` on a clean clone with an empty home folder) passed at
 commit 1e2f52e in 1,749 s, and after the release run at commit 7c3843b in
 757 s. It was not run at f03b11c itself, whose changes after 1e2f52e are
