@@ -103,6 +103,14 @@ under the release bars). ``mts_sorter`` gave ERROR on ``drc`` and ``lvs``
 eco1`` does not build release 1.2's GDS and ``-n`` built nothing; its other
 27 checks passed. This run is not a sign-off of either level.
 
+``make signoff`` (without the release bars) was then run in full in the
+same build at commit f217abb. Both checksum files matched (release 1.2's
+three files and release 1.3's four), ``mts_sorter`` and
+``mts_sorter_eco1`` gave SIGNOFF PASS (29 and 30 passed, every recorded
+figure equal to the record), every own check passed, the views were
+written with the ECO's LEF equal to release 1.2's, and it ended ``make
+signoff: PASS`` after 75 minutes.
+
 CI (``.ci/run`` on a clean clone with an empty home folder) passed at
 commit 1e2f52e in 1,749 s, and after the release run at commit 7c3843b in
 757 s. It was not run at f03b11c itself, whose changes after 1e2f52e are

@@ -59,7 +59,7 @@ The release run's reports give these reasons, at both levels unless named:
 
 ## Status
 
-Release 1.3 is commit f03b11c and is signed off at both levels. It adds the `DISPATCH_STALLS` counter (register 0x1E) and the `ID` 0x4D545302 as a functional ECO on release 1.2's routed database ([Sorter specification, Functional ECO: dispatch stall counter](doc/specification.rst); [Dispatch stall ECO](runs/eco1.rst)). Its release run on a clean checkout gave SIGNOFF PASS under the release bars for `mts_sorter` and `mts_sorter_eco1`, every own check passed and every view was written. The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, and `make` still builds release 1.2 byte for byte.
+Release 1.3 is commit f03b11c and is signed off at both levels. It adds the `DISPATCH_STALLS` counter (register 0x1E) and the `ID` 0x4D545302 as a functional ECO on release 1.2's routed database ([Sorter specification, Functional ECO: dispatch stall counter](doc/specification.rst); [Dispatch stall ECO](runs/eco1.rst)). Its release run on a clean checkout gave SIGNOFF PASS under the release bars for `mts_sorter` and `mts_sorter_eco1`, every own check passed and every view was written. The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, and `make` still builds release 1.2 byte for byte. `make signoff` at commit f217abb also checked release 1.3's netlists, DEF and GDS byte for byte and passed at both levels ([Releases, Release 1.3](runs/release.rst#release-1-3)).
 
 | Release | Commit | What changed | Verdict | Record |
 |---|---|---|---|---|
