@@ -131,8 +131,8 @@ gds: build/eco/$(DESIGN).gds
 
 # Final layout, on which the own checks run and from which the views are written
 # It is the dispatch stall ECO's layout; release 1.2's own layout is build/eco.
-FINAL = eco1/final
-FINAL_CHAINS = build/eco1/scan/scan_chains.txt
+FINAL = eco2/final
+FINAL_CHAINS = build/eco2/scan/scan_chains.txt
 
 # Routed timing by mode, from the router's own extraction, each corner in a session of its own
 define timing_report
@@ -269,7 +269,13 @@ doc/images/layout.png: build/$(FINAL)/$(DESIGN).png
 	@mkdir -p $(@D)
 	$(IMAGE) $< -resize 720x -colors 64 $@
 
-picture: doc/images/placed.png doc/images/layout.png
+# Spare cells over the final layout
+doc/images/spares.png: build/$(FINAL)/$(DESIGN).def build/eco2/spares/clusters.txt flow/spare_picture.py
+	@mkdir -p $(@D)
+	python3 flow/spare_picture.py --def $< --lef-folder $(PLATFORM_DIR)/lef --clusters build/eco2/spares/clusters.txt \
+	  --title "Spare cells of the spare cell ECO" --image $(IMAGE) --output $@
+
+picture: doc/images/placed.png doc/images/layout.png doc/images/spares.png
 
 # Scan shift simulation of the final netlist through all sixteen chains
 SCAN_SHIFT = tests/scan/scan_shift.tcl tests/scan/scan_tb.sv tests/scan/scan_cells.v tools/scan_sim.sh
@@ -370,12 +376,12 @@ $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call timing_view,$(mod
 $(VIEWS)/$(DESIGN).v: build/$(FINAL)/$(DESIGN).v
 $(VIEWS)/$(DESIGN).gds: build/$(FINAL)/$(DESIGN).gds
 $(VIEWS)/scan/scan_chains.txt: $(FINAL_CHAINS)
-$(VIEWS)/scan/scan_report.txt: build/eco1/scan/scan_report.txt
+$(VIEWS)/scan/scan_report.txt: build/eco2/scan/scan_report.txt
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds $(VIEWS)/scan/scan_chains.txt $(VIEWS)/scan/scan_report.txt:
 	@mkdir -p $(@D)
 	cp $< $@
 
-build/eco1/scan/scan_report.txt: build/eco1/scan/$(DESIGN).odb
+build/eco2/scan/scan_report.txt: build/eco2/scan/$(DESIGN).odb
 
 # Chain description, traced in the routed database and held to the chain list
 $(VIEWS)/scan/chains.sum: build/$(FINAL)/$(DESIGN).odb $(FINAL_CHAINS) flow/chain_description.tcl \
@@ -398,14 +404,14 @@ views: $(VIEWS)/scan/chains.txt $(VIEWS)/scan/chains.csv $(VIEWS)/scan/chain_flo
 build/$(FINAL)/shift_ir/window%.csv: | build/$(FINAL)/shift_ir/shift_ir.txt
 	@test -s $@ || { echo "Views: shift IR map $@ is missing, make shift-ir writes it"; exit 1; }
 
-build/signoff_eco1/ir/%.voltage.csv:
+build/signoff_eco2/ir/%.voltage.csv:
 	@echo "Views: func IR map $@ is missing, the full sign-off of the ECO run (make signoff) writes it"; exit 1
 
 $(VIEWS)/ir/shift_%.csv: build/$(FINAL)/shift_ir/%.csv build/$(FINAL)/shift_ir/shift_ir.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/ir/func_%.csv: build/signoff_eco1/ir/%.voltage.csv
+$(VIEWS)/ir/func_%.csv: build/signoff_eco2/ir/%.voltage.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -414,8 +420,8 @@ $(VIEWS)/ir/func_%.csv: build/signoff_eco1/ir/%.voltage.csv
 IR_PICTURE = python3 flow/ir_picture.py --def build/$(FINAL)/$(DESIGN).def --lef-folder $(PLATFORM_DIR)/lef --image $(IMAGE)
 IR_PICTURES = $(foreach net,VDD VSS,doc/images/ir_func_$(net).png doc/images/ir_shift_$(net).png)
 
-doc/images/ir_func_%.png: build/signoff_eco1/ir/%.voltage.csv build/signoff_eco1/report.json flow/ir_picture.py
-	$(IR_PICTURE) --map $< --net $* --record build/signoff_eco1/report.json --title "func workload, full sign-off of the ECO" --output $@
+doc/images/ir_func_%.png: build/signoff_eco2/ir/%.voltage.csv build/signoff_eco2/report.json flow/ir_picture.py
+	$(IR_PICTURE) --map $< --net $* --record build/signoff_eco2/report.json --title "func workload, full sign-off of the ECO" --output $@
 
 doc/images/ir_shift_%.png: build/$(FINAL)/shift_ir/shift_ir.txt flow/ir_picture.py
 	@group=$$(awk '$$1 == "group" && $$4 == "drop_mv" && $$9 > worst { worst = $$9; group = $$2 } END { print group }' $<); \
@@ -458,30 +464,35 @@ early: build/detail_place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early build/detail_place/$(DESIGN).def --out build/signoff_early
 
 # Full sign-off
-# It rebuilds every stage that is out of date, from synthesis to the GDS of release 1.2 and of the
-# dispatch stall ECO, checks that release 1.2's netlist, DEF and GDS and release 1.3's netlists,
-# DEF and GDS are byte for byte those of their releases, runs the sign-off command on both levels side by side, then the project's own checks on
-# the ECO's layout, and writes the hand-off views. Every check runs even if one before it fails,
-# and only SIGNOFF PASS at both levels counts as a pass.
+# It rebuilds every stage that is out of date, from synthesis to the GDS of release 1.2, of the
+# dispatch stall ECO (release 1.3) and of the spare cell ECO, checks that release 1.2's netlist,
+# DEF and GDS and release 1.3's netlists, DEF and GDS are byte for byte those of their releases,
+# runs the sign-off command on the three levels side by side, then the project's own checks on the
+# spare cell ECO's layout, and writes the hand-off views. Every check runs even if one before it
+# fails, and only SIGNOFF PASS at every level counts as a pass.
 # A release passes SIGNOFF_ARGS=--release, whose bars allow nothing open.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 
-signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v build/$(FINAL)/$(DESIGN).gds \
-  build/$(FINAL)/$(DESIGN).def build/$(FINAL)/$(DESIGN).v build/eco1/synth/$(DESIGN).v
+signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v build/eco1/final/$(DESIGN).gds \
+  build/eco1/final/$(DESIGN).def build/eco1/final/$(DESIGN).v build/eco1/synth/$(DESIGN).v build/$(FINAL)/$(DESIGN).gds \
+  build/$(FINAL)/$(DESIGN).def build/$(FINAL)/$(DESIGN).v
 	@status=0; \
 	echo "Release 1.2 rebuilt byte for byte"; \
 	sha256sum -c $(ECO1)/start.sha256 || status=1; \
 	echo "Release 1.3 rebuilt byte for byte"; \
 	sha256sum -c $(ECO1)/release.sha256 || status=1; \
-	echo "Sign-off of $(DESIGN) and $(DESIGN)_eco1"; \
+	echo "Sign-off of $(DESIGN), $(DESIGN)_eco1 and $(DESIGN)_eco2"; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1 & \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & \
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco2 > build/signoff_eco2.log 2>&1; \
 	wait; \
-	for log in build/signoff_full.log build/signoff_eco1.log; do \
+	for log in build/signoff_full.log build/signoff_eco1.log build/signoff_eco2.log; do \
 	  grep -E '^(FAIL|ERROR)' $$log; tail -1 $$log; \
 	  grep -q '^SIGNOFF PASS' $$log || status=1; \
 	done; \
+	echo "Hold at FF with wires at 80%"; \
+	$(MAKE) --no-print-directory min-rc-hold || status=1; \
 	echo "Targets that sign-off does not measure"; \
 	$(MAKE) --no-print-directory build/$(FINAL)/targets.txt || status=1; \
 	echo "Bump sources of the power check"; \
@@ -595,45 +606,50 @@ build/eco1/final/extraction.txt: build/eco1/final/$(DESIGN).odb
 
 # Router's slack beside sign-off's on the ten worst endpoints of each mode and check
 # Each mode is timed at each corner in a session of its own.
-build/eco1/final/correlation.sum: build/eco1/final/$(DESIGN).odb build/eco1/final/extraction.txt flow/correlation.py \
+define final_checks
+build/$(1)/correlation.sum: build/$(1)/$(DESIGN).odb build/$(1)/extraction.txt flow/correlation.py \
   flow/correlation.tcl flow/open_corner.tcl $(LAYOUT_COMMON) FORCE
-	$(stamp)
+	$$(stamp)
 
-build/eco1/final/correlation.rst: build/eco1/final/correlation.sum
+build/$(1)/correlation.rst: build/$(1)/correlation.sum
 	@echo "ECO: router against sign-off on the worst paths"
-	python3 flow/correlation.py endpoints --timing $$(cat build/eco1/final/extraction.txt)/timing \
-	  --endpoints build/eco1/final/correlation_endpoints.txt
-	@rm -f build/eco1/final/correlation_router.txt
+	python3 flow/correlation.py endpoints --timing $$$$(cat build/$(1)/extraction.txt)/timing \
+	  --endpoints build/$(1)/correlation_endpoints.txt
+	@rm -f build/$(1)/correlation_router.txt
 	for run in func:slow func:fast shift:slow shift:fast; do \
-	  mode=$${run%:*}; corner=$${run#*:}; \
-	  CORRELATION_DB=build/eco1/final/$(DESIGN).odb CORRELATION_ENDPOINTS=build/eco1/final/correlation_endpoints.txt \
-	    CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_OUTPUT=build/eco1/final/correlation_$$mode.$$corner.txt \
-	    $(LAYOUT) flow/correlation.tcl > build/eco1/final/correlation_$$mode.$$corner.log 2>&1 || \
-	    { tail -20 build/eco1/final/correlation_$$mode.$$corner.log; exit 1; }; \
-	  cat build/eco1/final/correlation_$$mode.$$corner.txt >> build/eco1/final/correlation_router.txt; \
+	  mode=$$$${run%:*}; corner=$$$${run#*:}; \
+	  CORRELATION_DB=build/$(1)/$(DESIGN).odb CORRELATION_ENDPOINTS=build/$(1)/correlation_endpoints.txt \
+	    CORRELATION_MODE=$$$$mode CORRELATION_CORNER=$$$$corner CORRELATION_OUTPUT=build/$(1)/correlation_$$$$mode.$$$$corner.txt \
+	    $$(LAYOUT) flow/correlation.tcl > build/$(1)/correlation_$$$$mode.$$$$corner.log 2>&1 || \
+	    { tail -20 build/$(1)/correlation_$$$$mode.$$$$corner.log; exit 1; }; \
+	  cat build/$(1)/correlation_$$$$mode.$$$$corner.txt >> build/$(1)/correlation_router.txt; \
 	done
-	python3 flow/correlation.py table --timing $$(cat build/eco1/final/extraction.txt)/timing \
-	  --endpoints build/eco1/final/correlation_endpoints.txt --router build/eco1/final/correlation_router.txt --output $@
+	python3 flow/correlation.py table --timing $$$$(cat build/$(1)/extraction.txt)/timing \
+	  --endpoints build/$(1)/correlation_endpoints.txt --router build/$(1)/correlation_router.txt --output $$@
 
 # Hold at FF with sign-off's wires scaled to 80%, an estimate of minimum-RC wires
-# Each mode is timed in a session of its own, with the fast corner alone.
-build/eco1/final/min_rc.sum: build/eco1/final/$(DESIGN).odb build/eco1/final/extraction.txt flow/scale_spef.py \
+# Each mode is timed in a session of its own, with the fast corner alone, and fails below 0 ps.
+build/$(1)/min_rc.sum: build/$(1)/$(DESIGN).odb build/$(1)/extraction.txt flow/scale_spef.py \
   flow/min_rc_hold.tcl flow/open_corner.tcl $(LAYOUT_COMMON) FORCE
-	$(stamp)
+	$$(stamp)
 
-build/eco1/final/min_rc.txt: build/eco1/final/min_rc.sum
+build/$(1)/min_rc.txt: build/$(1)/min_rc.sum
 	@echo "ECO: hold at FF with minimum-RC wires, an estimate"
-	python3 flow/scale_spef.py $$(cat build/eco1/final/extraction.txt)/parasitics/FF.spef build/eco1/final/min_rc.spef --scale 0.8
+	python3 flow/scale_spef.py $$$$(cat build/$(1)/extraction.txt)/parasitics/FF.spef build/$(1)/min_rc.spef --scale 0.8
 	for mode in func shift; do \
-	  MIN_RC_DB=build/eco1/final/$(DESIGN).odb MIN_RC_SPEF=build/eco1/final/min_rc.spef MIN_RC_OUTPUT=build/eco1/final/min_rc \
-	    MIN_RC_MODE=$$mode $(LAYOUT) flow/min_rc_hold.tcl > build/eco1/final/min_rc.$$mode.log 2>&1 || \
-	    { tail -20 build/eco1/final/min_rc.$$mode.log; exit 1; }; \
+	  MIN_RC_DB=build/$(1)/$(DESIGN).odb MIN_RC_SPEF=build/$(1)/min_rc.spef MIN_RC_OUTPUT=build/$(1)/min_rc \
+	    MIN_RC_MODE=$$$$mode $$(LAYOUT) flow/min_rc_hold.tcl > build/$(1)/min_rc.$$$$mode.log 2>&1 || \
+	    { tail -20 build/$(1)/min_rc.$$$$mode.log; exit 1; }; \
 	done
-	cat build/eco1/final/min_rc.func.txt build/eco1/final/min_rc.shift.txt > $@
-	@cat $@
+	cat build/$(1)/min_rc.func.txt build/$(1)/min_rc.shift.txt > $$@
+	@cat $$@
+endef
 
-correlation: build/eco1/final/correlation.rst
-min-rc-hold: build/eco1/final/min_rc.txt
+$(eval $(call final_checks,eco1/final))
+$(eval $(call final_checks,eco2/final))
+
+correlation: build/$(FINAL)/correlation.rst
+min-rc-hold: build/$(FINAL)/min_rc.txt
 
 build/eco1/final/$(DESIGN).v build/eco1/final/$(DESIGN).def: build/eco1/final/$(DESIGN).odb
 
@@ -646,6 +662,92 @@ build/eco1/final/$(DESIGN).gds: build/eco1/final/gds.sum
 
 eco1: build/eco1/final/$(DESIGN).gds
 
+# Spare cell ECO on the routed database of release 1.3
+# It changes no function, so it keeps release 1.3's patched sources, bench and synthesis. Its start
+# is release 1.3's final database, whose netlists, DEF and GDS are first checked byte for byte.
+ECO2_PHONY = eco2
+.PHONY: $(ECO2_PHONY)
+
+build/eco2/start.txt: build/eco1/synth/$(DESIGN).v build/eco1/final/$(DESIGN).v build/eco1/final/$(DESIGN).def \
+  build/eco1/final/$(DESIGN).gds $(ECO1)/release.sha256
+	@mkdir -p $(@D)
+	sha256sum -c $(ECO1)/release.sha256 > $@.new || { cat $@.new; rm -f $@.new; echo "ECO: release 1.3 was not rebuilt byte for byte"; exit 1; }
+	@mv $@.new $@
+
+# ECO stages, each on the database of the one before
+# A stage runs flow/eco2_STAGE.tcl, which reads build/eco2/PREVIOUS/ and writes build/eco2/STAGE/.
+define eco2_stage
+build/eco2/$(1)/inputs.sum: $(2) flow/eco2_$(1).tcl flow/eco2_cells.tcl $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+
+build/eco2/$(1)/$(DESIGN).odb: build/eco2/$(1)/inputs.sum
+	@echo "ECO stage $(1)"
+	$$(LAYOUT) flow/eco2_$(1).tcl > build/eco2/$(1)/log.txt 2>&1 || { tail -30 build/eco2/$(1)/log.txt; exit 1; }
+	@grep -E '^(ECO|Scan ECO):' build/eco2/$(1)/log.txt | grep -v -E ' joins | goes into '
+endef
+
+$(eval $(call eco2_stage,spares,build/eco2/start.txt build/eco1/final/$(DESIGN).odb))
+$(eval $(call eco2_stage,scan,build/eco2/spares/$(DESIGN).odb build/eco1/scan/scan_chains.txt))
+$(eval $(call eco2_stage,route,build/eco2/scan/$(DESIGN).odb flow/open_corners.tcl))
+
+build/eco2/spares/clusters.txt build/eco2/spares/spares.txt: build/eco2/spares/$(DESIGN).odb
+
+# Timing repair on sign-off's extraction and on its wires at 80%
+# Each round extracts the layout before it by the sign-off command, and times hold at FF on that
+# extraction with every wire scaled to 80%. Unless sign-off's timing and electrical checks pass and
+# the scaled hold is at least 0.5 ps in both modes, the round repairs on both extractions and
+# routes again. The first layout that passes becomes the final one.
+ECO2_ROUNDS ?= 4
+ECO2_MIN_RC_FLOOR = 0.5
+
+build/eco2/final/inputs.sum: build/eco2/route/$(DESIGN).odb flow/eco2_repair.tcl flow/eco2_final.tcl flow/eco2_cells.tcl \
+  flow/scale_spef.py flow/min_rc_hold.tcl flow/open_corner.tcl signoff/$(DESIGN)_eco2.toml $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/eco2/final/$(DESIGN).odb: build/eco2/final/inputs.sum
+	@last=route; round=0; \
+	while :; do \
+	  echo "ECO: sign-off extraction and timing of $$last"; \
+	  extract=build/eco2/extract$$round; \
+	  signoff run signoff/$(DESIGN)_eco2.toml -D layout=$$last --only parasitics,slack,electrical -j $(SIGNOFF_JOBS) \
+	    --out $$extract > $$extract.log 2>&1; \
+	  grep -E '^(PASS|FAIL)  (parasitics|slack|electrical)' $$extract.log; \
+	  grep -q '^PASS  parasitics' $$extract.log || { echo "ECO: extraction of $$last failed"; exit 1; }; \
+	  python3 flow/scale_spef.py $$extract/parasitics/FF.spef $$extract/min_rc.spef --scale 0.8 || exit 1; \
+	  min_rc=pass; \
+	  for mode in func shift; do \
+	    rm -f $$extract/min_rc.$$mode.txt; \
+	    MIN_RC_DB=build/eco2/$$last/$(DESIGN).odb MIN_RC_SPEF=$$extract/min_rc.spef MIN_RC_OUTPUT=$$extract/min_rc \
+	      MIN_RC_MODE=$$mode MIN_RC_FLOOR=$(ECO2_MIN_RC_FLOOR) $(LAYOUT) flow/min_rc_hold.tcl > $$extract/min_rc.$$mode.log 2>&1 || min_rc=fail; \
+	    test -s $$extract/min_rc.$$mode.txt || { tail -20 $$extract/min_rc.$$mode.log; exit 1; }; \
+	    cat $$extract/min_rc.$$mode.txt; \
+	  done; \
+	  if grep -q '^PASS  slack' $$extract.log && grep -q '^PASS  electrical' $$extract.log && [ $$min_rc = pass ]; then break; fi; \
+	  round=$$((round + 1)); \
+	  if [ $$round -gt $(ECO2_ROUNDS) ]; then echo "ECO: timing, electrical or scaled hold still fail after $(ECO2_ROUNDS) rounds"; exit 1; fi; \
+	  echo "ECO stage repair$$round"; \
+	  mkdir -p build/eco2/repair$$round; \
+	  ECO2_ROUND=$$round $(LAYOUT) flow/eco2_repair.tcl > build/eco2/repair$$round/log.txt 2>&1 || \
+	    { tail -30 build/eco2/repair$$round/log.txt; exit 1; }; \
+	  grep -E '^ECO:' build/eco2/repair$$round/log.txt; \
+	  last=repair$$round; \
+	done; \
+	ECO2_LAST=$$last $(LAYOUT) flow/eco2_final.tcl > build/eco2/final/log.txt 2>&1 || { tail -30 build/eco2/final/log.txt; exit 1; }; \
+	echo build/eco2/extract$$round > build/eco2/final/extraction.txt; \
+	grep -E '^ECO:' build/eco2/final/log.txt
+
+build/eco2/final/extraction.txt build/eco2/final/$(DESIGN).v build/eco2/final/$(DESIGN).def: build/eco2/final/$(DESIGN).odb
+
+build/eco2/final/gds.sum: build/eco2/final/$(DESIGN).def flow/gds.py FORCE
+	$(stamp)
+
+build/eco2/final/$(DESIGN).gds: build/eco2/final/gds.sum
+	@echo "ECO: GDS of the final layout"
+	GDS_STAGE=eco2/final klayout -zz -r flow/gds.py > build/eco2/final/gds.log 2>&1 || { tail -30 build/eco2/final/gds.log; exit 1; }
+
+eco2: build/eco2/final/$(DESIGN).gds
+	@$(MAKE) --no-print-directory min-rc-hold
+
 # Flow of continuous integration
 # It stops after global placement and the scan stitch, and holds that design to the gate, the
 # floorplan and scan check and the equivalence check.
@@ -653,9 +755,10 @@ ci-flow: build/scan_chains/gate.txt build/scan_chains/check.txt build/scan_chain
 
 # Continuous integration
 # Sign-off's source checks with coverage and mutants, on release 1.2's sources and, side by side,
-# on the ECO's patched copy; the flow through global placement with its gate, floorplan check and
-# equivalence, then detailed placement and the early sign-off of its constraints and taps; and the
-# early sign-off of the ECO's constraints on its synthesized netlist.
+# on the ECO's patched copy, then the lock and design checks of the spare cell ECO; the flow through
+# global placement with its gate, floorplan check and equivalence, then detailed placement and the
+# early sign-off of its constraints and taps; and the early sign-off of the ECO's constraints on its
+# synthesized netlist.
 ci: | build/.exists
 	@echo "CI: patched sources of the dispatch stall ECO"
 	$(MAKE) eco1-sources
@@ -665,7 +768,9 @@ ci: | build/.exists
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_eco1 \
 	  > build/signoff_ci_eco1.log 2>&1 || status=1; \
 	wait $$! || status=1; \
-	cat build/signoff_ci.log build/signoff_ci_eco1.log; \
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design -j 4 --out build/signoff_ci_eco2 \
+	  > build/signoff_ci_eco2.log 2>&1 || status=1; \
+	cat build/signoff_ci.log build/signoff_ci_eco1.log build/signoff_ci_eco2.log; \
 	exit $$status
 	@echo "CI: flow through global placement"
 	$(MAKE) ci-flow
@@ -680,6 +785,6 @@ ci: | build/.exists
 clean:
 	rm -rf build/synth build/floorplan build/tapcell build/pdn build/scan_swap build/global_place \
 	  build/scan_chains build/detail_place build/cts build/route build/eco build/views build/signoff_early build/signoff_full \
-	  build/eco1 build/signoff_eco1 build/views_release12
+	  build/eco1 build/signoff_eco1 build/eco2 build/signoff_eco2 build/views_release12
 
 FORCE:

@@ -18,3 +18,9 @@ set handle [open $output.$mode.txt w]
 puts $handle [format "%s hold_fast_ps %.1f" $mode $slack]
 close $handle
 puts "Minimum RC: $mode hold at FF $slack ps"
+
+# Fail below the floor, 0 ps unless the caller sets another
+set floor [expr {[info exists ::env(MIN_RC_FLOOR)] ? $::env(MIN_RC_FLOOR) : 0.0}]
+if {$slack < $floor} {
+  error "Minimum RC: $mode hold at FF $slack ps is below $floor ps"
+}

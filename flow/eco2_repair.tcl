@@ -1,0 +1,129 @@
+# Spare cell ECO: timing repair on sign-off's extraction and on its wires at 80%
+source flow/settings.tcl
+set round $::env(ECO2_ROUND)
+set previous [expr {$round == 1 ? "route" : "repair[expr {$round - 1}]"}]
+set output build/eco2/repair$round
+set extraction build/eco2/extract[expr {$round - 1}]/parasitics
+file mkdir $output
+source flow/eco2_cells.tcl
+
+# Open the previous stage at three corners
+# The third corner is the fast one with sign-off's FF wires scaled to 80%, which stands for
+# minimum-RC wires, since the kit's extraction rules have one corner.
+define_corners slow fast minrc
+foreach {corner stem} {slow SS fast FF minrc FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${stem}_nldm_${date}.lib*]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+read_db build/eco2/$previous/mts_sorter.odb
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Time the routed wires as sign-off extracted them
+exec python3 flow/scale_spef.py $extraction/FF.spef $output/min_rc.spef --scale 0.8
+read_spef -corner slow $extraction/SS.spef
+read_spef -corner fast $extraction/FF.spef
+read_spef -corner minrc $output/min_rc.spef
+
+proc read_mode {mode} {
+  set ::clock_tree_built 1
+  read_sdc constraints/mts_sorter.$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc report_mode {mode when} {
+  foreach corner {slow fast minrc} {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO: %s %s at %s, setup %.1f ps, hold %.1f ps" $mode $when $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# Keep every cell of release 1.3 and every spare as it is
+# Only the cells of earlier repair rounds may be sized or rebuilt, and repairs add cells beside them.
+set repair_cells [read_names build/eco2/$previous/repair_cells.txt]
+set kept {}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {[is_fill $inst]} continue
+  if {![dict exists $repair_cells [$inst getName]]} {
+    lappend kept $inst
+  }
+}
+set_dont_touch [get_cells [lmap inst $kept { $inst getName }]]
+set kept_places {}
+foreach inst $kept {
+  dict set kept_places $inst [$inst getLocation]
+  $inst setPlacementStatus LOCKED
+}
+puts "ECO: [llength $kept] cells kept, [dict size $repair_cells] repair cells free"
+
+# Record the fill and open an incremental route
+write_fill $block $output/fill.txt
+remove_fillers
+global_route -start_incremental
+
+# Repair hold in shift, then setup and hold in func
+# The hold margin holds at every corner, the scaled one included. At 4 ps it keeps the new links and
+# the ends that the scaled wires bring below it near release 1.3's worst FF hold (3.3 ps in shift).
+set hold_margin 4
+read_mode shift
+report_mode shift before
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+report_mode shift after
+
+unset_case_analysis [get_ports scan_en]
+read_mode func
+report_mode func before
+repair_design
+repair_timing -setup -setup_margin 10 -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+report_mode func after
+
+# Legalize the new cells alone, and check that no kept cell moved
+detailed_placement
+set moved 0
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+  if {[$inst getLocation] ne [dict get $kept_places $inst]} {
+    puts "ECO: [$inst getName] moved from [dict get $kept_places $inst] to [$inst getLocation]"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "ECO: $moved kept cells moved"
+}
+unset_dont_touch [get_cells [lmap inst $kept { $inst getName }]]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set repair_cells [$inst getName] 1
+  }
+}
+puts "ECO: [dict size $repair_cells] repair cells after round $round"
+
+# Put the fill back and route the touched nets
+restore_fill $block $db $output/fill.txt $fill_cells ECO2_FILLER_R${round}_
+global_route -end_incremental -congestion_report_file $output/congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $output/drc.rpt -verbose 1
+set violations [count_markers $output/drc.rpt]
+set antennas [check_antennas -report_file $output/antenna.rpt]
+puts "ECO: $violations router violations, $antennas antenna violations"
+
+write_names $output/repair_cells.txt $repair_cells
+write_db $output/mts_sorter.odb
+write_def $output/mts_sorter.def
+write_verilog $output/mts_sorter.v
+if {$violations > 0 || $antennas > 0} {
+  error "ECO: $violations router and $antennas antenna violations, see $output/drc.rpt and antenna.rpt"
+}
