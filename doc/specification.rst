@@ -1053,3 +1053,128 @@ and GDS and release 1.3's netlists, DEF and GDS are rebuilt byte for byte,
 runs the sign-off command on both levels, then every own check on the ECO's
 layout, and writes the hand-off views of the ECO'd block, whose LEF must
 equal release 1.2's.
+
+Tape-out base: spare cells and hold at minimum RC
+-------------------------------------------------
+
+Release 1.4 prepares release 1.3's routed database for tape-out. It adds
+spare cells, so that a later fix can be made in the metal and via layers
+alone, and repairs hold against wires faster than the SS RC rules give. It
+changes no function. The sources, the testbench, the synthesis and ``ID``
+(0x4D545302) are release 1.3's, and the configuration
+``signoff/mts_sorter_eco2.toml`` (level ``mts_sorter_eco2``) holds the
+layout to release 1.3's patched synthesis by the equivalence check.
+
+``make eco2`` first checks release 1.3's netlists, DEF and GDS against
+``eco/dispatch_stalls/release.sha256`` and then runs these stages on its
+final database, each saving a database under ``build/eco2``.
+
+==========  ========================================================================================
+Stage       Work
+==========  ========================================================================================
+``spares``  the spare clusters in free sites with every start cell locked, their tie nets, the fill
+            back where no spare landed (``flow/eco2_spares.tcl``)
+``scan``    the spare flops' clock joins, scan enables and chain links, and the chains cut again
+            (``flow/eco2_scan.tcl``)
+``route``   incremental global and detailed routing of the touched nets (``flow/eco2_route.tcl``)
+``repair``  rounds of hold and timing repair on sign-off's extraction and on its FF wires scaled to
+            80%, until both pass (``flow/eco2_repair.tcl``)
+``final``   fill in any gap left, the final checks of wiring and placement, the database, DEF,
+            netlist and GDS (``build/eco2/final``), then ``make min-rc-hold``
+==========  ========================================================================================
+
+Spare cells
+~~~~~~~~~~~
+
+The spares lie in clusters on a grid over the standard-cell area. The core
+is 202.93 by 144.99 um, and the macros take 7,408 um2 of it, which leaves
+22,015 um2 for standard cells. The floorplan's keep-outs (the macro halos and
+the channels between bank pairs) leave 19,664 um2 of it placeable. The grid
+pitch is the one nearest 20 um that divides the core evenly, 10 by 7 tiles
+of 20.29 by 20.71 um. A tile gets a cluster at the middle of its placeable
+part when at least a quarter of it is placeable, which gives 52 clusters,
+and the 18 other tiles lie under macros and their neighbours' clusters cover
+them. Extra clusters go where late changes are likeliest: one at the middle
+of each context's cells, and four among the register block's cells, cut
+along its longer side. A control bit with its write, hold and read-back
+needs about a dozen gates, so the register block gets at least three, and
+a fourth makes the count a multiple of four, so that each shift group gains
+the same number of spare flops.
+
+Each of the 60 clusters holds the cells below, all LVT. Every input is tied
+low through the cluster's tie cell, never to a rail, and the outputs stay
+open, except the flop's, which is a chain link. Names follow
+``spare_<cluster>_<kind><n>`` (``spare_12_nand1``), so that a later ECO
+finds them by query.
+
+=========  =================  ===========  ========
+Kind       Cell               Per cluster  In all
+=========  =================  ===========  ========
+``inv``    ``INVx1``          2            120
+``nand``   ``NAND2x1``        2            120
+``nor``    ``NOR2x1``         2            120
+``aoi``    ``AOI22x1``        1            60
+``oai``    ``OAI22x1``        1            60
+``and``    ``AND2x2``         1            60
+``or``     ``OR2x2``          1            60
+``xor``    ``XOR2x1``         1            60
+``buf``    ``BUFx2``          1            60
+``flop``   ``SDFHx1``         1            60
+``tie``    ``TIELOx1``        1            60
+=========  =================  ===========  ========
+
+``BUFx2`` is the buffer that hold repair uses, and ``SDFHx1`` is the
+design's own scan flop. The spares are legalized into free sites with every
+start cell locked, and fill is taken out only where a spare lands (846
+fillers). Every cell of a cluster lies within 7.8 um of its centre, and the
+farthest logic cell lies 14.8 um from its nearest cluster.
+``doc/images/spares.png`` shows the spares over the final layout.
+
+Spare flops
+~~~~~~~~~~~
+
+Each spare flop's clock joins the nearest ungated leaf of one group's tree.
+The groups take the spare flops in turn, each the free one nearest to one
+of its leaves, so that each gains 15, and flops of two groups then swap
+while that shortens their clock wires. The farthest spare flop lies 27.8 um
+from the nearest flop of its leaf. D is tied low, and the scan enable joins
+the net of the nearest scan flop. Each spare flop goes into its group's
+flops where it adds the least wire, and each group is cut again into four
+chains that differ by one flop at most, as in release 1.3. The chain list is
+``build/eco2/scan/scan_chains.txt``. The chain description of the views
+gives each flop's capture, and every spare flop captures 0.
+
+Hold at minimum RC
+~~~~~~~~~~~~~~~~~~
+
+The kit's extraction rules have one corner, so sign-off times FF hold with
+the SS wires. The project's estimate of minimum-RC wires times hold at FF
+on sign-off's FF extraction with every resistance and capacitance scaled to
+80%. On release 1.3 it read -1.9 ps in ``shift``, and the estimate reads up
+to 0.4 ps kinder than sign-off at a scale of 1.0. Each repair round therefore
+runs the sign-off command's parasitics, slack and electrical checks on the
+layout before it and times both modes on the scaled extraction. Unless
+sign-off's checks pass and the scaled hold is at least 0.5 ps in both modes,
+the round reads sign-off's SS and FF extraction and the scaled one as three
+corners, repairs hold in ``shift``, then slew and load, setup and hold in
+``func``, with a hold margin of 4 ps at every corner, and routes again. The
+margin keeps the new links near release 1.3's worst FF hold (3.3 ps in
+``shift``). Every cell of release 1.3 and every spare is locked and kept as
+it is, so repair only adds cells. ``make min-rc-hold`` times the final
+layout once more and fails below 0 ps in either mode.
+
+Sign-off
+~~~~~~~~
+
+``[frozen]`` holds ports, pins, pin order, outline, every start cell's place
+and the clock tree to release 1.3's final DEF, with the spare flops listed
+because they join the clock tree. ``logic`` is not kept, because stitching
+the spare flops moves the scan inputs of start flops, and equivalence holds
+the function. The goals are no start cell moved or removed, at most 1,040
+cells added (the 840 spares and 200 for repair), and the count of rerouted
+nets. Sign-off's cell counts leave out fill and tap cells, so the fillers
+taken out under the spares and the new fillers do not count as removed or
+added cells. ``make signoff`` rebuilds and signs off release 1.2 and release
+1.3 byte for byte and the spare cell ECO, runs every own check on the spare
+cell ECO's layout, and writes its hand-off views, whose LEF must equal
+release 1.2's.
