@@ -43,3 +43,25 @@ mts_sorter_eco1,setup_slack_ns,0.017205
 mts_sorter_eco1,synth_cells,59278
 mts_sorter_eco1,timed_endpoints,58565
 mts_sorter_eco1,wire_length_um,580927
+mts_sorter_eco2,bench_all_four_busiest_end_ns,5778
+mts_sorter_eco2,bench_all_four_busiest_permille,57
+mts_sorter_eco2,bench_all_four_busiest_start_ns,5280
+mts_sorter_eco2,bench_all_four_emit_permille,26
+mts_sorter_eco2,bench_all_four_longest_cycles,6
+mts_sorter_eco2,bench_all_four_longest_end_ns,8115
+mts_sorter_eco2,bench_all_four_longest_start_ns,8109
+mts_sorter_eco2,bench_beats_per_kcycle,1000
+mts_sorter_eco2,bench_cycles,12463
+mts_sorter_eco2,cell_area_um2,10347.9
+mts_sorter_eco2,core_area_um2,29423.1
+mts_sorter_eco2,die_area_um2,31202.8
+mts_sorter_eco2,excepted_endpoints,390
+mts_sorter_eco2,exceptions,11
+mts_sorter_eco2,hold_slack_ns,0.00468
+mts_sorter_eco2,max_delays_ns,1.111
+mts_sorter_eco2,period_ns,1.111
+mts_sorter_eco2,power_mw,81.0346
+mts_sorter_eco2,setup_slack_ns,0.013529
+mts_sorter_eco2,synth_cells,59278
+mts_sorter_eco2,timed_endpoints,58745
+mts_sorter_eco2,wire_length_um,582033
