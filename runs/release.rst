@@ -18,14 +18,15 @@ Release run
 ~~~~~~~~~~~
 
 The release was run on a clean clone of commit f03b11c at
-``/work/mts_release13``, beside the project's folder, so that the lock check
+``../mts_release13``, a sibling folder of the project, so that the lock check
 compared the locked files, with its build folder linked to an empty cache
 folder::
 
-   git clone /work/main /work/mts_release13
-   cd /work/mts_release13
-   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release13/build
-   make views BUILD_CACHE=/var/cache/mts/release13/build
+   git clone . ../mts_release13
+   cd ../mts_release13
+   git checkout --detach f03b11c
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=../mts_release13.build
+   make views BUILD_CACHE=../mts_release13.build
 
 ``make signoff`` rebuilt release 1.2 from synthesis to GDS, checked it
 against ``eco/dispatch_stalls/start.sha256``, ran the ECO's stages (one
@@ -215,14 +216,15 @@ Release run
 ~~~~~~~~~~~
 
 The release was run on a clean clone of commit 1c58cac at
-``/work/mts_release12``, beside the project's folder, so that the lock check
+``../mts_release12``, a sibling folder of the project, so that the lock check
 compared the locked files, with its build folder linked to an empty cache
 folder::
 
-   git clone /work/main /work/mts_release12
-   cd /work/mts_release12
-   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release12/build
-   make views BUILD_CACHE=/var/cache/mts/release12/build
+   git clone . ../mts_release12
+   cd ../mts_release12
+   git checkout --detach 1c58cac
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=../mts_release12.build
+   make views BUILD_CACHE=../mts_release12.build
 
 ::
 
@@ -346,12 +348,15 @@ run. The commits after 4ed87ac, up to commit 16cf3f7, change only
 documents and records.
 
 The release was run on a clean clone of commit 4ed87ac at
-``/work/mts_release111``, beside the project's folder, so that the lock
+``../mts_release111``, a sibling folder of the project, so that the lock
 check compared the locked limits, with its build folder linked to an empty
 cache folder::
 
-   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release111/build
-   make views BUILD_CACHE=/var/cache/mts/release111/build
+   git clone . ../mts_release111
+   cd ../mts_release111
+   git checkout --detach 4ed87ac
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=../mts_release111.build
+   make views BUILD_CACHE=../mts_release111.build
 
 ``make signoff`` rebuilt every stage from synthesis to the GDS in four
 minutes, ran the sign-off command with its release bars (``signoff run
@@ -501,12 +506,15 @@ Sign-off). CI (``.ci/run`` on a clean clone with an empty home folder)
 passed at commit ad64c7f in 690 s and at commit c0e585e in 640 s.
 
 The release was run on a clean clone of commit 6e8b7fb at
-``/work/mts_release11``, beside the project's folder, so that the lock
+``../mts_release11``, a sibling folder of the project, so that the lock
 check compared the locked files, with its build folder linked to an empty
 cache folder::
 
-   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release11/build
-   make views BUILD_CACHE=/var/cache/mts/release11/build
+   git clone . ../mts_release11
+   cd ../mts_release11
+   git checkout --detach 6e8b7fb
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=../mts_release11.build
+   make views BUILD_CACHE=../mts_release11.build
 
 ``make signoff`` rebuilt every stage from synthesis to the GDS in three
 minutes, ran the sign-off command with its release bars (``signoff run
@@ -551,11 +559,14 @@ documents. None of them moves a cell or a wire.
 Run
 ~~~
 
-The release was run on a clean clone of commit 03d3298 beside the
-project's folder, with its build folder linked to an empty cache folder::
+The release was run on a clean clone of commit 03d3298 in a sibling
+folder of the project, with its build folder linked to an empty cache folder::
 
-   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=/var/cache/mts/release/build
-   make views BUILD_CACHE=/var/cache/mts/release/build
+   git clone . ../mts_release10
+   cd ../mts_release10
+   git checkout --detach 03d3298
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=../mts_release10.build
+   make views BUILD_CACHE=../mts_release10.build
 
 ``make signoff`` rebuilt every stage from synthesis to the GDS, ran the
 sign-off command with its release bars (``signoff run --release -j 8``),
