@@ -512,3 +512,48 @@ scripts follow the fixed plan.
        gate, its buffer and flops and the stall flops are listed as
        additions, with a reason.
      - Sign-off's frozen check on the ECO layout
+
+Review of the spare cell ECO
+----------------------------
+
+The plan of release 1.4 was reviewed by reading, before the ECO was built,
+together with the plan of the metal-only ECO that is to follow it. The rows
+below are those of release 1.4. Each fault was fixed in the plan, and the
+ECO's scripts follow the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M3
+     - The frozen table kept ``logic`` while the spare flops were stitched
+       into the chains. Each inserted spare moves a start flop's scan
+       input, which is none of the changes that ``logic`` allows, so the
+       frozen check would fail on at least 60 pins, and on more once the
+       chains are cut again.
+     - medium
+     - Fixed. The frozen table keeps what release 1.3 kept (ports, pins,
+       pin order, outline, placement, clock tree), lists the spare flops
+       as clock tree additions, and the equivalence check holds the
+       function.
+     - Sign-off's frozen and equivalence checks on the release 1.4 layout
+       (``signoff run signoff/mts_sorter_eco2.toml --record`` and the
+       release run: frozen 7 of 7, equiv 6 of 6, 140 chain links moved)
+   * - M4
+     - The hold repair was to stop at 0 ps on the wires scaled to 80%. That
+       estimate reads up to 0.4 ps kinder than sign-off at a scale of 1.0,
+       and sign-off's repair round after it can move hold again, so the
+       goal could be missed by about 0.4 ps with no run showing it.
+     - low
+     - Fixed. Each repair round times the scaled extraction in both modes
+       and repairs until it reads at least 0.5 ps (4 ps margin in the
+       round), and ``make min-rc-hold`` runs on the final layout as the
+       last step of ``make eco2`` and of ``make signoff``, failing below
+       0 ps.
+     - ``make min-rc-hold`` on the release 1.4 final layout: 4.7 ps in
+       ``func`` and 4.1 ps in ``shift`` (run record Spare cell ECO)

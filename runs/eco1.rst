@@ -237,7 +237,7 @@ checks on the final layout of commit 1e2f52e.
 Figure                                  Release 1.2     ECO             Cause
 ======================================  ==============  ==============  ========================================
 Setup, ``func`` SS                      21.4 ps         17.2 ps         lane 1 distance stage, as in release
-                                                                        1.2; the fall was not traced
+                                                                        1.2; launch clock 4.2 ps later (below)
 Hold, ``func`` FF                       4.7 ps          4.7 ps          same path
 Hold, ``shift`` FF                      2.7 ps          3.3 ps          repaired on sign-off's parasitics
 Core clock insertion (SS)               295.6 ps        296.4 ps
@@ -248,6 +248,31 @@ Hold buffers                            1.4%            1.3%
 Chains                                  696 to 701      700 to 705      40 new flops
 Shift window drop, worst at 1.25 times  0.77%           0.764%          group 1, VSS
 ======================================  ==============  ==============  ========================================
+
+The ``func`` setup fall was traced later, during release 1.4, by timing the
+path again with sign-off's own script on the sign-off layouts and
+parasitics of both releases' release runs, which reproduced 21.368 and
+17.205 ps exactly. The worst path is the same in both, from
+``u_lane1.sum_magnitude_q[25]`` to ``u_lane1.distance_q[4]``, and its data
+path and capture clock are unchanged (0.06 ps). Its launch clock arrives
+4.21 ps later. The counter's clock gate ``u_regs.u_stall_gate.u_cell`` was
+tapped from ``clknet_leaf_3__012033_``, which also clocks lane 1's clock
+gate ``u_lane1.g_gate[4]``. The leaf's load rose from 13.42 to 16.72 fF and
+the net was routed again, so the leaf buffer lost 2.01 ps, the longer wire
+to lane 1's gate 1.43 ps and the gate itself 0.64 ps on the slower slew.
+The clock stage chose the tap by the counter flops' arrival alone and did
+not time the flops already on that leaf. All 110 flops behind
+``u_lane1.g_gate[4]`` and 67 more on the leaf now get their clock 4.2 to
+6.6 ps later, so every lane 1 distance endpoint lost about 4.2 ps.
+
+======================================  ===========  ===========
+Launch clock stage                      Release 1.2  Release 1.3
+======================================  ===========  ===========
+``clkbuf_leaf_3__012033_`` (BUFx6f)     27.81 ps     29.82 ps
+wire to ``u_lane1.g_gate[4]/CLK``       4.46 ps      5.89 ps
+``u_lane1.g_gate[4]`` CLK to GCLK       17.15 ps     17.79 ps
+launch clock latency at the flop        278.47 ps    282.68 ps
+======================================  ===========  ===========
 
 On the first layout (commit 524cdcc) the core clock insertion was 306.1 ps
 and its skew 42.0 ps at SS; the only clock change between the two layouts

@@ -290,3 +290,23 @@ clock tree.
      - 0
      - 10,252
      - `Releases <release.rst>`_
+   * - spare cell ECO with a 1 ps hold margin
+     - uncommitted, before 685d3ed
+     - ECO stages, one repair round of 19 cells; sign-off's parasitics, slack and electrical pass, FF hold 1.4 ps
+     - 13.5
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - 
+     - `Spare cell ECO <eco2.rst>`_
+   * - spare cell ECO, full sign-off recorded
+     - 685d3ed
+     - ECO stages, one repair round of 29 cells; SIGNOFF PASS for ``mts_sorter_eco2`` (29 passed), every own check, views
+     - 13.5
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - 10,348
+     - `Spare cell ECO <eco2.rst>`_
