@@ -465,13 +465,14 @@ early: build/detail_place/$(DESIGN).def
 
 # Full sign-off
 # It rebuilds every stage that is out of date, from synthesis to the GDS of release 1.2, of the
-# dispatch stall ECO (release 1.3) and of the spare cell ECO, checks that release 1.2's netlist,
-# DEF and GDS and release 1.3's netlists, DEF and GDS are byte for byte those of their releases,
-# runs the sign-off command on the three levels side by side, then the project's own checks on the
+# dispatch stall ECO (release 1.3) and of the spare cell ECO (release 1.4), checks that the
+# netlists, DEF and GDS of releases 1.2, 1.3 and 1.4 are byte for byte those of their releases,
+# runs the sign-off command on release 1.4's level beside the other two, one after the other,
+# because three runs side by side ran out of memory on 47 GB, then the project's own checks on the
 # spare cell ECO's layout, and writes the hand-off views. Every check runs even if one before it
 # fails, and only SIGNOFF PASS at every level counts as a pass.
 # A release passes SIGNOFF_ARGS=--release, whose bars allow nothing open.
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
 
 signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v build/eco1/final/$(DESIGN).gds \
@@ -482,9 +483,11 @@ signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	sha256sum -c $(ECO1)/start.sha256 || status=1; \
 	echo "Release 1.3 rebuilt byte for byte"; \
 	sha256sum -c $(ECO1)/release.sha256 || status=1; \
+	echo "Release 1.4 rebuilt byte for byte"; \
+	sha256sum -c $(ECO2)/release.sha256 || status=1; \
 	echo "Sign-off of $(DESIGN), $(DESIGN)_eco1 and $(DESIGN)_eco2"; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1 & \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1 & \
+	{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
+	  signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; } & \
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco2 > build/signoff_eco2.log 2>&1; \
 	wait; \
 	for log in build/signoff_full.log build/signoff_eco1.log build/signoff_eco2.log; do \
@@ -665,6 +668,8 @@ eco1: build/eco1/final/$(DESIGN).gds
 # Spare cell ECO on the routed database of release 1.3
 # It changes no function, so it keeps release 1.3's patched sources, bench and synthesis. Its start
 # is release 1.3's final database, whose netlists, DEF and GDS are first checked byte for byte.
+# eco/spare_cells/release.sha256 holds the sums of release 1.4's final netlist, DEF and GDS.
+ECO2 = eco/spare_cells
 ECO2_PHONY = eco2
 .PHONY: $(ECO2_PHONY)
 
