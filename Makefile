@@ -130,8 +130,9 @@ build/eco/$(DESIGN).gds: build/eco/gds.sum
 gds: build/eco/$(DESIGN).gds
 
 # Final layout, on which the own checks run and from which the views are written
-# It is the dispatch stall ECO's layout; release 1.2's own layout is build/eco.
-FINAL = eco2/final
+# It is the abort disable ECO's layout; release 1.2's own layout is build/eco. The ECO keeps the
+# chains of the spare cell ECO.
+FINAL = eco3/final
 FINAL_CHAINS = build/eco2/scan/scan_chains.txt
 
 # Routed timing by mode, from the router's own extraction, each corner in a session of its own
@@ -270,12 +271,19 @@ doc/images/layout.png: build/$(FINAL)/$(DESIGN).png
 	$(IMAGE) $< -resize 720x -colors 64 $@
 
 # Spare cells over the final layout
-doc/images/spares.png: build/$(FINAL)/$(DESIGN).def build/eco2/spares/clusters.txt flow/spare_picture.py
+doc/images/spares.png: build/eco2/final/$(DESIGN).def build/eco2/spares/clusters.txt flow/spare_picture.py
 	@mkdir -p $(@D)
 	python3 flow/spare_picture.py --def $< --lef-folder $(PLATFORM_DIR)/lef --clusters build/eco2/spares/clusters.txt \
 	  --title "Spare cells of the spare cell ECO" --image $(IMAGE) --output $@
 
-picture: doc/images/placed.png doc/images/layout.png doc/images/spares.png
+# Spares that the abort disable ECO uses
+doc/images/spares_used.png: build/eco3/final/$(DESIGN).def build/eco2/spares/clusters.txt build/eco3/patch/patch.txt \
+  flow/spare_picture.py
+	@mkdir -p $(@D)
+	python3 flow/spare_picture.py --def $< --lef-folder $(PLATFORM_DIR)/lef --clusters build/eco2/spares/clusters.txt \
+	  --used build/eco3/patch/patch_cells.txt --title "Spare cells in use by the abort disable ECO" --image $(IMAGE) --output $@
+
+picture: doc/images/placed.png doc/images/layout.png doc/images/spares.png doc/images/spares_used.png
 
 # Scan shift simulation of the final netlist through all sixteen chains
 SCAN_SHIFT = tests/scan/scan_shift.tcl tests/scan/scan_tb.sv tests/scan/scan_cells.v tools/scan_sim.sh
@@ -404,14 +412,14 @@ views: $(VIEWS)/scan/chains.txt $(VIEWS)/scan/chains.csv $(VIEWS)/scan/chain_flo
 build/$(FINAL)/shift_ir/window%.csv: | build/$(FINAL)/shift_ir/shift_ir.txt
 	@test -s $@ || { echo "Views: shift IR map $@ is missing, make shift-ir writes it"; exit 1; }
 
-build/signoff_eco2/ir/%.voltage.csv:
+build/signoff_eco3/ir/%.voltage.csv:
 	@echo "Views: func IR map $@ is missing, the full sign-off of the ECO run (make signoff) writes it"; exit 1
 
 $(VIEWS)/ir/shift_%.csv: build/$(FINAL)/shift_ir/%.csv build/$(FINAL)/shift_ir/shift_ir.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/ir/func_%.csv: build/signoff_eco2/ir/%.voltage.csv
+$(VIEWS)/ir/func_%.csv: build/signoff_eco3/ir/%.voltage.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -420,8 +428,8 @@ $(VIEWS)/ir/func_%.csv: build/signoff_eco2/ir/%.voltage.csv
 IR_PICTURE = python3 flow/ir_picture.py --def build/$(FINAL)/$(DESIGN).def --lef-folder $(PLATFORM_DIR)/lef --image $(IMAGE)
 IR_PICTURES = $(foreach net,VDD VSS,doc/images/ir_func_$(net).png doc/images/ir_shift_$(net).png)
 
-doc/images/ir_func_%.png: build/signoff_eco2/ir/%.voltage.csv build/signoff_eco2/report.json flow/ir_picture.py
-	$(IR_PICTURE) --map $< --net $* --record build/signoff_eco2/report.json --title "func workload, full sign-off of the ECO" --output $@
+doc/images/ir_func_%.png: build/signoff_eco3/ir/%.voltage.csv build/signoff_eco3/report.json flow/ir_picture.py
+	$(IR_PICTURE) --map $< --net $* --record build/signoff_eco3/report.json --title "func workload, full sign-off of the ECO" --output $@
 
 doc/images/ir_shift_%.png: build/$(FINAL)/shift_ir/shift_ir.txt flow/ir_picture.py
 	@group=$$(awk '$$1 == "group" && $$4 == "drop_mv" && $$9 > worst { worst = $$9; group = $$2 } END { print group }' $<); \
@@ -465,11 +473,11 @@ early: build/detail_place/$(DESIGN).def
 
 # Full sign-off
 # It rebuilds every stage that is out of date, from synthesis to the GDS of release 1.2, of the
-# dispatch stall ECO (release 1.3) and of the spare cell ECO (release 1.4), checks that the
-# netlists, DEF and GDS of releases 1.2, 1.3 and 1.4 are byte for byte those of their releases,
-# runs the sign-off command on release 1.4's level beside the other two, one after the other,
+# dispatch stall ECO (release 1.3), the spare cell ECO (release 1.4) and the abort disable ECO
+# (release 1.5), checks that the netlists, DEF and GDS of releases 1.2, 1.3 and 1.4 are byte for
+# byte those of their releases, runs the sign-off command on the four levels two at a time,
 # because three runs side by side ran out of memory on 47 GB, then the project's own checks on the
-# spare cell ECO's layout, and writes the hand-off views. Every check runs even if one before it
+# abort disable ECO's layout, and writes the hand-off views. Every check runs even if one before it
 # fails, and only SIGNOFF PASS at every level counts as a pass.
 # A release passes SIGNOFF_ARGS=--release, whose bars allow nothing open.
 SIGNOFF_JOBS ?= 7
@@ -477,6 +485,7 @@ SIGNOFF_ARGS ?=
 
 signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v build/eco1/final/$(DESIGN).gds \
   build/eco1/final/$(DESIGN).def build/eco1/final/$(DESIGN).v build/eco1/synth/$(DESIGN).v build/$(FINAL)/$(DESIGN).gds \
+  build/eco2/final/$(DESIGN).gds build/eco2/final/$(DESIGN).def build/eco2/final/$(DESIGN).v build/eco3/synth/$(DESIGN).v \
   build/$(FINAL)/$(DESIGN).def build/$(FINAL)/$(DESIGN).v
 	@status=0; \
 	echo "Release 1.2 rebuilt byte for byte"; \
@@ -485,12 +494,13 @@ signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	sha256sum -c $(ECO1)/release.sha256 || status=1; \
 	echo "Release 1.4 rebuilt byte for byte"; \
 	sha256sum -c $(ECO2)/release.sha256 || status=1; \
-	echo "Sign-off of $(DESIGN), $(DESIGN)_eco1 and $(DESIGN)_eco2"; \
+	echo "Sign-off of $(DESIGN), $(DESIGN)_eco1, $(DESIGN)_eco2 and $(DESIGN)_eco3"; \
 	{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
 	  signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; } & \
+	signoff run signoff/$(DESIGN)_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco3 > build/signoff_eco3.log 2>&1; \
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco2 > build/signoff_eco2.log 2>&1; \
 	wait; \
-	for log in build/signoff_full.log build/signoff_eco1.log build/signoff_eco2.log; do \
+	for log in build/signoff_full.log build/signoff_eco1.log build/signoff_eco2.log build/signoff_eco3.log; do \
 	  grep -E '^(FAIL|ERROR)' $$log; tail -1 $$log; \
 	  grep -q '^SIGNOFF PASS' $$log || status=1; \
 	done; \
@@ -670,6 +680,7 @@ eco1: build/eco1/final/$(DESIGN).gds
 # is release 1.3's final database, whose netlists, DEF and GDS are first checked byte for byte.
 # eco/spare_cells/release.sha256 holds the sums of release 1.4's final netlist, DEF and GDS.
 ECO2 = eco/spare_cells
+ECO2_FINAL = eco2/final
 ECO2_PHONY = eco2
 .PHONY: $(ECO2_PHONY)
 
@@ -753,29 +764,134 @@ build/eco2/final/$(DESIGN).gds: build/eco2/final/gds.sum
 eco2: build/eco2/final/$(DESIGN).gds
 	@$(MAKE) --no-print-directory min-rc-hold
 
+# Abort disable ECO in metal and via layers alone, on the routed database of release 1.4
+# The patches in eco/abort_disable go onto a copy of the sources after those of eco/dispatch_stalls.
+# The logic change is a table of gates on release 1.4's nets, mapped onto its spare cells.
+ECO3 = eco/abort_disable
+ECO3_PATCHES = $(ECO1_PATCHES) $(ECO3)/rtl.patch $(ECO3)/model.patch $(ECO3)/tb.patch
+ECO3_PHONY = eco3-sources eco3
+.PHONY: $(ECO3_PHONY)
+
+build/eco3/src.sum: $(RTL) $(wildcard tb/* model/* models/*) $(ECO3_PATCHES) FORCE | build/.exists
+	$(stamp)
+
+build/eco3/src/applied.txt: build/eco3/src.sum
+	@echo "ECO: patched sources with the abort disable bit"
+	@rm -rf build/eco3/src
+	@mkdir -p build/eco3/src
+	cp -r rtl model tb models build/eco3/src/
+	@for patch in $(ECO3_PATCHES); do \
+	  patch --quiet --forward --no-backup-if-mismatch -p1 -d build/eco3/src < $$patch || { echo "ECO: $$patch does not apply"; exit 1; }; \
+	done
+	@cat $(ECO3_PATCHES) | sha256sum > $@
+
+eco3-sources: build/eco3/src/applied.txt
+
+# Synthesis of the sources with both patches, the netlist that equivalence holds the ECO to
+ECO3_RTL = $(addprefix build/eco3/src/,$(RTL))
+
+build/eco3/synth/inputs.sum: build/eco3/src/applied.txt tools/synth.tcl tools/tools.mk $(SDC) FORCE
+	$(stamp)
+
+build/eco3/synth/$(DESIGN).v: build/eco3/synth/inputs.sum
+	@echo "ECO: synthesis of the sources with the abort disable bit"
+	@rm -rf build/eco3/synth/stages
+	$(SYNTH) build/eco3/synth "" $(ECO3_RTL) > build/eco3/synth/log.txt 2>&1 || { tail -30 build/eco3/synth/log.txt; exit 1; }
+	@if grep -E '$(SYNTH_LOG_FAILS)' build/eco3/synth/log.txt; then echo "ECO synthesis: constraints not applied"; rm -f $@; exit 1; fi
+	@grep -E '^(cells|registers|area)' build/eco3/synth/log.txt
+
+# Start of the ECO: release 1.4's final database, checked byte for byte
+build/eco3/start.txt: build/$(ECO2_FINAL)/$(DESIGN).v build/$(ECO2_FINAL)/$(DESIGN).def build/$(ECO2_FINAL)/$(DESIGN).gds \
+  $(ECO2)/release.sha256
+	@mkdir -p $(@D)
+	sha256sum -c $(ECO2)/release.sha256 > $@.new || { cat $@.new; rm -f $@.new; echo "ECO: release 1.4 was not rebuilt byte for byte"; exit 1; }
+	@mv $@.new $@
+
+# Gates of the table on spare cells, then the incremental route of every net they touch
+build/eco3/patch/inputs.sum: build/eco3/start.txt build/$(ECO2_FINAL)/$(DESIGN).odb $(ECO3)/gates.txt flow/eco3_patch.tcl \
+  flow/eco2_cells.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/eco3/patch/$(DESIGN).odb: build/eco3/patch/inputs.sum
+	@echo "ECO stage patch"
+	$(LAYOUT) flow/eco3_patch.tcl > build/eco3/patch/log.txt 2>&1 || { tail -30 build/eco3/patch/log.txt; exit 1; }
+	@grep -E '^ECO:' build/eco3/patch/log.txt
+
+build/eco3/route/inputs.sum: build/eco3/patch/$(DESIGN).odb flow/eco3_route.tcl flow/eco2_cells.tcl flow/open_corners.tcl \
+  $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/eco3/route/$(DESIGN).odb: build/eco3/route/inputs.sum
+	@echo "ECO stage route"
+	$(LAYOUT) flow/eco3_route.tcl > build/eco3/route/log.txt 2>&1 || { tail -30 build/eco3/route/log.txt; exit 1; }
+	@grep -E '^ECO:' build/eco3/route/log.txt
+
+build/eco3/patch/patch.txt: build/eco3/patch/$(DESIGN).odb
+build/eco3/route/$(DESIGN).def: build/eco3/route/$(DESIGN).odb
+
+# Timing on sign-off's extraction
+# The routed layout becomes the final one only if sign-off's timing and electrical checks pass on
+# it. A miss is mended in the gate table, with spare buffers and inverter pairs.
+build/eco3/final/inputs.sum: build/eco3/route/$(DESIGN).odb flow/eco3_final.tcl signoff/$(DESIGN)_eco3.toml \
+  $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+build/eco3/final/$(DESIGN).odb: build/eco3/final/inputs.sum
+	@echo "ECO: sign-off extraction and timing of route"
+	@extract=build/eco3/extract0; \
+	signoff run signoff/$(DESIGN)_eco3.toml -D layout=route --only parasitics,slack,electrical -j $(SIGNOFF_JOBS) \
+	  --out $$extract > $$extract.log 2>&1; \
+	grep -E '^(PASS|FAIL)  (parasitics|slack|electrical)' $$extract.log; \
+	grep -q '^PASS  parasitics' $$extract.log || { echo "ECO: extraction of route failed"; exit 1; }; \
+	grep -q '^PASS  slack' $$extract.log && grep -q '^PASS  electrical' $$extract.log || \
+	  { echo "ECO: sign-off's timing or electrical checks fail on route, see $$extract.log"; exit 1; }
+	ECO3_LAST=route $(LAYOUT) flow/eco3_final.tcl > build/eco3/final/log.txt 2>&1 || { tail -30 build/eco3/final/log.txt; exit 1; }
+	@echo build/eco3/extract0 > build/eco3/final/extraction.txt
+	@grep -E '^ECO:' build/eco3/final/log.txt
+
+build/eco3/final/extraction.txt build/eco3/final/$(DESIGN).v build/eco3/final/$(DESIGN).def: build/eco3/final/$(DESIGN).odb
+
+$(eval $(call final_checks,eco3/final))
+
+build/eco3/final/gds.sum: build/eco3/final/$(DESIGN).def flow/gds.py FORCE
+	$(stamp)
+
+build/eco3/final/$(DESIGN).gds: build/eco3/final/gds.sum
+	@echo "ECO: GDS of the final layout"
+	GDS_STAGE=eco3/final klayout -zz -r flow/gds.py > build/eco3/final/gds.log 2>&1 || { tail -30 build/eco3/final/gds.log; exit 1; }
+
+eco3: build/eco3/final/$(DESIGN).gds build/eco3/synth/$(DESIGN).v
+	@$(MAKE) --no-print-directory min-rc-hold
+
 # Flow of continuous integration
 # It stops after global placement and the scan stitch, and holds that design to the gate, the
 # floorplan and scan check and the equivalence check.
 ci-flow: build/scan_chains/gate.txt build/scan_chains/check.txt build/scan_chains/equiv.txt
 
 # Continuous integration
-# Sign-off's source checks with coverage and mutants, on release 1.2's sources and, side by side,
-# on the ECO's patched copy, then the lock and design checks of the spare cell ECO; the flow through
+# Sign-off's source checks with coverage and mutants, side by side on release 1.2's sources and on
+# the patched copies of the dispatch stall and abort disable ECOs, then the lock and design checks
+# of the spare cell ECO; the flow through
 # global placement with its gate, floorplan check and equivalence, then detailed placement and the
 # early sign-off of its constraints and taps; and the early sign-off of the ECO's constraints on its
 # synthesized netlist.
 ci: | build/.exists
-	@echo "CI: patched sources of the dispatch stall ECO"
-	$(MAKE) eco1-sources
-	@echo "CI: sign-off of the sources and the bench, release 1.2 and the ECO"
+	@echo "CI: patched sources of the dispatch stall and abort disable ECOs"
+	$(MAKE) eco1-sources eco3-sources
+	@echo "CI: sign-off of the sources and the bench, release 1.2 and the two functional ECOs"
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci > build/signoff_ci.log 2>&1 & \
+	first=$$!; \
+	signoff run signoff/$(DESIGN)_eco3.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_eco3 \
+	  > build/signoff_ci_eco3.log 2>&1 & \
+	third=$$!; \
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_eco1 \
 	  > build/signoff_ci_eco1.log 2>&1 || status=1; \
-	wait $$! || status=1; \
+	wait $$first || status=1; \
+	wait $$third || status=1; \
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design -j 4 --out build/signoff_ci_eco2 \
 	  > build/signoff_ci_eco2.log 2>&1 || status=1; \
-	cat build/signoff_ci.log build/signoff_ci_eco1.log build/signoff_ci_eco2.log; \
+	cat build/signoff_ci.log build/signoff_ci_eco1.log build/signoff_ci_eco3.log build/signoff_ci_eco2.log; \
 	exit $$status
 	@echo "CI: flow through global placement"
 	$(MAKE) ci-flow
@@ -790,6 +906,6 @@ ci: | build/.exists
 clean:
 	rm -rf build/synth build/floorplan build/tapcell build/pdn build/scan_swap build/global_place \
 	  build/scan_chains build/detail_place build/cts build/route build/eco build/views build/signoff_early build/signoff_full \
-	  build/eco1 build/signoff_eco1 build/eco2 build/signoff_eco2 build/views_release12
+	  build/eco1 build/signoff_eco1 build/eco2 build/signoff_eco2 build/eco3 build/signoff_eco3 build/views_release12
 
 FORCE:

@@ -214,8 +214,9 @@ candidate of the ray was dropped for lack of space. Otherwise it is
 read, and ``exhausted`` if every entry was dispatched or removed by a hit.
 Retires of different rays may come in any order.
 
-A hit ends its ray early when its distance is below the key of an entry of
-that ray already offered on a dispatch port, and at least ``2 x
+A hit ends its ray early, unless ``CONTROL.abort_disable`` is 1, when its
+distance is below the key of an entry of that ray already offered on a
+dispatch port, and at least ``2 x
 WINDOW_DEPTH + 4`` entries of the ray (20 at depth 8) had not yet been
 offered when the hit was sampled. Entries whose key is greater than an
 earlier hit distance of the ray are not counted. The ray then retires with
@@ -333,15 +334,16 @@ Registers
 Registers are 32 bits wide and addressed by word. Event counters count
 while ``CONTROL.count_enable`` is 1, wrap at 2^32 and clear on a core reset.
 Release 1.3 adds the ``DISPATCH_STALLS`` counter and a new ``ID`` value, and
-every other register means the same in releases 1.2 and 1.3. Read ``ID`` to
-tell them apart.
+release 1.5 adds ``CONTROL.abort_disable`` and another ``ID`` value. Every
+other register means the same in releases 1.2 to 1.5, and release 1.4 reads
+as release 1.3. Read ``ID`` to tell them apart.
 
 =======  ======================  ======  ===============================================
 Address  Name                    Access  Contents
 =======  ======================  ======  ===============================================
-0x00     ``ID``                  RO      0x4D545302 in release 1.3, 0x4D545301 in release 1.2
+0x00     ``ID``                  RO      0x4D545303 in release 1.5, 0x4D545302 in releases 1.3 and 1.4, 0x4D545301 in release 1.2
 0x01     ``CONFIG``              RO      bits 3:0 ``WINDOW_DEPTH``, bits 7:4 contexts (4), bits 15:8 slots (64), bits 23:16 entries per ray (32)
-0x02     ``CONTROL``             RW      bit 0 count_enable (1 after reset); writing 1 to bit 1 clears every counter, and bit 1 reads 0
+0x02     ``CONTROL``             RW      bit 0 count_enable (1 after reset); writing 1 to bit 1 clears every counter, and bit 1 reads 0; bit 2 abort_disable (release 1.5, 0 after a core reset)
 0x03     ``STATUS``              RO      bits 6:0 slots not idle, bits 11:8 one bit per context holding a ray
 0x10     ``BEATS``               RO      beats transferred on the candidate port
 0x11     ``ENTRIES``             RO      candidates stored as entries
@@ -363,6 +365,44 @@ Address  Name                    Access  Contents
 ``BEATS_DROPPED`` counts once for each dropped ray, on its first beat. A
 counter that sees several events in one cycle adds them all. Address 0x1F
 still reads 0 in release 1.3.
+
+Abort disable
+~~~~~~~~~~~~~
+
+``CONTROL`` bit 2, ``abort_disable``, turns the early end of a ray off. It is
+0 after a core reset, so ``CONTROL`` reads 1 after a reset, and a ring reset
+alone leaves it as it is. While it is 1, a hit never ends a ray early. The
+hit still removes every entry of its ray beyond it and filters later
+candidates, so no entry beyond the hit is offered more than 5 cycles after
+the hit arrives, and the ray sorts its remaining entries, which are all
+filtered, and retires as ``exhausted`` (or ``overflowed``). Software written
+for release 1.3 writes bit 2 as 0 and keeps the abort on. In releases 1.2 to
+1.4, bit 2 reads 0 and a write to it has no effect.
+
+Take ``p`` as the edge of ``clk_core`` at which the core performs the write,
+as the next section defines it. The new value holds from edge ``p`` and
+decides the aborts from edge ``p + 1`` on. A hit sampled at edge ``h`` can end its ray at edge ``h + 2`` at
+the earliest, and the retire transfers two edges after the ray ends.
+
+================================  =================================================================
+Write performed at edge ``p``     Rays in flight
+================================  =================================================================
+bit 2 from 0 to 1                 a hit sampled at ``p - 2`` or earlier may still end its ray; a hit
+                                  sampled at ``p - 1`` or later does not while the bit stays 1
+bit 2 from 1 to 0                 a ray whose hit below an offered entry was held by the bit ends at
+                                  edge ``p + 1`` (or ``h + 2`` if later), as if the hit had been
+                                  sampled at ``p - 1``, provided the ray is still reading a pass or is
+                                  done with a pass that evicted entries, holds none of its entries in
+                                  the emit buffer, and its context's retire register is free
+================================  =================================================================
+
+Note that a held ray that has already ended its last pass retires as
+``exhausted`` and is not ended by a later clear. How long a ray stays able
+to abort depends on how many of its entries remain to be read and on the
+memory banks that other rays share, so no fixed window is given. If one
+write changes both bit 0 and bit 2, ``count_enable`` applies to the events
+sampled from edge ``p - 1`` on and ``abort_disable`` to the aborts from edge
+``p + 1`` on.
 
 Dispatch stall counter
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1178,3 +1178,118 @@ added cells. ``make signoff`` rebuilds and signs off release 1.2 and release
 1.3 byte for byte and the spare cell ECO, runs every own check on the spare
 cell ECO's layout, and writes its hand-off views, whose LEF must equal
 release 1.2's.
+
+Metal-only ECO: abort disable
+-----------------------------
+
+Release 1.5 adds bit 2 of ``CONTROL``, ``abort_disable``, and reads ``ID``
+as 0x4D545303. It is made as a fix after tape-out would be made: in metal
+and via layers alone, on release 1.4's routed database, with the spare
+cells that release 1.4 placed. Every cell keeps its type and place, and the
+fill stays as it is. The interface document (Sorter interface, Registers)
+gives the bit's behaviour and the edge from which a write takes effect.
+
+The bit is 0 after a core reset, and a ring reset alone leaves it. While it
+is 1, a hit never ends a ray early. The hit still removes every window and
+emit buffer entry beyond it and filters later inserts, so the beyond-hit
+rule holds unchanged, and the ray sorts to its end and retires as
+``exhausted`` (or ``overflowed``). Because the bit resets to 0, ``CONTROL``
+still reads 1 after a reset, and software of releases 1.3 and 1.4, which
+writes bit 2 as 0, keeps the abort on.
+
+Patches
+~~~~~~~
+
+The change stands in ``eco/abort_disable``. ``make`` applies its patches to
+a copy of the sources under ``build/eco3/src``, after those of
+``eco/dispatch_stalls``, and never to ``rtl/``, ``model/`` or ``tb/``.
+
+=====================  ==================================================================
+File                   Contents
+=====================  ==================================================================
+``rtl.patch``          ``u_regs.abort_disable_q`` with its write and read-back, the new
+                       ``ID``, and the gate of ``threshold_valid`` in each context
+``model.patch``        the reference model's bit, its reset and the suppressed abort
+``tb.patch``           the bench's checks of ``CONTROL`` and ``ID`` and the directed cases
+``gates.txt``          the gate patch on release 1.4's netlist
+``design.json``        the design description of the patched sources
+=====================  ==================================================================
+
+In each context, ``hit_below_threshold`` takes ``threshold_valid &
+~abort_disable``. The bit gates the loads of ``threshold_valid`` inside the
+abort cone and never the compare's result, so it adds no delay to the
+one-cycle compare, insert and abort path. The next state of
+``threshold_valid`` keeps the ungated value, so a ray whose hit below the
+threshold was sampled while the bit was 1 still aborts once the bit is
+cleared.
+
+Gate patch
+~~~~~~~~~~
+
+A resynthesized cone would add cells, so the logic change is written by
+hand as gates on named nets and pins of release 1.4's netlist, in
+``eco/abort_disable/gates.txt``. Each row gives a gate's spare kind and the
+nets on its inputs, and each cut row moves one pin of a release 1.4 cell
+onto a gate's output.
+
+==========================  ======  ============================================================
+Gate                        Kind    Function
+==========================  ======  ============================================================
+``abort_disable``           flop    the register, on the ungated leaf of ``count_enable_q``
+``write_select``            AOI22   ``req_wdata[2]`` on a write of ``CONTROL``, else the bit
+``abort_disable_next``      AND2    0 during a core reset
+``control_address``         NAND2   ``req_addr`` is not 0x02
+``control_bit``             NOR2    ``req_addr`` is 0x02 and the bit is 1
+``control_read``            AND2    and the request is a read
+``read_bit2``               OR2     joins release 1.3's base read data of bit 2
+``id_select``               AND2    a read of address 0x00
+``read_bit0``               OR2     sets ``ID`` bit 0 in the read data
+``abort_gate0`` to ``3``    OR2,    ``threshold_valid`` and not ``abort_disable``, one in each
+                            NOR2    context on its one load in the abort cone
+``abort_disable_true``      INV     the bit from the flop's QN output
+``abort_disable_west``,     BUF     the wire from the register block to the contexts, about
+``_east``, ``_south``,              150 um, buffered at the row of clusters north of the south
+``_north``                          banks
+==========================  ======  ============================================================
+
+Synthesis made one ``threshold_valid`` register in each context, with one
+load in the abort cone beside its own next state and its scan link. The
+cut moves that load onto the gate and leaves the other two on the ungated
+value. The spare flops have a QN output only, so the register's QN net
+carries the inverted bit, and the read-back and the context gates take
+their polarity from it.
+
+``make eco3`` first checks release 1.4's netlist, DEF and GDS against
+``eco/spare_cells/release.sha256`` and then runs these stages on its final
+database, each saving a database under ``build/eco3``.
+
+==========  ========================================================================================
+Stage       Work
+==========  ========================================================================================
+``patch``   each gate of the table on the nearest free spare of its kind, the spare's inputs taken
+            off its cluster's tie, and the cut pins moved (``flow/eco3_patch.tcl``)
+``route``   incremental global and detailed routing of the touched nets on M2 to M7
+            (``flow/eco3_route.tcl``)
+``final``   sign-off's parasitics, slack and electrical checks on the routed layout, which must
+            pass, then the database, DEF, netlist and GDS (``build/eco3/final``) and
+            ``make min-rc-hold``
+==========  ========================================================================================
+
+A gate is placed on the free spare nearest to the cells that it joins, or
+to the place that its row gives. The flop takes only a spare whose clock
+tree has a group clock mux at its root, so that it runs on the core clock
+without a clock gate. A timing miss would be mended in the table with
+spare buffers and inverter pairs, since the ECO adds no cell.
+
+Sign-off
+~~~~~~~~
+
+``signoff/mts_sorter_eco3.toml`` (level ``mts_sorter_eco3``) holds the
+layout to the synthesis of the sources with both patches by the
+equivalence check. ``[frozen]`` keeps ports, pins, pin order, outline,
+placement, base layers and the clock tree of release 1.4's final DEF, with
+the power grid's M8 and M9 and the vias between them. The goals are no cell
+added, removed, moved or resized, and the count of rerouted nets. The
+register keeps its spare name, because a change in metal cannot rename a
+cell, so the qualified crossing of the ring request names
+``spare_53_flop0`` among its destinations.

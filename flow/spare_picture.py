@@ -15,6 +15,7 @@ TITLE_HEIGHT = 44
 LEGEND_HEIGHT = 32
 SWATCH = 10
 SPARE_PIXELS = 2
+USED_PIXELS = 7
 MARKER_PIXELS = 11
 CHARACTER_PIXELS = 5.8
 
@@ -33,6 +34,7 @@ SHADE_DEPTH = 80
 MACRO_FILL = (150, 150, 150)
 MACRO_EDGE = (60, 60, 60)
 SPARE = (220, 20, 20)
+USED = (0, 170, 220)
 KIND_COLOURS = {
     "grid": (20, 40, 140),
     "registers": (0, 140, 40),
@@ -184,6 +186,7 @@ def main():
     parser.add_argument("--clusters", required=True)
     parser.add_argument("--title", required=True)
     parser.add_argument("--image", default="magick")
+    parser.add_argument("--used", help="list of the spares that a later ECO took, one name a line")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -205,6 +208,15 @@ def main():
     if empty:
         print(f"Spare picture: {len(empty)} clusters without spares: {', '.join(map(str, empty))}")
 
+    # Read the spares that a later ECO took
+    used_names = set()
+    if options.used:
+        with open(options.used) as handle:
+            used_names = {line.strip() for line in handle if line.strip()}
+        unknown = sorted(used_names - {name for _, name, _ in spares})
+        if unknown:
+            sys.exit(f"Spare picture: {options.used} names {len(unknown)} cells that are no spares (first {unknown[0]})")
+
     # Shade the cell area in each pixel
     columns = int(numpy.ceil(die_width / PIXEL_UM))
     rows = int(numpy.ceil(die_height / PIXEL_UM))
@@ -225,6 +237,10 @@ def main():
         outline(picture, x0, y0, x1, y1, MACRO_EDGE)
     for _, _, box in spares:
         paint_box(picture, box, die_height, scale, SPARE, SPARE_PIXELS)
+    for _, name, box in spares:
+        if name in used_names:
+            x0, y0, x1, y1 = paint_box(picture, box, die_height, scale, USED, USED_PIXELS)
+            outline(picture, x0, y0, x1, y1, BLACK)
 
     # Mark each cluster in its kind's colour
     for kind, x, y in clusters.values():
@@ -239,6 +255,7 @@ def main():
     outline(canvas, MARGIN - 1, TOP - 1, MARGIN + width + 1, TOP + height + 1, BLACK)
     legend = [
         ("spare cell", SPARE, None),
+        *([("spare in use", USED, BLACK)] if used_names else []),
         ("grid cluster", None, KIND_COLOURS["grid"]),
         ("register cluster", None, KIND_COLOURS["registers"]),
         ("context cluster", None, KIND_COLOURS["context"]),
@@ -263,6 +280,8 @@ def main():
         handle.write(canvas.tobytes())
     label_y = TITLE_HEIGHT + swatch_y - 3
     subtitle = f"{len(spares)} spare cells in {len(clusters)} clusters, {len(cells)} placed cells"
+    if used_names:
+        subtitle = f"{len(spares)} spare cells in {len(clusters)} clusters, {len(used_names)} in use, {len(cells)} placed cells"
     command = [
         options.image, raw, "-background", "white", "-gravity", "north", "-splice", f"0x{TITLE_HEIGHT}",
         "-font", "DejaVu-Sans", "-pointsize", "14", "-fill", "black",
