@@ -459,8 +459,8 @@ lef-check: $(VIEWS)/$(DESIGN).lef build/views_release12/$(DESIGN).lef
 	@cmp $(VIEWS)/$(DESIGN).lef build/views_release12/$(DESIGN).lef && echo "Views: the ECO's LEF equals release 1.2's"
 
 # Four-state simulation of every bench run, which fails on an unknown control output after reset
-four-state: build/eco1/src/applied.txt
-	$(MAKE) -C build/eco1/src -f $(CURDIR)/tools/sim.mk sim SIM_BUILD=$(CURDIR)/build/eco1/four_state
+four-state: build/eco3/src/applied.txt
+	$(MAKE) -C build/eco3/src -f $(CURDIR)/tools/sim.mk sim SIM_BUILD=$(CURDIR)/build/eco3/four_state
 
 # Survivors of the mutant draw applied by hand to copies of the RTL, each run through every bench
 # run, and the proof for survivor 15 (runs/mutants.rst); the summary is build/survivors/summary.txt
