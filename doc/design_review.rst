@@ -557,3 +557,52 @@ ECO's scripts follow the fixed plan.
        0 ps.
      - ``make min-rc-hold`` on the release 1.4 final layout: 4.7 ps in
        ``func`` and 4.1 ps in ``shift`` (run record Spare cell ECO)
+
+Review of the abort disable ECO
+-------------------------------
+
+The plan of release 1.5 was reviewed by reading, together with that of
+release 1.4 and before either ECO was built. Each fault was fixed in the
+plan, and the patches and the gate table follow the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The new bit was ``abort_enable``, 1 after a core reset. Every bench
+       run reads ``CONTROL`` after reset and expects exactly 1, and a bench
+       patch that only adds cannot change those compares, so all twelve
+       runs would fail on 5. Software of release 1.3 writes bit 2 as 0,
+       since reserved bits are ignored on input, so a write of 3 to clear
+       the counters would turn the abort off unseen.
+     - high
+     - Fixed. The bit is ``abort_disable``, 0 after a core reset, and it
+       turns the abort off when set.
+     - Every bench run of ``mts_sorter_eco3`` with release 1.3's reset
+       compares unchanged, and the directed cases that read ``CONTROL`` in
+       the first ring cycle after a core reset alone and a ring reset alone
+       (``abort_disable`` cases in the ``ring`` run); a copy of the RTL
+       with the bit reset to 1 failed them
+   * - M2
+     - The plan gated the output of the ``threshold_valid`` register, which
+       also feeds its own next state. With the bit set, the register would
+       fall to 0 one edge after a pass that set it, so a later clear of the
+       bit would not let the ray abort, and the netlist would retire
+       ``exhausted`` where the RTL retires ``aborted``. Gating one of
+       several synthesized copies would also split the state machine from
+       the retire reason.
+     - high
+     - Fixed. The gate goes on every load of ``threshold_valid`` inside the
+       abort cone, and its own next-state load keeps the ungated value.
+       Synthesis made one copy in each context with one load in the cone,
+       and the gate table lists each cut pin.
+     - Sign-off's equivalence check of the release 1.5 layout against the
+       synthesis of the patched sources (equiv 6 of 6), and the bench's
+       clear sweep, which a copy of the RTL with the next state gated
+       failed (7 errors, ``exhausted`` where ``aborted`` was expected)

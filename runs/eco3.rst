@@ -1,0 +1,102 @@
+Abort disable ECO
+=================
+
+Release 1.5 adds ``CONTROL`` bit 2, ``abort_disable``, and the ``ID``
+0x4D545303 in metal and via layers alone, on the spare cells of release
+1.4, as the specification's section Metal-only ECO: abort disable
+describes. This record gives the run of ``make eco3`` at commit d601fd1,
+the full sign-off of its layout, the own checks on it, and the margins
+against release 1.4.
+
+``make eco3`` checked release 1.4's netlist, DEF and GDS against
+``eco/spare_cells/release.sha256`` (all OK), synthesized the sources with
+both patches (59,069 cells, 11,223 registers), placed the 18 gates of the
+table on spares, routed the 45 touched nets and passed sign-off's
+parasitics, slack and electrical checks on the first routed layout, so no
+repair was needed. The stages took under a minute each and the extraction
+by the sign-off command 23 minutes, beside the release run of release 1.4.
+
+Gate patch
+----------
+
+Synthesis of the patched sources made one ``threshold_valid`` register in
+each context. In the routed netlist of release 1.4 each has three loads:
+its own next state (an AOI21 in contexts 0, 2 and 3, an OA21 behind an
+inverter in context 1), the scan link to the next flop, and one gate in the
+abort cone, which is the one cut pin of the context. In the register block,
+the gates reuse the nets that release 1.4 already has for ``write_control``
+and its complement, the inverted core reset, the address decode of 0x02 and
+of 0x00, and the read data of bits 0 and 2 ahead of the read data register.
+Before the patch, each named net and each cut pin was read from release
+1.4's netlist, and ``flow/eco3_patch.tcl`` stops if a cut pin is not on the
+net that the table gives.
+
+``build/eco3/patch/patch.txt`` lists each gate with its spare, the distance
+from the cells that it joins (or from its row's place), and the free spares
+that the cluster keeps after the ECO::
+
+   gate                     kind  spare                   distance free spares left in the cluster
+   abort_disable            flop  spare_53_flop0            9.1 um 6
+   write_select             aoi   spare_53_aoi0             7.4 um 6
+   abort_disable_next       and   spare_53_and0             3.6 um 6
+   control_address          nand  spare_53_nand1            3.4 um 6
+   control_bit              nor   spare_53_nor1             0.4 um 6
+   control_read             and   spare_52_and0             7.1 um 12
+   read_bit2                or    spare_53_or0              6.8 um 6
+   id_select                and   spare_6_and0              8.1 um 11
+   read_bit0                or    spare_6_or0               6.4 um 11
+   abort_gate0              or    spare_10_or0              3.9 um 12
+   abort_gate1              nor   spare_19_nor1             3.0 um 12
+   abort_gate2              or    spare_44_or0              3.9 um 12
+   abort_gate3              or    spare_59_or0              7.1 um 12
+   abort_disable_true       inv   spare_53_inv0             1.3 um 6
+   abort_disable_west       buf   spare_14_buf0             0.9 um 12
+   abort_disable_east       buf   spare_18_buf0             0.5 um 12
+   abort_disable_south      buf   spare_9_buf0              0.5 um 12
+   abort_disable_north      buf   spare_29_buf0             0.5 um 12
+
+``spare_53_flop0`` was the nearest spare flop to ``count_enable_q`` whose
+clock tree has a group clock mux at its root, and it hangs on the same leaf
+(``clknet_leaf_16__012033_``), so the register needs no clock change. Its
+cluster gave seven of the 18 gates and keeps six spares (an inverter, a
+NAND2, a NOR2, the OAI22, the XOR2 and the buffer). The four buffers carry the bit
+about 150 um from the register block to the contexts along the row of
+clusters north of the south banks. Every spare that a gate took lay within
+9.1 um of its anchor. ``doc/images/spares_used.png`` shows the 18 spares
+over the layout.
+
+.. image:: ../doc/images/spares_used.png
+
+Routing
+-------
+
+The incremental route reran the 45 touched nets (the 18 gates' inputs and
+outputs, the nets that lost a cut pin, and the tie nets of the eleven
+clusters whose spares left their tie) on M2 to M7, with no router or
+antenna violation. The detailed router also moved the wires of one net it
+did not have to, ``_005522_`` in context 3, which is why sign-off counts
+46 rerouted nets. M8, M9 and the vias between them are unchanged, as the
+frozen check confirms. ``flow/net_layers.py`` sums the touched nets' wires
+by layer in release 1.4's DEF and in the ECO's (17 of the 45 nets are new
+and have no wire in release 1.4)::
+
+   layer  release 1.4           release 1.5
+   M2      28 nets    78.2 um    45 nets   122.8 um
+   M3      28 nets    60.3 um    45 nets   107.5 um
+   M4      15 nets    66.2 um    31 nets   107.6 um
+   M5       5 nets    20.7 um    17 nets   115.8 um
+   M6       1 net     16.2 um    13 nets   165.3 um
+   M7       1 net     23.5 um     6 nets   128.6 um
+   all     28 nets   265.2 um    45 nets   747.6 um
+
+Paths through the gates
+-----------------------
+
+``flow/eco3_paths.tcl`` times the worst path through each gate's output in
+``func`` on sign-off's extraction. The worst setup path through the patch
+runs from ``spare_53_flop0`` through the inverter and three buffers to
+context 3's ``want[30]`` at 91.4 ps; paths from the ring request through
+the write and read-back gates have 130 ps or more. The worst FF hold path
+through the patch is the flop's own scan link into
+``u_regs.g_counter[2].count_q[15]`` at 28.4 ps, which release 1.4 already
+had; through the new gates it is 41.6 ps, the bit's own hold loop.
