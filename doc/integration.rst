@@ -142,11 +142,11 @@ be applied to the new ray. The rule is stated in the interface document
 Hand-off views
 --------------
 
-``make views`` builds these views from the routed database of the
-dispatch stall ECO (``build/eco1/final``) and writes them under
+``make views`` builds these views from the routed database of release 1.4,
+the spare cell ECO (``build/eco2/final``), and writes them under
 ``build/views/``. ``make lef-check`` also writes release 1.2's abstract and
-requires the two LEF files to be equal, so the ECO changes no pin, outline
-or obstruction that the chip sees. It needs the IR maps of ``make shift-ir`` and of the
+requires the two LEF files to be equal, so neither ECO changes a pin, the
+outline or an obstruction that the chip sees. It needs the IR maps of ``make shift-ir`` and of the
 full sign-off run, and stops with a message if one is missing.
 
 =============  ==============================================================
@@ -200,8 +200,8 @@ abstract's ports. Note the following when you use them:
   slow figures. The memories' typical view serves both corners.
 - The views at FF are written from timing without drivers, with no
   minimum input delay and an ideal edge. In that timing the worst hold at
-  FF is 5.1 ps in ``func`` and 1.4 ps in ``shift`` (release 1.3's layout,
-  release run of commit f03b11c). Release 1.1's layout missed by 0.9 and 1.1 ps at the setup skid
+  FF is 5.1 ps in ``func`` and 2.6 ps in ``shift`` (release 1.4's layout,
+  release run of commit b9c4e4e). Release 1.1's layout missed by 0.9 and 1.1 ps at the setup skid
   buffer, so keep at least a ``BUFx4_ASAP7_75t_L``'s delay on every
   functional input, as the block's sign-off assumes.
 - The model leaves out the exceptions that name ``-to`` or ``-through``
@@ -218,15 +218,30 @@ The test team's procedures, the stagger and the tester windows are in the
 scan test guide (Scan test guide), which also explains the chain
 description.
 
+Spare cells
+-----------
+
+The block holds 840 spare cells in 60 clusters, spread over the
+standard-cell area so that every logic cell has a cluster within 15 um, with
+four clusters in the register block and one in each context. Each cluster
+has two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an AND2, an OR2,
+an XOR2, a ``BUFx2``, a scan flop and a tie cell, all LVT, named
+``spare_<cluster>_<kind><n>``. Every input is tied low through the cluster's
+tie cell and the outputs are open, so the spare gates draw only leakage.
+The spare flops are clocked from the nearest leaf of a shift group's tree,
+are on the scan chains and capture 0. A later fix in the metal
+and via layers alone can rewire them without changing a cell or the fill,
+and the views of such a fix keep this LEF.
+
 Power
 -----
 
-The ``func`` figure is that of the sign-off of release 1.3 (level
-``mts_sorter_eco1``, release run of commit f03b11c), over the 500 ns of the sustained workload (bench run
+The ``func`` figure is that of the sign-off of release 1.4 (level
+``mts_sorter_eco2``, release run of commit b9c4e4e), over the 500 ns of the sustained workload (bench run
 ``workload``, seed 1, 5,280 to 5,779 ns) in which all four contexts emit
 most often, at TT and 0.7 V. The memories count with the specification's
 fixed figures on top of their Liberty power. The ``shift`` figures come
-from ``make shift-ir`` on the same layout (DEF checksum 9bb4c669), from the
+from ``make shift-ir`` on the same layout (DEF checksum 4849d25a), from the
 toggle rates of the scan shift simulation, with each group's power averaged
 over its own 2.5 ns window at 0.63 V. The memories are disabled in shift
 and are left out.
@@ -234,12 +249,12 @@ and are left out.
 =======================  ==========  ===========================================
 Mode and window          Power (mW)  Parts
 =======================  ==========  ===========================================
-``func``                 80.94       memories 52.63, flops 10.79, logic 9.67,
-                                     clock 7.84
-``shift``, group 0       6.46        flops 2.13, logic 3.21, clock 1.11
-``shift``, group 1       10.43       flops 2.11, logic 7.11, clock 1.21
-``shift``, group 2       6.44        flops 2.09, logic 3.19, clock 1.15
-``shift``, group 3       8.90        flops 2.10, logic 5.64, clock 1.17
+``func``                 81.03       memories 52.63, flops 10.86, logic 9.67,
+                                     clock 7.87
+``shift``, group 0       6.48        flops 2.15, logic 3.22, clock 1.12
+``shift``, group 1       10.45       flops 2.12, logic 7.12, clock 1.21
+``shift``, group 2       6.46        flops 2.10, logic 3.20, clock 1.16
+``shift``, group 3       8.93        flops 2.11, logic 5.65, clock 1.17
 =======================  ==========  ===========================================
 
 IR budget
@@ -258,19 +273,19 @@ bumps at 1.25 times the power.
 Mode                   Rail  Own power        At 1.25x      Left for package and
                                                             bumps, at 1.25x
 =====================  ====  ===============  ============  =======================
-``func``               VDD   11.41 mV, 1.63%  2.04%         0.96% (6.7 mV)
-``func``               VSS   11.24 mV, 1.61%  2.01%         0.99% (6.9 mV)
+``func``               VDD   11.42 mV, 1.63%  2.04%         0.96% (6.7 mV)
+``func``               VSS   11.25 mV, 1.61%  2.01%         0.99% (6.9 mV)
 ``shift``, group 1     VDD   3.34 mV, 0.53%   0.66%         2.34% (14.7 mV)
 ``shift``, group 1     VSS   3.85 mV, 0.61%   0.76%         2.24% (14.1 mV)
 =====================  ====  ===============  ============  =======================
 
-The ``func`` rows are those of the sign-off of release 1.3 (release run
-of commit f03b11c), at 0.7 V (VDD 1.6303%, VSS 1.6064%); release 1.2's
-recorded sign-off read the same to 0.01%. The ``shift`` rows are the worst
+The ``func`` rows are those of the sign-off of release 1.4 (release run
+of commit b9c4e4e), at 0.7 V (VDD 1.6311%, VSS 1.6074%); releases 1.2 and
+1.3 read the same to 0.01%. The ``shift`` rows are the worst
 of the four stagger windows in ``make shift-ir`` on the same layout, at
 0.63 V. Release 1.1 left the
 package only 0.52% on VSS, because its ray state lay 39 um from the nearest
-VSS bump. In releases 1.2 and 1.3 both rails leave about 0.96%, and a chip that needs
+VSS bump. In releases 1.2 to 1.4 both rails leave about 0.96%, and a chip that needs
 more for its own path must take a smaller share for the block or have the
 block's grid strengthened.
 
@@ -295,20 +310,20 @@ grid. ``make ir-pictures`` draws the pictures again from the maps.
 
 .. figure:: images/ir_func_VDD.png
 
-   VDD drop of the ``func`` workload, sign-off of release 1.3 (release
-   run of commit f03b11c), scale 0 to 12 mV.
+   VDD drop of the ``func`` workload, sign-off of release 1.4 (release
+   run of commit b9c4e4e), scale 0 to 12 mV.
 
 .. figure:: images/ir_func_VSS.png
 
-   VSS drop of the ``func`` workload, sign-off of release 1.3 (release
-   run of commit f03b11c), scale 0 to 12 mV.
+   VSS drop of the ``func`` workload, sign-off of release 1.4 (release
+   run of commit b9c4e4e), scale 0 to 12 mV.
 
 .. figure:: images/ir_shift_VDD.png
 
    VDD drop of shift window 1, the worst of the four, ``make shift-ir`` on
-   release 1.3's layout (release run of commit f03b11c), scale 0 to 4 mV.
+   release 1.4's layout (release run of commit b9c4e4e), scale 0 to 4 mV.
 
 .. figure:: images/ir_shift_VSS.png
 
-   VSS drop of shift window 1, ``make shift-ir`` on release 1.3's layout
-   (release run of commit f03b11c), scale 0 to 4 mV.
+   VSS drop of shift window 1, ``make shift-ir`` on release 1.4's layout
+   (release run of commit b9c4e4e), scale 0 to 4 mV.

@@ -1,10 +1,11 @@
 Scan test guide
 ===============
 
-The sorter ``mts_sorter`` has full scan. Its 11,220 scan flops form sixteen
-chains of 700 to 705 flops, and every register of the block is on a chain
-except the two registers of the test clock divider. The block derives four
-shift clocks of 100 MHz from your 400 MHz ``clk_test``. Each shifts one
+The sorter ``mts_sorter`` has full scan. Its 11,280 scan flops form sixteen
+chains of 703 to 709 flops, and every register of the block is on a chain
+except the two registers of the test clock divider. 60 of the flops are
+spare flops, whose D input is tied low, so that they capture 0. The block
+derives four shift clocks of 100 MHz from your 400 MHz ``clk_test``. Each shifts one
 group of four chains, and the four rise 2.5 ns apart, so that only a quarter
 of the flops switch in any 2.5 ns window. The memories take no part in scan.
 Their contents are not on a chain, and their enables are held off while
@@ -224,18 +225,18 @@ netlist's chains against the chain list. It then runs twice, once with every
 register unknown at the start and once with a random start, and both runs
 must pass. The toggle rates for the shift window drop come from the second,
 since an unknown flop unloads without a toggle. Its latest run, on the
-ECO's final layout of commit 1e2f52e, gave these results
-(``build/eco1/final/scan_shift.log``).
+final layout of release 1.4 (commit 685d3ed), gave these results
+(``build/eco2/final/scan_shift.log``).
 
 ==========================================  ==================================================
 Item                                        Result
 ==========================================  ==================================================
-Links traced against the chain list          11,236, through 541 buffers and inverters
-Chains                                      16 of 16 pass in both runs, 722 to 727 bits checked each, no mismatch
-Scan flops                                  11,220
-Shifts per group                            1,426 (twice the longest chain plus 16), seed 1
+Links traced against the chain list          11,296, through 563 buffers and inverters
+Chains                                      16 of 16 pass in both runs, 726 to 732 bits checked each, no mismatch
+Scan flops                                  11,280
+Shifts per group                            1,434 (twice the longest chain plus 16), seed 1
 Toggle rate by group, random start          0.570, 0.547, 0.542, 0.551
-``scan_phase`` before every edge             the group of that edge, at all 5,704 edges
+``scan_phase`` before every edge             the group of that edge, at all 5,736 edges
 ``scan_out`` moves outside its window        none
 ==========================================  ==================================================
 
@@ -246,10 +247,10 @@ is low.
 The chain description traces the routed database on its own and finds the
 same chains.
 
-``make timing`` on release 1.3's layout, one corner a session, gave the
-``shift`` mode a setup WNS of 965.8 ps at SS and a hold WNS of 4.0 ps at
-FF with the router's extraction, and sign-off gave 966.7 ps and 3.3 ps
-(release run of commit f03b11c). ``make shift-ir`` in that release run
+``make timing`` on release 1.4's layout, one corner a session, gave the
+``shift`` mode a setup WNS of 966.3 ps at SS and a hold WNS of 5.1 ps at
+FF with the router's extraction, and sign-off gave 966.3 ps and 4.7 ps
+(release run of commit b9c4e4e). ``make shift-ir`` in that release run
 found at most 0.764% static drop in any 2.5 ns stagger window (group 1,
 VSS, at 1.25 times the window's power) against 3%.
 

@@ -100,3 +100,85 @@ the write and read-back gates have 130 ps or more. The worst FF hold path
 through the patch is the flop's own scan link into
 ``u_regs.g_counter[2].count_q[15]`` at 28.4 ps, which release 1.4 already
 had; through the new gates it is 41.6 ps, the bit's own hold loop.
+
+Sign-off
+--------
+
+``signoff run signoff/mts_sorter_eco3.toml -j 6 --record`` on the final
+layout (``build/eco3/final``, commit d601fd1) gave SIGNOFF PASS in about
+two hours, beside the release run of release 1.4, whose timing audits and
+this run's took most of that time::
+
+   PASS  frozen       10 of 10 items passed, 406 s
+   PASS  crossings    8 of 8 items passed, 866 s
+   PASS  equiv        6 of 6 items passed, 1196 s
+   PASS  slack        36 of 36 items passed, 1213 s
+   PASS  bench        17 of 17 items passed, 1905 s
+   PASS  gatesim      24 of 24 items passed, 3063 s
+   PASS  mutants      2 of 2 items passed, 3624 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mts_sorter_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found 0 changes in ports, pins, pin order, outline,
+placement, base layers, clock tree, M8, V8 and M9, and the goals read 0
+cells added, removed, moved and resized, with 46 nets rerouted. The
+equivalence check proved the layout equal to the synthesis of the sources
+with both patches, and the crossing check accepted ``spare_53_flop0`` as a
+destination of the qualified ring request. The bench and the gate-level
+runs on the final netlist ran the new checks of ``CONTROL`` and ``ID`` and
+the directed cases, which run inside the ``ring`` run, since sign-off allows
+at most 12 bench runs. Coverage was 100% of 1,043 lines and 367 branches,
+and the mutants 26 of 30 and 20 of 20 in control logic, with survivors 3,
+15, 25 and 30 as before (run record Mutants). The RTL check proved 10,863
+of 11,279 registers' next states and left the rest to 64 random runs of
+20,000 cycles, with no difference. The run recorded its 22 figures in
+``runs/signoff.csv``.
+
+The own checks on the final layout, run one by one in the project's build:
+``make targets`` and ``make check`` passed (figures below),
+``make scan-shift`` gave SCAN PASS on 16 chains of 11,280 flops with
+``spare_53_flop0`` now capturing the bit, ``make shift-ir`` passed at
+0.764% worst, ``make four-state`` passed all 12 runs of the patched bench
+(the random start left out), and ``make min-rc-hold`` read 4.6 ps in
+``func`` and 4.1 ps in ``shift``. ``make views`` and ``make signoff`` with
+the four levels were not run.
+
+Margins against release 1.4
+---------------------------
+
+Sign-off's figures of release 1.4 come from its release run of commit
+28a0fd0, those of release 1.5 from the ``--record`` run above.
+
+=====================================  ============  ============  =====================================
+Margin                                 Release 1.4   Release 1.5   Cause of a fall
+=====================================  ============  ============  =====================================
+``func`` setup, SS (ps)                13.53         13.53
+``func`` setup, FF (ps)                227.2         228.1
+``shift`` setup, SS (ps)               966.3         966.3
+``shift`` setup, FF (ps)               1,046.8       1,046.8
+``func`` hold, SS (ps)                 19.89         19.73         same scan link in the slope unit
+``func`` hold, TT (ps)                 11.63         11.53         same
+``func`` hold, FF (ps)                 4.68          4.68
+``shift`` hold, FF (ps)                4.68          4.68
+hold at FF, wires at 80% (ps)          4.66 / 4.1    4.65 / 4.1    same path, 0.01 ps
+core clock insertion (ps)              297.6         297.7         extracted again, 0.1 ps
+core clock skew, SS / FF (ps)          33.3 / 33.7   33.3 / 33.7
+worst shift clock skew (ps)            29.2          29.2
+clock slew (ps)                        38.6          38.6
+SLVT share (%)                         9.1           9.1
+hold buffer area (%)                   1.4           1.4
+static drop, ``func`` (%)              1.631         1.631
+power, ``func`` (mW)                   81.03         81.04         the patch's 18 gates switch
+worst shift window drop (%)            0.764         0.764
+chain spread (%)                       0.85          0.85
+wire length (um)                       582,033       582,516       the patch's wires, 483 um more
+=====================================  ============  ============  =====================================
+
+Hold at SS and TT in ``func`` fell by 0.16 and 0.10 ps on the scan link
+from ``u_slope.g_axis[1].inverse2_q[2]`` to ``inverse2_q[4]``, at about
+(36, 82) um. No rerouted net comes within 25 um of it (the nearest, the
+wire from the register block to the first buffer, runs below y = 53 um), and
+its cells, wires and clock are those of release 1.4, so the fall comes from
+the new extraction of the whole layout; it was not traced further. The
+minimum-RC figure moved from 4.66 to 4.65 ps on the same path from
+``spare_13_flop0``, which rounds to 4.6 ps.

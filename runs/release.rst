@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 28a0fd0. It is the tape-out base: 840 spare cells in
+60 clusters and hold repaired against wires at 80% of sign-off's FF
+extraction, as a second ECO on release 1.3's routed database with no change
+of function (specification, section Tape-out base: spare cells and hold at
+minimum RC; run record Spare cell ECO). The sources, the bench and the
+synthesis are release 1.3's. The layout is that of commit 685d3ed, and the
+commits after it up to 28a0fd0 change documents, records and ``make
+signoff``, which gained release 1.4's checksums
+(``eco/spare_cells/release.sha256``) and runs its levels two at a time.
+
+First release run
+~~~~~~~~~~~~~~~~~
+
+The first release run was made on a clean clone of commit b9c4e4e at
+``../mts_release14``, with its build folder linked to an empty cache
+folder beside it (``BUILD_CACHE=../mts_release14.build``), using the
+commands below. It rebuilt releases 1.2 and 1.3 byte for byte and release
+1.4 with the same netlist, DEF and GDS as the project's build. Under the
+release bars ``mts_sorter`` gave SIGNOFF PASS (29 passed) and
+``mts_sorter_eco2`` SIGNOFF PASS (30 passed, the frozen check allowing the
+60 spare flops' clock joins and the goals met), each with every recorded
+figure equal to the record. ``make signoff`` ran the three levels side by
+side then, and the kernel stopped the ``mts_sorter_eco1`` run for lack of
+memory after its frozen check (python at 8.5 GB on 47 GB), so ``make
+signoff`` ended FAIL. Every own check passed on release 1.4's layout, and
+``make views`` exited 0 with the LEF equal to release 1.2's. The figures of
+the README's targets table come from this run. The ``mts_sorter_eco1``
+level was then started alone with the same command in the same clone, but
+the machine was replaced before it ended, and its result is lost.
+
+Commit 28a0fd0 changed ``make signoff`` to run the levels two at a time
+and added release 1.4's checksums, so it is the release commit.
+
+Release run
+~~~~~~~~~~~
+
+The release run was made on a clean clone of commit 28a0fd0 at
+``../mts_release14``, a sibling folder of the project, with its build folder
+linked to an empty cache folder beside it::
+
+   git clone . ../mts_release14
+   cd ../mts_release14
+   git checkout --detach 28a0fd0
+   make signoff SIGNOFF_ARGS=--release BUILD_CACHE=../mts_release14.build
+   make views BUILD_CACHE=../mts_release14.build
+
+``make signoff`` rebuilt release 1.2 from synthesis to GDS, release 1.3's
+ECO and release 1.4's ECO (one repair round, as recorded), and checked the
+three releases' files byte for byte::
+
+   Release 1.2 rebuilt byte for byte
+   build/synth/mts_sorter.v: OK
+   build/eco/mts_sorter.def: OK
+   build/eco/mts_sorter.gds: OK
+   Release 1.3 rebuilt byte for byte
+   build/eco1/synth/mts_sorter.v: OK
+   build/eco1/final/mts_sorter.v: OK
+   build/eco1/final/mts_sorter.def: OK
+   build/eco1/final/mts_sorter.gds: OK
+   Release 1.4 rebuilt byte for byte
+   build/eco2/final/mts_sorter.v: OK
+   build/eco2/final/mts_sorter.def: OK
+   build/eco2/final/mts_sorter.gds: OK
+
+Under the release bars, the levels gave::
+
+   SIGNOFF PASS mts_sorter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mts_sorter_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``record`` 24 of 24 at ``mts_sorter_eco2`` (setup 13.529 ps, hold
+4.68 ps, power 81.03 mW, as recorded). The ``mts_sorter_eco1`` level, the own checks of ``make signoff`` and
+``make views`` had not ended when this section was written.
+
+Open after release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The items of release 1.3 below stand, with these changes.
+
+- Hold at FF with sign-off's wires scaled to 80% reads 4.7 ps (``func``)
+  and 4.1 ps (``shift``), where release 1.3 read 0.4 and -1.9 ps. The
+  scale is an assumption, since the kit's extraction rules have one
+  corner, and sign-off does not check it.
+- Setup at ``func`` SS passes with 13.5 ps at the stall counter's top bit,
+  after the new cut of the chains lengthened its start flop's scan link
+  (run record Spare cell ECO, Margins against release 1.3). The router's
+  own extraction reads that bit at -7.1 ps.
+- Hold at FF passes with 4.7 ps in both modes, on scan links from spare
+  flops, at the repair's 4 ps margin.
+- ``spare_6_flop0`` is clocked from a leaf of the ring clock's tree, the
+  other 59 spare flops from core clock leaves. A later ECO that needs a
+  core register must take another spare flop, as release 1.5 does.
+
 Release 1.3
 -----------
 
@@ -157,8 +252,11 @@ Sustained rate                                 1000                  1000
 These fell:
 
 - Setup in ``func``, 21.4 to 17.2 ps. The worst path is still in lane 1's
-  distance stage, which the ECO did not touch; the fall was not traced. The
-  counter's most significant bit reads 19.1 ps in sign-off, second worst.
+  distance stage, which the ECO did not touch. It was traced later, during
+  release 1.4: the counter's clock gate was tapped from the leaf that also
+  clocks lane 1's clock gate, and the launch clock arrives 4.2 ps later
+  (run record Dispatch stall ECO, Before and after). The counter's most
+  significant bit reads 19.1 ps in sign-off, second worst.
 - Setup in ``shift`` (966.8 to 966.7 ps), core clock insertion and skew
   at SS (295.6 to 296.4 ps, 31.6 to 32.3 ps) and shift clock skew (28.4 to
   28.7 ps), each by under 1 ps. The new flops and the counter's gate hang

@@ -310,3 +310,13 @@ clock tree.
      - 0
      - 10,348
      - `Spare cell ECO <eco2.rst>`_
+   * - abort disable ECO, full sign-off recorded
+     - d601fd1
+     - gate table on 18 spares, incremental route, no repair; SIGNOFF PASS for ``mts_sorter_eco3`` (29 passed), own checks but views and ``make signoff``
+     - 13.5
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - 10,348
+     - `Abort disable ECO <eco3.rst>`_

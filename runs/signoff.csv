@@ -65,3 +65,25 @@ mts_sorter_eco2,setup_slack_ns,0.013529
 mts_sorter_eco2,synth_cells,59278
 mts_sorter_eco2,timed_endpoints,58745
 mts_sorter_eco2,wire_length_um,582033
+mts_sorter_eco3,bench_all_four_busiest_end_ns,5778
+mts_sorter_eco3,bench_all_four_busiest_permille,57
+mts_sorter_eco3,bench_all_four_busiest_start_ns,5280
+mts_sorter_eco3,bench_all_four_emit_permille,26
+mts_sorter_eco3,bench_all_four_longest_cycles,6
+mts_sorter_eco3,bench_all_four_longest_end_ns,8115
+mts_sorter_eco3,bench_all_four_longest_start_ns,8109
+mts_sorter_eco3,bench_beats_per_kcycle,1000
+mts_sorter_eco3,bench_cycles,12463
+mts_sorter_eco3,cell_area_um2,10347.9
+mts_sorter_eco3,core_area_um2,29423.1
+mts_sorter_eco3,die_area_um2,31202.8
+mts_sorter_eco3,excepted_endpoints,392
+mts_sorter_eco3,exceptions,11
+mts_sorter_eco3,hold_slack_ns,0.004681
+mts_sorter_eco3,max_delays_ns,1.111
+mts_sorter_eco3,period_ns,1.111
+mts_sorter_eco3,power_mw,81.036
+mts_sorter_eco3,setup_slack_ns,0.013527
+mts_sorter_eco3,synth_cells,59059
+mts_sorter_eco3,timed_endpoints,58747
+mts_sorter_eco3,wire_length_um,582516

@@ -9,45 +9,47 @@ corner, with full scan shifted by four staggered shift clocks.
 
 ![Routed sorter](doc/images/layout.png)
 
-The routed layout of release 1.3, the dispatch stall ECO on release 1.2's routed database (layout of commit 1e2f52e), which at this scale looks like release 1.2's: the ray table in the north-west corner, two rows of back-to-back bank pairs on the north and south edges with a routing channel between the pairs, the ray state on the south edge west of the banks, and the logic filling the rest of the core.
+The routed layout of release 1.4, the spare cell ECO on release 1.3's routed database (layout of commit 685d3ed), which at this scale looks like release 1.2's: the ray table in the north-west corner, two rows of back-to-back bank pairs on the north and south edges with a routing channel between the pairs, the ray state on the south edge west of the banks, and the logic filling the rest of the core.
 
 ## Targets and results
 
-The figures are release 1.3's, from its release run on a clean checkout of commit f03b11c (sign-off of the level `mts_sorter_eco1` and the own checks of `make signoff`; [Releases, Release 1.3](runs/release.rst#release-1-3)). That run rebuilt release 1.2 byte for byte and built an ECO layout whose every recorded figure equalled the recorded sign-off of commit 1e2f52e. Release 1.2's own figures are in [Releases, Release 1.2](runs/release.rst#release-1-2).
+The figures are release 1.4's, from the release run on a clean checkout of commit b9c4e4e (sign-off of the level `mts_sorter_eco2` and the own checks of `make signoff`; [Releases, Release 1.4](runs/release.rst#release-1-4)). That run rebuilt releases 1.2 and 1.3 byte for byte and signed off `mts_sorter` and `mts_sorter_eco2` under the release bars, but the kernel stopped its `mts_sorter_eco1` run for lack of memory. The release commit is therefore 28a0fd0, whose `make signoff` runs the levels two at a time, and its release run rebuilt the same release 1.4 files byte for byte. Release 1.5's figures, which are not yet released, follow the table. Earlier releases' figures are in [Releases](runs/release.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Full sign-off, both modes, every group | SIGNOFF PASS under the release bars at both levels: `mts_sorter` (release 1.2) 29 passed, `mts_sorter_eco1` 30 passed, lock compared | release run f03b11c |
-| ECO: no start cell moved or removed, at most twice the delta added, frozen ports, pins, outline and tree | 0 moved, 0 removed, 324 added (at most 642), frozen 7 of 7, 513 nets rerouted | release run f03b11c |
-| Setup at SS with OCV and uncertainty, `func` / `shift` | 17.2 ps / 966.7 ps | release run f03b11c |
-| Hold at SS and FF, both modes | 4.7 ps (`func`, FF), 3.3 ps (`shift`, FF) | release run f03b11c |
-| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.63%, VSS 1.61% at 80.94 mW, over the busiest 500 ns of all four contexts emitting | release run f03b11c |
-| Coverage at least 90% of lines and branches | 100% of 1,041 lines and 367 branches, with the listed exclusions | release run f03b11c |
-| Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20 | release run f03b11c ([Mutants](runs/mutants.rst)) |
-| Setup and hold, router's own extraction (not a target; sign-off's figures above rule) | `func` SS setup -2.6 ps at the counter's top bit (sign-off 19.1 ps), FF hold 5.1 ps; `shift` SS setup 965.8 ps, FF hold 4.0 ps | `make timing` at commit 09de374, on the release's layout (byte-equal second build) |
-| Die at most 31,203 um2 (release 1.2's) | 31,203 um2, 208.98 x 149.31 um, the ECO's LEF equal to release 1.2's | release run f03b11c, `make lef-check` |
-| Every macro has a bump of each rail within half the bump pitch | 25.05 um worst (banks), ray state 20.92 um | `make check`, release run f03b11c |
-| Core clock insertion at most 350 ps, skew at most 80 ps | 296.4 ps, skew 32.3 ps (SS) and 32.6 ps (FF) | `make targets`, release run f03b11c |
-| Shift clock skew at most 80 ps | 28.7 ps worst (`clk_shift0` at SS) | `make targets`, release run f03b11c |
-| Static drop of each shift window, at most 3% at 1.25 times its power | 0.764% worst (group 1, VSS) | `make shift-ir`, release run f03b11c |
-| SLVT at most 28% of cells | 9.2% | `make targets`, release run f03b11c |
-| Hold buffers under 8% of cell area | 1.3% | `make targets`, release run f03b11c |
-| Sixteen chains, four per shift clock, within 2% | 700 to 705 flops (0.71%), groups 2,800 to 2,818 | `make check`, release run f03b11c |
-| Every chain shifts, entered from capture with clocks low | SCAN PASS, 16 chains, 11,220 flops | `make scan-shift`, release run f03b11c |
-| Chain and stagger description for the test team | 16 chains and 11,220 flops traced in the routed database, same as the chain list | `make views`, [Scan test guide](doc/test.rst) |
-| No unknown control output after reset, four-state | all 11 runs pass (the random-start run is left out) | `make four-state`, release run f03b11c |
-| Sustained rate, at least 950 beats per 1,000 cycles | 1000 | bench `workload`, release run f03b11c |
-| Beyond-hit candidate leaves no more than 5 cycles after the hit | held by a bench assertion in every run | bench, release run f03b11c |
-| Early retire after a hit below an offered entry | reason and latency checked against the model in every run | bench, release run f03b11c |
-| Dispatch arbitration as the interface states it | checked in every run; `arbitration` reaches all 60 pairs of pointer and set of contexts loaded, and 12 of 12 full loads | bench, release run f03b11c |
-| `DISPATCH_STALLS` and `ID` as the interface states them | checked against the model in every run that reads the counters, with directed stall cases | bench, release run f03b11c |
-| About 50,000 cells | 59,278 cells in the ECO's synthesis (sign-off's count), 69,027 routed without taps or fill | release run f03b11c ([Area recovery](runs/area_recovery.rst)) |
+| Full sign-off, both modes, every group | SIGNOFF PASS under the release bars for `mts_sorter` (release 1.2, 29 passed) and `mts_sorter_eco2` (release 1.4, 30 passed), lock compared, in both release runs; `mts_sorter_eco1` (release 1.3) was stopped in the first run and had not ended in the second at this commit | release runs b9c4e4e and 28a0fd0 |
+| Spare cells, about 60 clusters and 800 cells, a cluster within about 15 um of every logic cell | 60 clusters of 14 LVT cells (840 with the tie cells), farthest logic cell 14.8 um from a cluster, 15 spare flops a shift group | `make eco2` ([Spare cell ECO](runs/eco2.rst)) |
+| ECO: no start cell moved or removed, at most the spares plus 200 added, frozen ports, pins, outline, placement and tree | 0 moved, 0 removed, 869 added (at most 1,040), frozen 7 of 7, 480 nets rerouted | release run b9c4e4e |
+| Setup at SS with OCV and uncertainty, `func` / `shift` | 13.5 ps / 966.3 ps | release run b9c4e4e |
+| Hold at SS and FF, both modes | 4.7 ps (`func`, FF), 4.7 ps (`shift`, FF) | release run b9c4e4e |
+| Hold at FF with sign-off's FF wires scaled to 80%, at least 0 ps (repaired to at least 0.5 ps) | 4.7 ps (`func`), 4.1 ps (`shift`) | `make min-rc-hold`, release run b9c4e4e |
+| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.63%, VSS 1.61% at 81.03 mW, over the busiest 500 ns of all four contexts emitting | release run b9c4e4e |
+| Coverage at least 90% of lines and branches | 100% of 1,041 lines and 367 branches, with the listed exclusions | release run b9c4e4e |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20 | release run b9c4e4e ([Mutants](runs/mutants.rst)) |
+| Setup and hold, router's own extraction (not a target; sign-off's figures above rule) | `func` SS setup -7.1 ps at the counter's top bit (sign-off 13.5 ps), FF hold 5.1 ps; `shift` SS setup 966.3 ps, FF hold 5.1 ps | `make timing` on the layout of commit 685d3ed |
+| Die at most 31,203 um2 (release 1.2's) | 31,203 um2, 208.98 x 149.31 um, the ECO's LEF equal to release 1.2's | release run b9c4e4e, `make lef-check` |
+| Every macro has a bump of each rail within half the bump pitch | 25.05 um worst (banks), ray state 20.92 um | `make check`, release run b9c4e4e |
+| Core clock insertion at most 350 ps, skew at most 80 ps | 297.6 ps, skew 33.3 ps (SS) and 33.7 ps (FF) | `make targets`, release run b9c4e4e |
+| Shift clock skew at most 80 ps | 29.2 ps worst (`clk_shift0` at SS) | `make targets`, release run b9c4e4e |
+| Static drop of each shift window, at most 3% at 1.25 times its power | 0.764% worst (group 1, VSS) | `make shift-ir`, release run b9c4e4e |
+| SLVT at most 28% of cells | 9.1% | `make targets`, release run b9c4e4e |
+| Hold buffers under 8% of cell area | 1.4% | `make targets`, release run b9c4e4e |
+| Sixteen chains, four per shift clock, within 2% | 703 to 709 flops (0.85%), groups 2,815 to 2,833, spare flops included | `make check`, release run b9c4e4e |
+| Every chain shifts, entered from capture with clocks low | SCAN PASS, 16 chains, 11,280 flops | `make scan-shift`, release run b9c4e4e |
+| Chain and stagger description for the test team | 16 chains and 11,280 flops traced in the routed database, same as the chain list, the 60 spare flops marked as capturing 0 | `make views`, [Scan test guide](doc/test.rst) |
+| No unknown control output after reset, four-state | all 11 runs pass (the random-start run is left out) | `make four-state`, release run b9c4e4e |
+| Sustained rate, at least 950 beats per 1,000 cycles | 1000 | bench `workload`, release run b9c4e4e |
+| Beyond-hit candidate leaves no more than 5 cycles after the hit | held by a bench assertion in every run | bench, release run b9c4e4e |
+| Early retire after a hit below an offered entry | reason and latency checked against the model in every run | bench, release run b9c4e4e |
+| Dispatch arbitration as the interface states it | checked in every run; `arbitration` reaches all 60 pairs of pointer and set of contexts loaded, and 12 of 12 full loads | bench, release run b9c4e4e |
+| `DISPATCH_STALLS` and `ID` as the interface states them | checked against the model in every run that reads the counters, with directed stall cases | bench, release run b9c4e4e |
+| About 50,000 cells | 59,278 cells in release 1.3's synthesis (sign-off's count), 69,896 routed without taps or fill, 840 of them spares | release run b9c4e4e ([Area recovery](runs/area_recovery.rst)) |
 
-Against release 1.2, `func` setup fell from 21.4 to 17.2 ps (the worst path is still in lane 1's distance stage, not traced), `shift` hold at FF rose from 2.7 to 3.3 ps, and the clock and drop figures moved by under 1 ps; [Releases, Release 1.3](runs/release.rst#release-1-3) tabulates every margin.
+Against release 1.3, `func` setup fell from 17.2 to 13.5 ps: the new cut of the chains gave the stall counter's start flop a longer scan link (traced stage by stage in [Spare cell ECO, Margins against release 1.3](runs/eco2.rst#margins-against-release-1-3), which tabulates every margin). Hold at FF rose from 3.3 to 4.7 ps in `shift`, the minimum-RC estimate from -1.9 to 4.1 ps, and the clock and drop figures moved by under 1.5 ps. Release 1.3's own fall from 21.4 to 17.2 ps is traced in [Dispatch stall ECO, Before and after](runs/eco1.rst#before-and-after).
 
 ### Checks not applicable
 
-The release run's reports give these reasons, at both levels unless named:
+The release run's reports give these reasons, at every level unless named:
 
 | Check | Reason in the report |
 |---|---|
@@ -55,11 +57,13 @@ The release run's reports give these reasons, at both levels unless named:
 | `rebuilt` | no [[rebuilt]] view is listed |
 | `levels` | no macro is a hardened block with a gds and no netlist |
 | `faults` | no [[fault]] is listed for this run |
-| `frozen` (`mts_sorter` only) | the configuration freezes nothing; release 1.2 is the start, and the ECO's level freezes it |
+| `frozen` (`mts_sorter` only) | the configuration freezes nothing; release 1.2 is the start, and the ECOs' levels freeze it |
 
 ## Status
 
-Release 1.3 is commit f03b11c and is signed off at both levels. It adds the `DISPATCH_STALLS` counter (register 0x1E) and the `ID` 0x4D545302 as a functional ECO on release 1.2's routed database ([Sorter specification, Functional ECO: dispatch stall counter](doc/specification.rst); [Dispatch stall ECO](runs/eco1.rst)). Its release run on a clean checkout gave SIGNOFF PASS under the release bars for `mts_sorter` and `mts_sorter_eco1`, every own check passed and every view was written. The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, and `make` still builds release 1.2 byte for byte. `make signoff` at commit f217abb also checked release 1.3's netlists, DEF and GDS byte for byte and passed at both levels ([Releases, Release 1.3](runs/release.rst#release-1-3)).
+Release 1.4 is the tape-out base: 840 spare cells in 60 clusters, so that a later fix can be made in metal alone, and hold repaired against wires at 80% of sign-off's FF extraction, as a second ECO on release 1.3's routed database with no change of function ([Sorter specification, Tape-out base: spare cells and hold at minimum RC](doc/specification.rst); [Spare cell ECO](runs/eco2.rst)). Its release commit is 28a0fd0. Its release run on a clean checkout rebuilt releases 1.2, 1.3 and 1.4 byte for byte and gave SIGNOFF PASS under the release bars for `mts_sorter` (29 passed) and `mts_sorter_eco2` (30 passed). At this commit its `mts_sorter_eco1` level, the own checks and the views had not yet ended, so release 1.4 is not yet stated as signed off at every level ([Releases, Release 1.4](runs/release.rst#release-1-4)). The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, which releases 1.4 and 1.5 keep, and `make` still builds releases 1.2, 1.3 and 1.4 byte for byte.
+
+Release 1.5, the abort disable bit (`CONTROL` bit 2) and `ID` 0x4D545303 as a metal-only ECO on release 1.4's spare cells, is built but not yet released ([Sorter specification, Metal-only ECO: abort disable](doc/specification.rst); [Abort disable ECO](runs/eco3.rst)). Its 18 gates sit on spares of release 1.4, with no cell added, removed, moved or resized and M8 and M9 unchanged. Its level `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed, in a full sign-off with `--record` (not the release bars) at commit d601fd1, and the own checks that were run on its layout passed (targets, floorplan and chains, scan shift, shift-window drop, four-state, minimum-RC hold at 4.6 / 4.1 ps). Setup, hold, drop and power are release 1.4's to within 0.2 ps and 0.01 mW ([Abort disable ECO, Margins against release 1.4](runs/eco3.rst#margins-against-release-1-4)). Its release run has not been made.
 
 | Release | Commit | What changed | Verdict | Record |
 |---|---|---|---|---|
@@ -68,13 +72,23 @@ Release 1.3 is commit f03b11c and is signed off at both levels. It adds the `DIS
 | 1.1.1 | 4ed87ac | Release 1.1 with a stronger bench: dispatch arbitration checked, `arbitration` run, new rays in `lanes` | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.1.1](runs/release.rst#release-1-1-1) |
 | 1.2 | 1c58cac | Outline re-derived from the netlist of RTL commit bee3921 (31,203 um2, 12.2% smaller), macros and bumps placed for the smaller core | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.2](runs/release.rst#release-1-2) |
 | 1.3 | f03b11c | Dispatch stall counter and new `ID` as a functional ECO on release 1.2's routed database (324 cells added, none moved), layout of commit 1e2f52e | SIGNOFF PASS, release bars, `mts_sorter` 29 passed and `mts_sorter_eco1` 30 passed | [Releases, Release 1.3](runs/release.rst#release-1-3) |
+| 1.4 | 28a0fd0 | 840 spare cells and hold repair at minimum RC as a second ECO on release 1.3's routed database (869 cells added, none moved), layout of commit 685d3ed | SIGNOFF PASS, release bars, `mts_sorter` 29 and `mts_sorter_eco2` 30 passed; `mts_sorter_eco1` had not ended at this commit | [Releases, Release 1.4](runs/release.rst#release-1-4) |
+| 1.5 | not released | `CONTROL.abort_disable` and `ID` 0x4D545303 in metal and via layers alone, on 18 of release 1.4's spares, layout of commit d601fd1 | not released; full sign-off of `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed (`--record` run, not the release bars) | [Abort disable ECO](runs/eco3.rst) |
 
-Commits after f03b11c change documents and records, the IR pictures, the analysis scripts (router against sign-off, minimum-RC hold, routed timing, IR pictures) with their Makefile recipes, and add release 1.3's checksums to `make signoff`; not the design, its layout scripts or its sign-off configurations.
+Commits after 28a0fd0 add the abort disable ECO of release 1.5 (patches, gate table, stages, sign-off level, CI and `make signoff` with four levels) and change documents and records; none changes what builds releases 1.2 to 1.4.
 
 ## Open items and known weaknesses
 
-Each item is given in full in [Releases, Open after release 1.3](runs/release.rst#open-after-release-1-3), [Open after release 1.2](runs/release.rst#open-after-release-1-2) and [What stays open](runs/release.rst#what-stays-open).
+Each item is given in full in [Releases, Open after release 1.4](runs/release.rst#open-after-release-1-4), [Open after release 1.3](runs/release.rst#open-after-release-1-3), [Open after release 1.2](runs/release.rst#open-after-release-1-2) and [What stays open](runs/release.rst#what-stays-open).
 
+- Release 1.5 is not released. Its release run (`make signoff SIGNOFF_ARGS=--release` with four
+  levels and `make views` on a clean checkout) has not been run, and neither has `make signoff` with
+  the four levels; its level and own checks were run one by one ([Abort disable ECO](runs/eco3.rst)).
+- The directed abort disable cases run inside the `ring` run of `mts_sorter_eco3`, because sign-off
+  allows at most 12 bench runs; `tb/run_bench.sh` on the patched copy also runs them as a run of
+  their own (`abort_disable`, seed 13).
+- How long a ray held by `abort_disable` can still abort after the bit is cleared depends on the
+  entries it has left and on bank sharing, so the interface gives the condition, not a window.
 - The mutant check passes at its bar, 26 of 30. Survivors 3 and 15 change no output (argument, and
   a proof for 15), and survivors 25 and 30 change only the work done.
 - The arbitration check sees only the loads, so a context passed over looks like one with nothing to
@@ -83,24 +97,28 @@ Each item is given in full in [Releases, Open after release 1.3](runs/release.rs
   A missing reset on `ev_stalls` or `stalls_q` would not be seen; by reasoning it would change no
   output once the core reset lasts two cycles. The directed stall cases run inside the `ring`,
   `core_reset` and `ring_reset` runs, since sign-off allows at most 12 bench runs.
-- 59,278 cells in the ECO's synthesis (60,290 in release 1.2's), about 10,000 over the planned 50,000
+- 59,278 cells in release 1.3's synthesis, which release 1.4 keeps (60,290 in release 1.2's), about 10,000 over the planned 50,000
   and inside the locked limit of 100,000. The patched synthesis has 1,012 fewer cells, most of them
   SLVT gates picked for timing; only the delta's cones enter the layout
   ([Dispatch stall ECO, Logic delta](runs/eco1.rst#logic-delta)).
-- Hold at FF is timed with the SS RC rules. With sign-off's FF wires scaled to 80%, the ECO's layout
-  reads 0.4 ps (`func`) and -1.9 ps (`shift`, at `scan_in[2]`), an estimate that sign-off does not
-  check ([Dispatch stall ECO, Hold with wires at 80%](runs/eco1.rst#hold-with-wires-at-80)).
-- Setup at `func` SS passes with 17.2 ps, worst inside lane 1's distance stage; the counter's most
-  significant bit follows at 19.1 ps. The router's own extraction reads that bit at -2.6 ps (in the
-  views' timing): each of the path's 35 stages comes out 0.3 to 3.9 ps slower than with sign-off's
-  parasitics, with which the router reads 20.9 ps.
-- Hold at FF in `shift` passes with 3.3 ps on one scan link into slope axis 2.
+- Hold at FF is timed with the SS RC rules. The minimum-RC figure (4.7 ps in `func`, 4.1 ps in
+  `shift`) times sign-off's FF wires scaled to 80%, an assumption, since the kit's extraction rules
+  have one corner; sign-off does not check it.
+- Setup at `func` SS passes with 13.5 ps at the stall counter's top bit, after the chain cut of
+  release 1.4 lengthened its start flop's scan link; lane 1's distance stage follows at 16.8 ps.
+  The router's own extraction reads the counter bit at -7.1 ps; in release 1.3 the same gap was
+  traced to the router's extraction, with 35 stages each 0.3 to 3.9 ps slower than with sign-off's
+  parasitics.
+- Hold at FF passes with 4.7 ps in both modes, on scan links from spare flops, at the repair's 4 ps
+  margin.
+- `spare_6_flop0` is clocked from a leaf of the ring clock's tree (shift group 0), the other 59 spare
+  flops from core clock leaves; a later ECO that uses it for a core register must take another.
 - The worst drop lies at the ray state on both rails (VDD 1.63%, VSS 1.61% against 2.4%), which leaves the
   chip about 0.96% of the 3% at 1.25 times the power for its own path.
 - The logic reaches every 25 um tile of the core, but the outermost 10 um bins of the north-east and
   south-east corners hold 0 to 9% logic, the rest filler.
 - All four contexts emit together in only 2.6% of the workload, at most 6 cycles in a row.
-- Sign-off's RTL check is not a full proof: 181 of 35,093 compare points of the ECO's design rest on
+- Sign-off's RTL check is not a full proof: 181 of 35,150 compare points of release 1.4's layout rest on
   random cycles.
 - DRC checked 63 of the die's 315 windows, and LVS traces metal without extracting devices.
 - Sign-off does not verify the divider crossing into `scan_phase`. Gray coding, pulse widths and the
@@ -110,7 +128,7 @@ Each item is given in full in [Releases, Open after release 1.3](runs/release.rs
 - The power of the shift windows is estimated by toggle propagation, not from waveforms.
 - No ATPG was run and no capture pattern exists, so the scan fault coverage is not known.
 - The FF hand-off Liberty views, timed without input drivers, show hold WNS of 5.1 ps (`func`) and
-  1.4 ps (`shift`), inside the 8 ps hold uncertainty.
+  2.6 ps (`shift`), inside the 8 ps hold uncertainty.
 - Synthesis warns that `test_mode` reaches clock pins by two opposing paths, which is safe
   because `test_mode` changes only with every clock stopped low.
 
@@ -127,19 +145,21 @@ is rerun when the content of its inputs changes.
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | floorplan, grid, scan, placement and report in `build/detail_place/`, then clock trees, routing and the timing ECO, each in its own folder, and the GDS of the eco stage in `build/eco/mts_sorter.gds` |
 | `make timing`, `make targets` | routed timing by mode and corner with the router's own extraction, one corner a session (reported, not judged), and clock insertion and skew, SLVT share and hold buffers, failing on a miss |
 | `make check`, `make equiv`, `make early` | floorplan, utilization and chain balance on the placed design, equivalence of the placed netlist against the RTL, and early sign-off of constraints and taps on the placed DEF |
-| `make scan-shift`, `make shift-ir`, `make four-state`, `make bump-sources` | scan shift simulation of the ECO's final netlist, static drop of each shift stagger window of the ECO's layout, four-state simulation of every bench run on the patched sources, and a check of the sign-off's power sources against the grid |
-| `make views` | hand-off views of the ECO's layout in `build/views/`: LEF, Liberty per mode and corner, netlist, SPEF, SDC written by the timer and read back with the views alone, GDS, IR maps, chain list and chain description |
+| `make scan-shift`, `make shift-ir`, `make four-state`, `make bump-sources` | scan shift simulation of the final netlist (release 1.5's, not yet released), static drop of each shift stagger window of the final layout, four-state simulation of every bench run on the patched sources, and a check of the sign-off's power sources against the grid |
+| `make views` | hand-off views of the final layout (release 1.5's, not yet released) in `build/views/`: LEF, Liberty per mode and corner, netlist, SPEF, SDC written by the timer and read back with the views alone, GDS, IR maps, chain list and chain description |
 | `make ir-pictures` | pictures of the `func` and worst shift-window IR maps in `doc/images/`, from the last full sign-off and `make shift-ir` |
 | `make eco1` | release 1.2's routed database, the patched sources and their synthesis in `build/eco1/`, the logic delta, the ECO stages (add, place, clock, scan, route), repair rounds on sign-off's extraction until its timing and electrical checks pass, and the final database, netlist, DEF and GDS in `build/eco1/final/` |
-| `make correlation`, `make min-rc-hold`, `make lef-check` | the router's slack beside sign-off's on sign-off's worst endpoints of the ECO layout, hold at FF with sign-off's wires scaled to 80% (an estimate), and the ECO's LEF held equal to release 1.2's |
-| `make signoff` | everything above to GDS for release 1.2 and the ECO, a byte-for-byte check of release 1.2's netlist, DEF and GDS, the sign-off command on both levels, every own check on the ECO's layout and the views, passing only on SIGNOFF PASS at both levels (`SIGNOFF_ARGS=--release` adds the release bars) |
+| `make eco2` | release 1.3's final database, checked byte for byte, the spare cell ECO's stages (spares, scan, route), repair rounds on sign-off's extraction and on its FF wires at 80% until sign-off's timing and electrical checks pass and the scaled hold reads at least 0.5 ps, and the final database, netlist, DEF and GDS in `build/eco2/final/`, then `make min-rc-hold` |
+| `make eco3` | release 1.4's final database, checked byte for byte, the sources with both patches and their synthesis, the gate table of `eco/abort_disable/gates.txt` on spare cells, the incremental route, sign-off's parasitics, slack and electrical checks on it, and the final database, netlist, DEF and GDS in `build/eco3/final/`, then `make min-rc-hold` |
+| `make correlation`, `make min-rc-hold`, `make lef-check` | the router's slack beside sign-off's on sign-off's worst endpoints of the final layout, hold at FF with sign-off's wires scaled to 80% (an estimate, failing below 0 ps), and the final LEF held equal to release 1.2's |
+| `make signoff` | everything above to GDS for releases 1.2 to 1.5, a byte-for-byte check of releases 1.2, 1.3 and 1.4, the sign-off command on the four levels two at a time, every own check on the final layout and the views, passing only on SIGNOFF PASS at every level (`SIGNOFF_ARGS=--release` adds the release bars) |
 | `tb/run_bench.sh`, `make survivors` | every testbench run in Verilator, and each survivor of the mutant draw applied by hand to a copy of the RTL and run through every bench run, with the proof for survivor 15, in `build/survivors/` |
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench,
-coverage and mutant checks, the flow through global placement with its gate, the floorplan and scan
+coverage and mutant checks of releases 1.2, 1.3 and 1.5 (the patched copies), the lock and design checks of release 1.4, the flow through global placement with its gate, the floorplan and scan
 check and equivalence, then detailed placement and the early sign-off.
 
-To rebuild a release, check out its commit (f03b11c for release 1.3, 1c58cac for release 1.2, 4ed87ac for release 1.1.1, 03d3298 for release 1.0) in a
+To rebuild a release, check out its commit (28a0fd0 for release 1.4, f03b11c for release 1.3, 1c58cac for release 1.2, 4ed87ac for release 1.1.1, 03d3298 for release 1.0) in a
 folder of its own and run `make signoff SIGNOFF_ARGS=--release BUILD_CACHE=<an empty folder>`.
 Without `BUILD_CACHE` a fresh checkout links `build/` to `/var/cache/mts/build`, which the current
 build uses. No tag names any release.
