@@ -1177,7 +1177,9 @@ taken out under the spares and the new fillers do not count as removed or
 added cells. ``make signoff`` rebuilds and signs off release 1.2 and release
 1.3 byte for byte and the spare cell ECO, runs every own check on the spare
 cell ECO's layout, and writes its hand-off views, whose LEF must equal
-release 1.2's.
+release 1.2's. ``eco/spare_cells/release.sha256`` holds the SHA-256 sums
+of release 1.4's final netlist, DEF and GDS, which ``make signoff`` and
+``make eco3`` check.
 
 Metal-only ECO: abort disable
 -----------------------------

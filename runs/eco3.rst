@@ -140,8 +140,10 @@ The own checks on the final layout, run one by one in the project's build:
 ``spare_53_flop0`` now capturing the bit, ``make shift-ir`` passed at
 0.764% worst, ``make four-state`` passed all 12 runs of the patched bench
 (the random start left out), and ``make min-rc-hold`` read 4.6 ps in
-``func`` and 4.1 ps in ``shift``. ``make views`` and ``make signoff`` with
-the four levels were not run.
+``func`` and 4.1 ps in ``shift``. ``make views`` wrote the hand-off views,
+with the LEF equal to release 1.2's and the FF Liberty views, timed without
+port drivers, at 5.1 ps (``func``) and 2.6 ps (``shift``) hold, as in release
+1.4. ``make signoff`` with the four levels was not run.
 
 Margins against release 1.4
 ---------------------------

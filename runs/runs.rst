@@ -312,7 +312,7 @@ clock tree.
      - `Spare cell ECO <eco2.rst>`_
    * - abort disable ECO, full sign-off recorded
      - d601fd1
-     - gate table on 18 spares, incremental route, no repair; SIGNOFF PASS for ``mts_sorter_eco3`` (29 passed), own checks but views and ``make signoff``
+     - gate table on 18 spares, incremental route, no repair; SIGNOFF PASS for ``mts_sorter_eco3`` (29 passed), every own check and the views, run one by one
      - 13.5
      - 0
      - 4.7

@@ -63,7 +63,7 @@ The release run's reports give these reasons, at every level unless named:
 
 Release 1.4 is the tape-out base: 840 spare cells in 60 clusters, so that a later fix can be made in metal alone, and hold repaired against wires at 80% of sign-off's FF extraction, as a second ECO on release 1.3's routed database with no change of function ([Sorter specification, Tape-out base: spare cells and hold at minimum RC](doc/specification.rst); [Spare cell ECO](runs/eco2.rst)). Its release commit is 28a0fd0. Its release run on a clean checkout rebuilt releases 1.2, 1.3 and 1.4 byte for byte and gave SIGNOFF PASS under the release bars for `mts_sorter` (29 passed) and `mts_sorter_eco2` (30 passed). At this commit its `mts_sorter_eco1` level, the own checks and the views had not yet ended, so release 1.4 is not yet stated as signed off at every level ([Releases, Release 1.4](runs/release.rst#release-1-4)). The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, which releases 1.4 and 1.5 keep, and `make` still builds releases 1.2, 1.3 and 1.4 byte for byte.
 
-Release 1.5, the abort disable bit (`CONTROL` bit 2) and `ID` 0x4D545303 as a metal-only ECO on release 1.4's spare cells, is built but not yet released ([Sorter specification, Metal-only ECO: abort disable](doc/specification.rst); [Abort disable ECO](runs/eco3.rst)). Its 18 gates sit on spares of release 1.4, with no cell added, removed, moved or resized and M8 and M9 unchanged. Its level `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed, in a full sign-off with `--record` (not the release bars) at commit d601fd1, and the own checks that were run on its layout passed (targets, floorplan and chains, scan shift, shift-window drop, four-state, minimum-RC hold at 4.6 / 4.1 ps). Setup, hold, drop and power are release 1.4's to within 0.2 ps and 0.01 mW ([Abort disable ECO, Margins against release 1.4](runs/eco3.rst#margins-against-release-1-4)). Its release run has not been made.
+Release 1.5, the abort disable bit (`CONTROL` bit 2) and `ID` 0x4D545303 as a metal-only ECO on release 1.4's spare cells, is built but not yet released ([Sorter specification, Metal-only ECO: abort disable](doc/specification.rst); [Abort disable ECO](runs/eco3.rst)). Its 18 gates sit on spares of release 1.4, with no cell added, removed, moved or resized and M8 and M9 unchanged. Its level `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed, in a full sign-off with `--record` (not the release bars) at commit d601fd1, and the own checks that were run on its layout passed (targets, floorplan and chains, scan shift, shift-window drop, four-state, minimum-RC hold at 4.6 / 4.1 ps, and the views with the LEF equal to release 1.2's). Setup, hold, drop and power are release 1.4's to within 0.2 ps and 0.01 mW ([Abort disable ECO, Margins against release 1.4](runs/eco3.rst#margins-against-release-1-4)). Its release run has not been made.
 
 | Release | Commit | What changed | Verdict | Record |
 |---|---|---|---|---|
