@@ -184,3 +184,14 @@ its cells, wires and clock are those of release 1.4, so the fall comes from
 the new extraction of the whole layout; it was not traced further. The
 minimum-RC figure moved from 4.66 to 4.65 ps on the same path from
 ``spare_13_flop0``, which rounds to 4.6 ps.
+
+Continuous integration
+----------------------
+
+``make ci`` now also runs the lock, design, bench, coverage and mutant
+checks of ``mts_sorter_eco3`` on the patched copy, beside those of
+releases 1.2 and 1.3. ``.ci/run`` on a clean clone of commit 4422d19 with
+an empty home folder passed in 2,078 s. It ran at the lowest priority
+beside release 1.4's release run and this ECO's sign-off, so its time on an
+idle machine was not measured; the three source checks side by side took
+883, 896 and 1,046 s of it.
