@@ -74,8 +74,22 @@ Under the release bars, the levels gave::
    SIGNOFF PASS mts_sorter_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 with ``record`` 24 of 24 at ``mts_sorter_eco2`` (setup 13.529 ps, hold
-4.68 ps, power 81.03 mW, as recorded). The ``mts_sorter_eco1`` level, the own checks of ``make signoff`` and
-``make views`` had not ended when this section was written.
+4.68 ps, power 81.03 mW, as recorded). The third level, run after ``mts_sorter``, then gave::
+
+   SIGNOFF PASS mts_sorter_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``record`` 24 of 24. Every own check of ``make signoff`` passed on
+release 1.4's layout: minimum-RC hold 4.7 / 4.1 ps, targets (core insertion
+297.6 ps, skew 33.3 / 33.7 ps, shift skew at most 29.2 ps, SLVT 9.1%, hold
+buffers 1.4%), bump sources, floorplan and scan check (chains 703 to 709,
+groups 2,815 to 2,833), SCAN PASS on 16 chains of 11,280 flops, the shift
+window drop, the eleven four-state runs and the views, whose LEF equals
+release 1.2's. It ended ``make signoff: PASS``, and ``make views`` then
+exited 0 (FF hold without port drivers 5.1 ps in ``func`` and 2.6 ps in
+``shift``). ``make signoff`` took about 5 hours 50 minutes on 15 cores,
+because the abort disable ECO's runs shared the machine; the timing audits
+of each level took most of it. Release 1.4 is signed off at every level
+under the release bars.
 
 Open after release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~

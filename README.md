@@ -13,11 +13,11 @@ The routed layout of release 1.4, the spare cell ECO on release 1.3's routed dat
 
 ## Targets and results
 
-The figures are release 1.4's, from the release run on a clean checkout of commit b9c4e4e (sign-off of the level `mts_sorter_eco2` and the own checks of `make signoff`; [Releases, Release 1.4](runs/release.rst#release-1-4)). That run rebuilt releases 1.2 and 1.3 byte for byte and signed off `mts_sorter` and `mts_sorter_eco2` under the release bars, but the kernel stopped its `mts_sorter_eco1` run for lack of memory. The release commit is therefore 28a0fd0, whose `make signoff` runs the levels two at a time, and its release run rebuilt the same release 1.4 files byte for byte. Release 1.5's figures, which are not yet released, follow the table. Earlier releases' figures are in [Releases](runs/release.rst).
+The figures are release 1.4's, from the release run on a clean checkout of commit b9c4e4e (sign-off of the level `mts_sorter_eco2` and the own checks of `make signoff`; [Releases, Release 1.4](runs/release.rst#release-1-4)). That run rebuilt releases 1.2 and 1.3 byte for byte and signed off `mts_sorter` and `mts_sorter_eco2` under the release bars, but the kernel stopped its `mts_sorter_eco1` run for lack of memory. The release commit is therefore 28a0fd0, whose `make signoff` runs the levels two at a time, and its release run rebuilt the same release 1.4 files byte for byte. Release 1.5, not yet released, is described under Status. Earlier releases' figures are in [Releases](runs/release.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Full sign-off, both modes, every group | SIGNOFF PASS under the release bars for `mts_sorter` (release 1.2, 29 passed) and `mts_sorter_eco2` (release 1.4, 30 passed), lock compared, in both release runs; `mts_sorter_eco1` (release 1.3) was stopped in the first run and had not ended in the second at this commit | release runs b9c4e4e and 28a0fd0 |
+| Full sign-off, both modes, every group | SIGNOFF PASS under the release bars for `mts_sorter` (release 1.2, 29 passed) and `mts_sorter_eco2` (release 1.4, 30 passed), lock compared, in both release runs; `mts_sorter_eco1` (release 1.3, 30 passed) in the release run of 28a0fd0, after the first run's was stopped | release runs b9c4e4e and 28a0fd0 |
 | Spare cells, about 60 clusters and 800 cells, a cluster within about 15 um of every logic cell | 60 clusters of 14 LVT cells (840 with the tie cells), farthest logic cell 14.8 um from a cluster, 15 spare flops a shift group | `make eco2` ([Spare cell ECO](runs/eco2.rst)) |
 | ECO: no start cell moved or removed, at most the spares plus 200 added, frozen ports, pins, outline, placement and tree | 0 moved, 0 removed, 869 added (at most 1,040), frozen 7 of 7, 480 nets rerouted | release run b9c4e4e |
 | Setup at SS with OCV and uncertainty, `func` / `shift` | 13.5 ps / 966.3 ps | release run b9c4e4e |
@@ -61,7 +61,7 @@ The release run's reports give these reasons, at every level unless named:
 
 ## Status
 
-Release 1.4 is the tape-out base: 840 spare cells in 60 clusters, so that a later fix can be made in metal alone, and hold repaired against wires at 80% of sign-off's FF extraction, as a second ECO on release 1.3's routed database with no change of function ([Sorter specification, Tape-out base: spare cells and hold at minimum RC](doc/specification.rst); [Spare cell ECO](runs/eco2.rst)). Its release commit is 28a0fd0. Its release run on a clean checkout rebuilt releases 1.2, 1.3 and 1.4 byte for byte and gave SIGNOFF PASS under the release bars for `mts_sorter` (29 passed) and `mts_sorter_eco2` (30 passed). At this commit its `mts_sorter_eco1` level, the own checks and the views had not yet ended, so release 1.4 is not yet stated as signed off at every level ([Releases, Release 1.4](runs/release.rst#release-1-4)). The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, which releases 1.4 and 1.5 keep, and `make` still builds releases 1.2, 1.3 and 1.4 byte for byte.
+Release 1.4 is the tape-out base: 840 spare cells in 60 clusters, so that a later fix can be made in metal alone, and hold repaired against wires at 80% of sign-off's FF extraction, as a second ECO on release 1.3's routed database with no change of function ([Sorter specification, Tape-out base: spare cells and hold at minimum RC](doc/specification.rst); [Spare cell ECO](runs/eco2.rst)). Its release commit is 28a0fd0. Its release run on a clean checkout rebuilt releases 1.2, 1.3 and 1.4 byte for byte and gave SIGNOFF PASS under the release bars for `mts_sorter` (29 passed) and `mts_sorter_eco2` (30 passed). It also gave SIGNOFF PASS for `mts_sorter_eco1` (30 passed), every own check passed, `make signoff` ended PASS and `make views` wrote every view, so release 1.4 is signed off at every level ([Releases, Release 1.4](runs/release.rst#release-1-4)). The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, which releases 1.4 and 1.5 keep, and `make` still builds releases 1.2, 1.3 and 1.4 byte for byte.
 
 Release 1.5, the abort disable bit (`CONTROL` bit 2) and `ID` 0x4D545303 as a metal-only ECO on release 1.4's spare cells, is built but not yet released ([Sorter specification, Metal-only ECO: abort disable](doc/specification.rst); [Abort disable ECO](runs/eco3.rst)). Its 18 gates sit on spares of release 1.4, with no cell added, removed, moved or resized and M8 and M9 unchanged. Its level `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed, in a full sign-off with `--record` (not the release bars) at commit d601fd1, and the own checks that were run on its layout passed (targets, floorplan and chains, scan shift, shift-window drop, four-state, minimum-RC hold at 4.6 / 4.1 ps, and the views with the LEF equal to release 1.2's). Setup, hold, drop and power are release 1.4's to within 0.2 ps and 0.01 mW ([Abort disable ECO, Margins against release 1.4](runs/eco3.rst#margins-against-release-1-4)). Its release run has not been made.
 
@@ -72,7 +72,7 @@ Release 1.5, the abort disable bit (`CONTROL` bit 2) and `ID` 0x4D545303 as a me
 | 1.1.1 | 4ed87ac | Release 1.1 with a stronger bench: dispatch arbitration checked, `arbitration` run, new rays in `lanes` | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.1.1](runs/release.rst#release-1-1-1) |
 | 1.2 | 1c58cac | Outline re-derived from the netlist of RTL commit bee3921 (31,203 um2, 12.2% smaller), macros and bumps placed for the smaller core | SIGNOFF PASS, release bars, 29 passed | [Releases, Release 1.2](runs/release.rst#release-1-2) |
 | 1.3 | f03b11c | Dispatch stall counter and new `ID` as a functional ECO on release 1.2's routed database (324 cells added, none moved), layout of commit 1e2f52e | SIGNOFF PASS, release bars, `mts_sorter` 29 passed and `mts_sorter_eco1` 30 passed | [Releases, Release 1.3](runs/release.rst#release-1-3) |
-| 1.4 | 28a0fd0 | 840 spare cells and hold repair at minimum RC as a second ECO on release 1.3's routed database (869 cells added, none moved), layout of commit 685d3ed | SIGNOFF PASS, release bars, `mts_sorter` 29 and `mts_sorter_eco2` 30 passed; `mts_sorter_eco1` had not ended at this commit | [Releases, Release 1.4](runs/release.rst#release-1-4) |
+| 1.4 | 28a0fd0 | 840 spare cells and hold repair at minimum RC as a second ECO on release 1.3's routed database (869 cells added, none moved), layout of commit 685d3ed | SIGNOFF PASS, release bars, at all three levels (29, 30 and 30 passed) | [Releases, Release 1.4](runs/release.rst#release-1-4) |
 | 1.5 | not released | `CONTROL.abort_disable` and `ID` 0x4D545303 in metal and via layers alone, on 18 of release 1.4's spares, layout of commit d601fd1 | not released; full sign-off of `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed (`--record` run, not the release bars) | [Abort disable ECO](runs/eco3.rst) |
 
 Commits after 28a0fd0 add the abort disable ECO of release 1.5 (patches, gate table, stages, sign-off level, CI and `make signoff` with four levels) and change documents and records; none changes what builds releases 1.2 to 1.4.
