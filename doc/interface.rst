@@ -159,7 +159,13 @@ dropped, and the first beat counts in ``BEATS_DROPPED``. A slot takes one
 ray for each setup, so a second ray for the same setup is dropped in the
 same way, even while the first one is still in the lanes. The first beat of a
 ray waits while a setup for its slot has been accepted but not yet
-performed, so that a beat sent after a setup transfer always sees that setup.
+performed, so that a first beat that transfers at the same edge as its slot's
+setup, or later, always sees that setup.
+
+A ray's slot and epoch are checked when gather takes its first beat, which can
+be some cycles after the transfer. A ray sent for a slot and epoch that are
+not set up can therefore take a setup of that pair that transfers shortly
+after it, and the ray sent for that setup is then dropped.
 
 Each ray keeps at most 32 entries. A candidate that would be the 33rd or a
 later entry is dropped and counted in ``CANDS_OVERFLOW``, and the ray's
@@ -252,7 +258,9 @@ Any port may carry any entry. A port holds its valid and data until the
 transfer, whatever hits arrive meanwhile, so an entry already offered can
 leave after a nearer hit. With every port ready in every cycle, an entry
 whose key is greater than a hit distance of its ray leaves no more than 5
-cycles after the cycle in which that hit is sampled. With every port
+cycles after the cycle in which that hit is sampled. Whatever the ports do,
+no entry whose key is greater than a hit distance of its ray is loaded onto a
+port later than the edge after the one that samples the hit. With every port
 ready, the entries of one ray leave in the order emitted. When some ports
 are not ready, entries of one ray on different ports may leave out of order,
 but each port transfers its own entries of one ray in ascending order.
@@ -287,7 +295,8 @@ high. It takes effect if a sorting context holds a ray with its slot and
 epoch, and then counts in ``HITS``. A ray that has finished sorting and
 waits for its retire to leave no longer takes hits. Otherwise it is ignored and counts in
 ``HITS_IGNORED``. Hits for one ray on several ports in one cycle act as the
-nearest of them. A hit never raises a ray's hit distance.
+nearest of them, and each counts in ``HITS``. A hit never raises a ray's hit
+distance.
 
 Register ring
 -------------
@@ -307,9 +316,10 @@ Byte        Request
 
 A read or write with a hop count of 0 is for this sorter. Any other read or
 write leaves on ``ring_out_*`` with its hop count decreased by 1, and
-responses and reserved packets leave unchanged. Forwarded bytes leave two
-``clk_ring`` cycles after they arrive. A request for this sorter is answered
-with a response packet of six bytes.
+responses and reserved packets leave unchanged. A forwarded byte that
+``ring_in_*`` carries in one ``clk_ring`` cycle is on ``ring_out_*`` two cycles
+later. A request for this sorter is answered with a response packet of six
+bytes.
 
 ==========  ==================================================================
 Byte        Response
@@ -344,7 +354,7 @@ Address  Name                    Access  Contents
 0x00     ``ID``                  RO      0x4D545303 in release 1.5, 0x4D545302 in releases 1.3 and 1.4, 0x4D545301 in release 1.2
 0x01     ``CONFIG``              RO      bits 3:0 ``WINDOW_DEPTH``, bits 7:4 contexts (4), bits 15:8 slots (64), bits 23:16 entries per ray (32)
 0x02     ``CONTROL``             RW      bit 0 count_enable (1 after reset); writing 1 to bit 1 clears every counter, and bit 1 reads 0; bit 2 abort_disable (release 1.5, 0 after a core reset)
-0x03     ``STATUS``              RO      bits 6:0 slots not idle, bits 11:8 one bit per context holding a ray
+0x03     ``STATUS``              RO      bits 6:0 slots not idle, bits 11:8 one bit per context, set while the context sorts or emits a ray or holds its retire before the retire output register takes it
 0x10     ``BEATS``               RO      beats transferred on the candidate port
 0x11     ``ENTRIES``             RO      candidates stored as entries
 0x12     ``CANDS_FILTERED``      RO      candidates dropped by the lanes against ``tmax``
@@ -455,10 +465,16 @@ lost without a response. Any register write already passed to the core is
 performed.
 
 No port accepts a transfer while the logic behind it is in reset. After
-``rst_core_n`` rises, the ready outputs rise within 4 ``clk_core`` cycles.
-The ring logic leaves reset at the second rising edge of ``clk_ring`` after
-``rst_ring_n`` rises, and a request whose first byte is sampled at that edge
-or later is answered. A byte sampled at the first edge is discarded.
+``rst_core_n`` falls, a port can transfer at the first four rising edges of
+``clk_core`` and at none after them until the core logic leaves reset. After
+``rst_ring_n`` falls, ``ring_out_valid`` is low after the fourth rising edge
+of ``clk_ring``.
+
+After ``rst_core_n`` rises, the ready outputs rise within 4 ``clk_core``
+cycles. The ring logic leaves reset at the second or third rising edge of
+``clk_ring`` after ``rst_ring_n`` rises, and a request whose first byte is
+sampled at the third edge or later is answered. Bytes sampled at the first
+two edges may be discarded.
 
 Ordering and conflicts
 ----------------------
@@ -466,17 +482,18 @@ Ordering and conflicts
 ============================================  ==================================================================
 Case                                          Outcome
 ============================================  ==================================================================
-Two hits for one ray in one cycle             the nearer one takes effect
+Two hits for one ray in one cycle             the nearer one takes effect, and both count in ``HITS``
 Hit for an idle, filling or retired slot      ignored and counted in ``HITS_IGNORED``
 Hit with an epoch other than the slot's       ignored and counted in ``HITS_IGNORED``
 Setup for a slot that is not idle             dropped and counted in ``SETUPS_DROPPED``
 Beat for a slot that is not filling           the ray's beats are dropped, counted once in ``BEATS_DROPPED``
 Second ray for one setup of a slot            dropped like a ray for a slot that is not filling
+Ray for a pair not set up, then its setup     dropped, unless gather takes its first beat after the setup transfers, in which case it takes the setup and the ray sent for that setup is dropped
 First beat while its slot's setup is pending  the beat waits until the setup is performed
 33rd and later entry of a ray                 dropped, counted in ``CANDS_OVERFLOW``, reason ``overflowed``
 Lanes and contexts on one queue bank          the lanes' writes go first; the contexts share the rest, so read order is free
 More contexts with entries than free ports    free ports loaded lowest first, contexts in round-robin order after the one loaded last
 Setup write and first-beat read, ray table    the read goes first, unless the beat waits for that setup
-Ring access while the core is in reset        error response, access not performed
+Ring access while the core is in reset        error response; a read returns no data, and a write may or may not have been performed
 Equal keys within one ray                     ordered by entry index
 ============================================  ==================================================================

@@ -874,7 +874,21 @@ need several passes emit more slowly (see Sorting contexts).
 In the sustained workload the testbench never lowers ``cand_tvalid`` and
 holds all intersector ports ready. 85% of its rays carry 1 to 8 candidates,
 and the other 15% carry 9 to 32. One dispatched candidate in four gets a hit
-back, 20 cycles after its dispatch. The run reports ``FIGURE
+back, 20 cycles after its dispatch. The hit comes on the candidate's port, at
+the candidate's key plus 0 to 2^20 in its bit pattern. ``tmax`` is infinite
+in 80% of the rays and lies between 0.5 and 1,024 in the others. The keys
+follow from random geometry, with random signs and fractions: ray origins of
+2^-3 to 2^7 on each axis, inverse directions of 2^-5 to 2^5 (3% of them
+zero), subtriangle origins 2^-9 to 2^5 away from the ray origin on each axis,
+quantization steps of 2^-10 to 2^-3, ``qmin`` from 0 to 200 and ``qmax`` from
+``qmin`` to ``qmin`` + 55. Of the dispatched keys, 16 to 18% are then 0, and
+about 90% of the others lie between 2^-4 and 2^8. Every beat but a ray's last
+carries two boxes. The testbench queues another ray while it holds fewer
+than 16 setups and fewer than 64 beats and a slot may be set up again (Sorter
+interface, Ray setup), and it offers a ray's beats once the ray's setup has
+transferred. The measured window starts 1,500 cycles after the first ray is
+queued and lasts 10,000 cycles, and the run fails if ``cand_tvalid`` is low
+in any of its cycles. The run reports ``FIGURE
 beats_per_kcycle N``, the number of beats taken per 1,000 cycles in its
 measured window, and N must be at least 950. The same run gives the activity
 for the power and drop analysis of ``func``.
@@ -906,10 +920,14 @@ buffer entry carries its own compare. It may be 6 to 10 and is planned at 8.
 The first synthesis ran at depths 6, 8 and 10 and gave 68,795, 76,088 and
 83,034 cells, all well above the 50,000 of the plan's estimate, because the
 lanes and contexts came out about 1.7 times their estimates. Depth 6 comes
-nearest 50,000 cells but sustains only 902 beats per 1,000 cycles, and
-depth 7 reaches 961 only with every slot busy. The block therefore uses
-depth 8, the smallest depth that sustains the stated rate. The run records
-give the figures.
+nearest 50,000 cells, but in the testbench's workload it sustains only 902
+to 917 beats per 1,000 cycles over seeds 1 to 4. Depth 7 reaches 961 to 970
+and depth 8 1,000 with the same seeds, but at depths 6 and 7 every slot
+becomes busy and the testbench has to hold ``cand_tvalid`` low. The block
+therefore uses depth 8, the smallest depth that sustains the stated rate.
+The run records give the cell counts. The workload figures come from the
+``workload`` run of the release 1.5 sources with ``WINDOW_DEPTH`` set in a
+copy.
 
 Release 1.1 keeps depth 8 and recovers area where the breakdown of the 1.0
 netlist showed work done twice or bits that cannot change a result. Each
