@@ -75,9 +75,13 @@ magnitude, ``MAX``, has ``e = 255`` and ``f = 0x7FFF``.
 
 Every RF24 operation below computes the exact result and then rounds it to
 RF24 in the stated direction: ``DOWN`` (toward minus infinity) or ``UP``
-(toward plus infinity). A result whose magnitude exceeds ``MAX`` becomes
-``MAX`` with the result's sign. A nonzero result whose magnitude is below
-``2^-126`` becomes zero. Both range tests apply to the exact result, before
+(toward plus infinity). A nonzero result whose magnitude is below
+``2^-126`` becomes zero if it is rounded toward zero, and ``2^-126`` with the
+result's sign if it is rounded away from zero (``UP`` for a positive result,
+``DOWN`` for a negative one). A result whose magnitude exceeds ``MAX`` becomes
+``MAX`` with the result's sign if it is rounded toward zero. Rounded away from
+zero, it has no RF24 value, and its axis drops out of the entry distance (see
+Entry distance). Both range tests apply to the exact result, before
 rounding. Every zero result is written as ``0x000000``.
 
 Entry distance
@@ -94,15 +98,18 @@ inverse direction ``inv`` (from the setup), the beat's subtriangle origin
    from 0 to 256.
 3. ``d = add(s_a, -o_a)``, rounded ``UP`` if ``neg``, else ``DOWN``.
 4. ``A = mul(d, inv_a)``, rounded ``DOWN``.
-5. ``B = inv_a x 2^(scale - 127)``, exact, with ``MAX`` and zero as above
-   where the exponent leaves the range 1 to 255. ``B`` is zero if ``inv_a``
-   is zero.
-6. ``C = mul(q, B)``, rounded ``DOWN``. ``C`` is zero if ``q`` or ``B`` is
+5. ``B = inv_a x 2^(scale - 127)``, exact and without a range limit. ``B``
+   is zero if ``inv_a`` is zero.
+6. ``C = mul(q, B)``, rounded ``DOWN``, which rounds the exact
+   ``q x inv_a x 2^(scale - 127)`` once. ``C`` is zero if ``q`` or ``B`` is
    zero.
 7. ``t_a = add(A, C)``, rounded ``DOWN``.
 
-The entry distance is the largest of ``0``, ``t_x``, ``t_y`` and ``t_z`` by
-value. Its key is the F32 pattern ``{1'b0, e, f, 8'h00}`` of that RF24
+An axis drops out when ``d``, ``A``, ``C`` or ``t_a`` exceeds ``MAX`` and is
+rounded away from zero (``d`` positive and rounded ``UP`` or negative and
+rounded ``DOWN``, or ``A``, ``C`` or ``t_a`` below ``-MAX``). Its slab is then
+entered at minus infinity. The entry distance is the largest of ``0`` and
+the ``t_a`` of the remaining axes by value. Its key is the F32 pattern ``{1'b0, e, f, 8'h00}`` of that RF24
 value, so a key is the entry distance in F32 with the low byte clear.
 
 The lane drops a candidate whose key is greater than the ray's maximum
@@ -218,6 +225,8 @@ A ray retires once it has been sorted. The reason is ``overflowed`` if any
 candidate of the ray was dropped for lack of space. Otherwise it is
 ``aborted`` if a hit ended the ray while entries remained that had not been
 read, and ``exhausted`` if every entry was dispatched or removed by a hit.
+The retire transfers only after each offered entry of the ray has
+transferred, two edges after the last of those transfers at the earliest.
 Retires of different rays may come in any order.
 
 A hit ends its ray early, unless ``CONTROL.abort_disable`` is 1, when its
@@ -226,7 +235,9 @@ dispatch port, and at least ``2 x
 WINDOW_DEPTH + 4`` entries of the ray (20 at depth 8) had not yet been
 offered when the hit was sampled. Entries whose key is greater than an
 earlier hit distance of the ray are not counted. The ray then retires with
-the reason ``aborted``, or ``overflowed`` if it overflowed. If
+the reason ``aborted``, or ``overflowed`` if it overflowed. The ray ends
+even while its context still holds an earlier retire, and its own retire
+follows once that one has left the context. If
 ``retire_ready`` and every ``isect<n>_ready`` have been high since the hit
 was sampled, the retire transfers no more than 4 cycles after that edge,
 plus 2 cycles for each other retire that transfers in between.
@@ -392,7 +403,9 @@ for release 1.3 writes bit 2 as 0 and keeps the abort on. In releases 1.2 to
 Take ``p`` as the edge of ``clk_core`` at which the core performs the write,
 as the next section defines it. The new value holds from edge ``p`` and
 decides the aborts from edge ``p + 1`` on. A hit sampled at edge ``h`` can end its ray at edge ``h + 2`` at
-the earliest, and the retire transfers two edges after the ray ends.
+the earliest, and the retire transfers two edges after the ray ends at the
+earliest, later while its context's retire register is busy or an entry of
+the ray is still offered.
 
 ================================  =================================================================
 Write performed at edge ``p``     Rays in flight
@@ -402,8 +415,10 @@ bit 2 from 0 to 1                 a hit sampled at ``p - 2`` or earlier may stil
 bit 2 from 1 to 0                 a ray whose hit below an offered entry was held by the bit ends at
                                   edge ``p + 1`` (or ``h + 2`` if later), as if the hit had been
                                   sampled at ``p - 1``, provided the ray is still reading a pass or is
-                                  done with a pass that evicted entries, holds none of its entries in
-                                  the emit buffer, and its context's retire register is free
+                                  done with a pass that evicted entries and holds none of its entries
+                                  in the emit buffer. If its context's retire register is busy then,
+                                  the ray still ends at that edge, and its retire is written once the
+                                  register is free
 ================================  =================================================================
 
 Note that a held ray that has already ended its last pass retires as

@@ -152,6 +152,14 @@ Entering shift
 4. Check that ``scan_phase`` reads 0.
 5. Run ``clk_test`` in whole rounds of four cycles.
 
+You may enter shift after any cycle of functional operation, with the
+functional inputs at any value. Shift leaves every register, the reset
+synchronizers included, in an arbitrary state, and the design's assertions
+are held off while ``scan_en`` is high. To return to functional operation,
+stop every clock low, lower ``scan_en`` and ``test_mode``, and apply both
+resets with the clocks running, as the integration notes require
+(Integration notes, Resets), before you use any port.
+
 Each group's clock mux switches from its capture clock to its shift clock
 when ``test_mode`` and ``scan_en`` are both high. It never sees a high input
 at that moment, because every clock is low, so no flop gets a short or an
