@@ -17,8 +17,8 @@ PARAMETERS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
 # Files that every layout stage reads
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl tools/tools.mk $(SDC)
 
-ECO1_PHONY = eco1-sources eco1 lef-check correlation min-rc-hold
-.PHONY: $(ECO1_PHONY) all synth breakdown floorplan place equiv check picture early survivors ci-flow ci gate cts route eco gds timing targets \
+REPAIR_PHONY = repair-sources repair-layout repair lef-check correlation min-rc-hold
+.PHONY: $(REPAIR_PHONY) all synth breakdown floorplan place equiv check picture early survivors ci-flow ci gate cts route eco gds timing targets \
   scan-shift shift-ir four-state bump-sources signoff views clean FORCE
 .DELETE_ON_ERROR:
 
@@ -130,10 +130,9 @@ build/eco/$(DESIGN).gds: build/eco/gds.sum
 gds: build/eco/$(DESIGN).gds
 
 # Final layout, on which the own checks run and from which the views are written
-# It is the abort disable ECO's layout; release 1.2's own layout is build/eco. The ECO keeps the
-# chains of the spare cell ECO.
-FINAL = eco3/final
-FINAL_CHAINS = build/eco2/scan/scan_chains.txt
+# It is the repair layout; release 1.2's own layout is build/eco.
+FINAL = eco4/final
+FINAL_CHAINS = build/eco4/scan/scan_chains.txt
 
 # Routed timing by mode, from the router's own extraction, each corner in a session of its own
 define timing_report
@@ -224,7 +223,7 @@ build/$(FINAL)/check.sum: build/$(FINAL)/$(DESIGN).odb build/floorplan/$(DESIGN)
 	$(stamp)
 
 build/$(FINAL)/check.txt: build/$(FINAL)/check.sum
-	@echo "Floorplan and scan check of the ECO layout"
+	@echo "Floorplan and scan check of the final layout"
 	CHECK_STAGE=$(FINAL) CHECK_CHAINS=$(FINAL_CHAINS) $(LAYOUT) flow/check_floorplan.tcl > build/$(FINAL)/check.log 2>&1 || \
 	  { cat build/$(FINAL)/check.log; exit 1; }
 	@cat $@
@@ -271,19 +270,12 @@ doc/images/layout.png: build/$(FINAL)/$(DESIGN).png
 	$(IMAGE) $< -resize 720x -colors 64 $@
 
 # Spare cells over the final layout
-doc/images/spares.png: build/eco2/final/$(DESIGN).def build/eco2/spares/clusters.txt flow/spare_picture.py
+doc/images/spares.png: build/$(FINAL)/$(DESIGN).def build/eco4/spares/clusters.txt flow/spare_picture.py
 	@mkdir -p $(@D)
-	python3 flow/spare_picture.py --def $< --lef-folder $(PLATFORM_DIR)/lef --clusters build/eco2/spares/clusters.txt \
-	  --title "Spare cells of the spare cell ECO" --image $(IMAGE) --output $@
+	python3 flow/spare_picture.py --def $< --lef-folder $(PLATFORM_DIR)/lef --clusters build/eco4/spares/clusters.txt \
+	  --title "Spare cells of the repair layout" --image $(IMAGE) --output $@
 
-# Spares that the abort disable ECO uses
-doc/images/spares_used.png: build/eco3/final/$(DESIGN).def build/eco2/spares/clusters.txt build/eco3/patch/patch.txt \
-  flow/spare_picture.py
-	@mkdir -p $(@D)
-	python3 flow/spare_picture.py --def $< --lef-folder $(PLATFORM_DIR)/lef --clusters build/eco2/spares/clusters.txt \
-	  --used build/eco3/patch/patch_cells.txt --title "Spare cells in use by the abort disable ECO" --image $(IMAGE) --output $@
-
-picture: doc/images/placed.png doc/images/layout.png doc/images/spares.png doc/images/spares_used.png
+picture: doc/images/placed.png doc/images/layout.png doc/images/spares.png
 
 # Scan shift simulation of the final netlist through all sixteen chains
 SCAN_SHIFT = tests/scan/scan_shift.tcl tests/scan/scan_tb.sv tests/scan/scan_cells.v tools/scan_sim.sh
@@ -292,7 +284,7 @@ build/$(FINAL)/scan_shift.sum: build/$(FINAL)/$(DESIGN).v $(FINAL_CHAINS) $(SCAN
 	$(stamp)
 
 build/$(FINAL)/scan_shift/scan_shift.txt: build/$(FINAL)/scan_shift.sum
-	@echo "Scan shift simulation of the ECO netlist"
+	@echo "Scan shift simulation of the final netlist"
 	@rm -rf build/$(FINAL)/scan_shift
 	SCAN_SIM='$(SCAN_SIM)' tclsh tests/scan/scan_shift.tcl build/$(FINAL)/$(DESIGN).v $(FINAL_CHAINS) \
 	  build/$(FINAL)/scan_shift > build/$(FINAL)/scan_shift.log 2>&1 || { tail -20 build/$(FINAL)/scan_shift.log; exit 1; }
@@ -305,7 +297,7 @@ build/$(FINAL)/shift_ir.sum: build/$(FINAL)/$(DESIGN).def build/$(FINAL)/scan_sh
 	$(stamp)
 
 build/$(FINAL)/shift_ir/shift_ir.txt: build/$(FINAL)/shift_ir.sum
-	@echo "Shift window drop of the ECO layout"
+	@echo "Shift window drop of the final layout"
 	IR_DEF=build/$(FINAL)/$(DESIGN).def IR_SCAN=build/$(FINAL)/scan_shift/scan_shift.txt IR_OUTPUT=build/$(FINAL)/shift_ir \
 	  $(LAYOUT) flow/shift_ir.tcl > build/$(FINAL)/shift_ir.log 2>&1 || \
 	  { grep -E '^Shift IR|Error' build/$(FINAL)/shift_ir.log | tail -20; exit 1; }
@@ -316,7 +308,7 @@ shift-ir: build/$(FINAL)/shift_ir/shift_ir.txt
 # Hand-off views of the routed block
 # Each timing model is written from constraints without the ports' driving cells, in a session of
 # its own for its mode and corner, and read back alone in another. The IR maps come from make
-# shift-ir and from the full sign-off of the ECO run.
+# shift-ir and from the full sign-off of the repair level.
 VIEWS = build/views
 VIEW_CHECKS = $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/check_$(mode)_$(corner).txt))
 VIEW_SHIFT_MAPS = $(foreach group,0 1 2 3,$(foreach net,VDD VSS,$(VIEWS)/ir/shift_window$(group)_$(net).csv))
@@ -384,12 +376,12 @@ $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call timing_view,$(mod
 $(VIEWS)/$(DESIGN).v: build/$(FINAL)/$(DESIGN).v
 $(VIEWS)/$(DESIGN).gds: build/$(FINAL)/$(DESIGN).gds
 $(VIEWS)/scan/scan_chains.txt: $(FINAL_CHAINS)
-$(VIEWS)/scan/scan_report.txt: build/eco2/scan/scan_report.txt
+$(VIEWS)/scan/scan_report.txt: build/eco4/scan/scan_report.txt
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds $(VIEWS)/scan/scan_chains.txt $(VIEWS)/scan/scan_report.txt:
 	@mkdir -p $(@D)
 	cp $< $@
 
-build/eco2/scan/scan_report.txt: build/eco2/scan/$(DESIGN).odb
+build/eco4/scan/scan_report.txt: build/eco4/scan/$(DESIGN).odb
 
 # Chain description, traced in the routed database and held to the chain list
 $(VIEWS)/scan/chains.sum: build/$(FINAL)/$(DESIGN).odb $(FINAL_CHAINS) flow/chain_description.tcl \
@@ -408,18 +400,18 @@ $(VIEWS)/scan/chains.csv $(VIEWS)/scan/chain_flops.csv: $(VIEWS)/scan/chains.txt
 views: $(VIEWS)/scan/chains.txt $(VIEWS)/scan/chains.csv $(VIEWS)/scan/chain_flops.csv
 
 # IR maps of both workloads
-# A missing map stops the views. No rule rebuilds the func maps, which only the full sign-off of the ECO run writes.
+# A missing map stops the views. No rule rebuilds the func maps, which only the full sign-off of the repair level writes.
 build/$(FINAL)/shift_ir/window%.csv: | build/$(FINAL)/shift_ir/shift_ir.txt
 	@test -s $@ || { echo "Views: shift IR map $@ is missing, make shift-ir writes it"; exit 1; }
 
-build/signoff_eco3/ir/%.voltage.csv:
-	@echo "Views: func IR map $@ is missing, the full sign-off of the ECO run (make signoff) writes it"; exit 1
+build/signoff_eco4/ir/%.voltage.csv:
+	@echo "Views: func IR map $@ is missing, the full sign-off of the repair level (make signoff) writes it"; exit 1
 
 $(VIEWS)/ir/shift_%.csv: build/$(FINAL)/shift_ir/%.csv build/$(FINAL)/shift_ir/shift_ir.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/ir/func_%.csv: build/signoff_eco3/ir/%.voltage.csv
+$(VIEWS)/ir/func_%.csv: build/signoff_eco4/ir/%.voltage.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -428,8 +420,8 @@ $(VIEWS)/ir/func_%.csv: build/signoff_eco3/ir/%.voltage.csv
 IR_PICTURE = python3 flow/ir_picture.py --def build/$(FINAL)/$(DESIGN).def --lef-folder $(PLATFORM_DIR)/lef --image $(IMAGE)
 IR_PICTURES = $(foreach net,VDD VSS,doc/images/ir_func_$(net).png doc/images/ir_shift_$(net).png)
 
-doc/images/ir_func_%.png: build/signoff_eco3/ir/%.voltage.csv build/signoff_eco3/report.json flow/ir_picture.py
-	$(IR_PICTURE) --map $< --net $* --record build/signoff_eco3/report.json --title "func workload, full sign-off of the ECO" --output $@
+doc/images/ir_func_%.png: build/signoff_eco4/ir/%.voltage.csv build/signoff_eco4/report.json flow/ir_picture.py
+	$(IR_PICTURE) --map $< --net $* --record build/signoff_eco4/report.json --title "func workload, full sign-off of the repair level" --output $@
 
 doc/images/ir_shift_%.png: build/$(FINAL)/shift_ir/shift_ir.txt flow/ir_picture.py
 	@group=$$(awk '$$1 == "group" && $$4 == "drop_mv" && $$9 > worst { worst = $$9; group = $$2 } END { print group }' $<); \
@@ -446,7 +438,7 @@ views: $(VIEW_CHECKS) $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc $
 	@cat $(VIEW_CHECKS)
 	@echo "Views: written under $(VIEWS)"
 
-# Abstract of release 1.2, which the ECO must leave as it is
+# Abstract of release 1.2, which the repair layout must keep
 build/views_release12/abstract.sum: build/eco/$(DESIGN).odb flow/views.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
@@ -456,11 +448,11 @@ build/views_release12/$(DESIGN).lef: build/views_release12/abstract.sum
 	  { tail -30 build/views_release12/abstract.log; exit 1; }
 
 lef-check: $(VIEWS)/$(DESIGN).lef build/views_release12/$(DESIGN).lef
-	@cmp $(VIEWS)/$(DESIGN).lef build/views_release12/$(DESIGN).lef && echo "Views: the ECO's LEF equals release 1.2's"
+	@cmp $(VIEWS)/$(DESIGN).lef build/views_release12/$(DESIGN).lef && echo "Views: the repair layout's LEF equals release 1.2's"
 
 # Four-state simulation of every bench run, which fails on an unknown control output after reset
-four-state: build/eco3/src/applied.txt
-	$(MAKE) -C build/eco3/src -f $(CURDIR)/tools/sim.mk sim SIM_BUILD=$(CURDIR)/build/eco3/four_state
+four-state: build/eco4/src/applied.txt
+	$(MAKE) -C build/eco4/src -f $(CURDIR)/tools/sim.mk sim SIM_BUILD=$(CURDIR)/build/eco4/four_state
 
 # Survivors of the mutant draw applied by hand to copies of the RTL, each run through every bench
 # run, and the proof for survivor 15 (runs/mutants.rst); the summary is build/survivors/summary.txt
@@ -472,35 +464,25 @@ early: build/detail_place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early build/detail_place/$(DESIGN).def --out build/signoff_early
 
 # Full sign-off
-# It rebuilds every stage that is out of date, from synthesis to the GDS of release 1.2, of the
-# dispatch stall ECO (release 1.3), the spare cell ECO (release 1.4) and the abort disable ECO
-# (release 1.5), checks that the netlists, DEF and GDS of releases 1.2, 1.3 and 1.4 are byte for
-# byte those of their releases, runs the sign-off command on the four levels two at a time,
-# because three runs side by side ran out of memory on 47 GB, then the project's own checks on the
-# abort disable ECO's layout, and writes the hand-off views. Every check runs even if one before it
-# fails, and only SIGNOFF PASS at every level counts as a pass.
+# It rebuilds every stage that is out of date, from synthesis to the GDS of release 1.2 and of the
+# repair layout, checks that the netlist, DEF and GDS of release 1.2 are byte for byte those of its
+# release, runs the sign-off command on both levels side by side, then the project's own checks on
+# the repair layout, and writes the hand-off views. Every check runs even if one before it fails,
+# and only SIGNOFF PASS at both levels counts as a pass.
 # A release passes SIGNOFF_ARGS=--release, whose bars allow nothing open.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
 
-signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v build/eco1/final/$(DESIGN).gds \
-  build/eco1/final/$(DESIGN).def build/eco1/final/$(DESIGN).v build/eco1/synth/$(DESIGN).v build/$(FINAL)/$(DESIGN).gds \
-  build/eco2/final/$(DESIGN).gds build/eco2/final/$(DESIGN).def build/eco2/final/$(DESIGN).v build/eco3/synth/$(DESIGN).v \
+signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v build/$(FINAL)/$(DESIGN).gds \
   build/$(FINAL)/$(DESIGN).def build/$(FINAL)/$(DESIGN).v
 	@status=0; \
 	echo "Release 1.2 rebuilt byte for byte"; \
-	sha256sum -c $(ECO1)/start.sha256 || status=1; \
-	echo "Release 1.3 rebuilt byte for byte"; \
-	sha256sum -c $(ECO1)/release.sha256 || status=1; \
-	echo "Release 1.4 rebuilt byte for byte"; \
-	sha256sum -c $(ECO2)/release.sha256 || status=1; \
-	echo "Sign-off of $(DESIGN), $(DESIGN)_eco1, $(DESIGN)_eco2 and $(DESIGN)_eco3"; \
-	{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
-	  signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco1 > build/signoff_eco1.log 2>&1; } & \
-	signoff run signoff/$(DESIGN)_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco3 > build/signoff_eco3.log 2>&1; \
-	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco2 > build/signoff_eco2.log 2>&1; \
+	sha256sum -c eco/dispatch_stalls/start.sha256 || status=1; \
+	echo "Sign-off of $(DESIGN) and $(DESIGN)_eco4"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1 & \
+	signoff run signoff/$(DESIGN)_eco4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_eco4 > build/signoff_eco4.log 2>&1; \
 	wait; \
-	for log in build/signoff_full.log build/signoff_eco1.log build/signoff_eco2.log build/signoff_eco3.log; do \
+	for log in build/signoff_full.log build/signoff_eco4.log; do \
 	  grep -E '^(FAIL|ERROR)' $$log; tail -1 $$log; \
 	  grep -q '^SIGNOFF PASS' $$log || status=1; \
 	done; \
@@ -523,99 +505,121 @@ signoff: build/eco/$(DESIGN).gds build/eco/$(DESIGN).def build/synth/$(DESIGN).v
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 
-# Dispatch stall ECO on the routed database of release 1.2
-# The patches in eco/dispatch_stalls change a copy of the RTL, model and testbench under
-# build/eco1/src, never rtl/, model/ or tb/, so the stages above still build release 1.2.
-ECO1 = eco/dispatch_stalls
-ECO1_PATCHES = $(ECO1)/rtl.patch $(ECO1)/model.patch $(ECO1)/tb.patch
+# Repair release: every patch on a copy of the sources, laid out anew
+# The patches of the dispatch stall counter, the abort disable bit and the fault repair go onto a
+# copy of the RTL, model and testbench under build/eco4/src, never rtl/, model/ or tb/, so the
+# stages above still build release 1.2.
+REPAIR = eco/fault_repair
+REPAIR_PATCHES = $(foreach folder,eco/dispatch_stalls eco/abort_disable $(REPAIR),$(folder)/rtl.patch $(folder)/model.patch $(folder)/tb.patch)
 
-build/eco1/src.sum: $(RTL) $(wildcard tb/* model/* models/*) $(ECO1_PATCHES) FORCE | build/.exists
+build/eco4/src.sum: $(RTL) $(wildcard tb/* model/* models/*) $(REPAIR_PATCHES) FORCE | build/.exists
 	$(stamp)
 
-build/eco1/src/applied.txt: build/eco1/src.sum
-	@echo "ECO: patched sources"
-	@rm -rf build/eco1/src
-	@mkdir -p build/eco1/src
-	cp -r rtl model tb models build/eco1/src/
-	@for patch in $(ECO1_PATCHES); do \
-	  patch --quiet --forward --no-backup-if-mismatch -p1 -d build/eco1/src < $$patch || { echo "ECO: $$patch does not apply"; exit 1; }; \
+build/eco4/src/applied.txt: build/eco4/src.sum
+	@echo "Repair: patched sources"
+	@rm -rf build/eco4/src
+	@mkdir -p build/eco4/src
+	cp -r rtl model tb models build/eco4/src/
+	@for patch in $(REPAIR_PATCHES); do \
+	  patch --quiet --forward --no-backup-if-mismatch -p1 -d build/eco4/src < $$patch || { echo "Repair: $$patch does not apply"; exit 1; }; \
 	done
-	@cat $(ECO1_PATCHES) | sha256sum > $@
+	@cat $(REPAIR_PATCHES) | sha256sum > $@
 
-eco1-sources: build/eco1/src/applied.txt
+repair-sources: build/eco4/src/applied.txt
 
-# Synthesis of the patched RTL, the netlist that equivalence holds the ECO to
-ECO1_RTL = $(addprefix build/eco1/src/,$(RTL))
+# Layout of the patched sources
+# The stages of release 1.2 run again in a tree whose sources are the patched copy and whose build
+# folder is build/eco4/run, so every script reads and writes the same paths as for release 1.2.
+REPAIR_RUN = build/eco4/run
 
-build/eco1/synth/inputs.sum: build/eco1/src/applied.txt tools/synth.tcl tools/tools.mk $(SDC) FORCE
-	$(stamp)
+build/eco4/tree/Makefile: | build/.exists
+	@mkdir -p $(@D)
+	for item in Makefile tools flow constraints; do ln -sfn $(CURDIR)/$$item $(@D)/$$item; done
+	for item in rtl model tb models; do ln -sfn ../src/$$item $(@D)/$$item; done
 
-build/eco1/synth/$(DESIGN).v: build/eco1/synth/inputs.sum
-	@echo "ECO: synthesis of the patched RTL"
-	@rm -rf build/eco1/synth/stages
-	$(SYNTH) build/eco1/synth "" $(ECO1_RTL) > build/eco1/synth/log.txt 2>&1 || { tail -30 build/eco1/synth/log.txt; exit 1; }
-	@if grep -E '$(SYNTH_LOG_FAILS)' build/eco1/synth/log.txt; then echo "ECO synthesis: constraints not applied"; rm -f $@; exit 1; fi
-	@grep -E '^(cells|registers|area)' build/eco1/synth/log.txt
+repair-layout: build/eco4/src/applied.txt build/eco4/tree/Makefile
+	@echo "Repair: layout stages of the patched sources in $(REPAIR_RUN)"
+	$(MAKE) --no-print-directory -C build/eco4/tree gds BUILD_CACHE=$(CURDIR)/$(REPAIR_RUN)
 
-# Logic delta between release 1.2's routed netlist and the patched synthesis
-build/eco1/delta/inputs.sum: build/eco1/synth/$(DESIGN).v build/eco/$(DESIGN).v $(ECO1)/eco.txt flow/eco_delta.py FORCE
-	$(stamp)
+$(REPAIR_RUN)/synth/$(DESIGN).v $(REPAIR_RUN)/eco/$(DESIGN).odb $(REPAIR_RUN)/scan_chains/scan_chains.txt: repair-layout ;
 
-build/eco1/delta/delta.tcl: build/eco1/delta/inputs.sum
-	@echo "ECO: logic delta"
-	python3 flow/eco_delta.py --new build/eco1/synth/$(DESIGN).v --start build/eco/$(DESIGN).v \
-	  --description $(ECO1)/eco.txt --lef-folder $(PLATFORM_DIR)/lef --output $@ --report build/eco1/delta/report.txt
+# Spare cells on the routed layout
+# A stage runs flow/spare_SCRIPT.tcl, which reads build/eco4/PREVIOUS/ and writes build/eco4/STAGE/.
+SPARE_ENV = SPARE_START=$(REPAIR_RUN)/eco SPARE_FOLDER=build/eco4 SPARE_CHAINS=$(REPAIR_RUN)/scan_chains/scan_chains.txt
 
-# ECO stages, each on the database of the one before
-# A stage runs flow/eco1_STAGE.tcl, which reads build/eco1/PREVIOUS/ and writes build/eco1/STAGE/.
-define eco1_stage
-build/eco1/$(1)/inputs.sum: $(2) flow/eco1_$(1).tcl $(LAYOUT_COMMON) FORCE
+define spare_stage
+build/eco4/$(1)/inputs.sum: $(3) flow/spare_$(2).tcl flow/spare_cells.tcl $(LAYOUT_COMMON) FORCE
 	$$(stamp)
 
-build/eco1/$(1)/$(DESIGN).odb: build/eco1/$(1)/inputs.sum
-	@echo "ECO stage $(1)"
-	$$(LAYOUT) flow/eco1_$(1).tcl > build/eco1/$(1)/log.txt 2>&1 || { tail -30 build/eco1/$(1)/log.txt; exit 1; }
-	@grep -E '^(ECO|Scan ECO):' build/eco1/$(1)/log.txt
+build/eco4/$(1)/$(DESIGN).odb: build/eco4/$(1)/inputs.sum
+	@echo "Spare stage $(1)"
+	$(SPARE_ENV) $$(LAYOUT) flow/spare_$(2).tcl > build/eco4/$(1)/log.txt 2>&1 || { tail -30 build/eco4/$(1)/log.txt; exit 1; }
+	@grep -E '^(ECO|Scan ECO):' build/eco4/$(1)/log.txt | grep -v -E ' joins | goes into '
 endef
 
-$(eval $(call eco1_stage,add,build/eco/$(DESIGN).odb build/eco1/delta/delta.tcl))
-$(eval $(call eco1_stage,place,build/eco1/add/$(DESIGN).odb))
-$(eval $(call eco1_stage,clock,build/eco1/place/$(DESIGN).odb flow/open_corners.tcl))
-$(eval $(call eco1_stage,scan,build/eco1/clock/$(DESIGN).odb build/scan_chains/scan_chains.txt))
-$(eval $(call eco1_stage,route,build/eco1/scan/$(DESIGN).odb flow/open_corners.tcl))
+$(eval $(call spare_stage,spares,clusters,$(REPAIR_RUN)/eco/$(DESIGN).odb))
+$(eval $(call spare_stage,scan,scan,build/eco4/spares/$(DESIGN).odb $(REPAIR_RUN)/scan_chains/scan_chains.txt))
+$(eval $(call spare_stage,route,route,build/eco4/scan/$(DESIGN).odb flow/open_corners.tcl))
 
-# Timing repair on sign-off's extraction
-# Each round extracts the layout before it by the sign-off command and times it there. If timing
-# fails, the round repairs both modes at both corners on that extraction and routes again. The first
-# layout whose sign-off timing passes becomes the final one.
-ECO1_ROUNDS ?= 4
+build/eco4/spares/clusters.txt build/eco4/spares/spares.txt: build/eco4/spares/$(DESIGN).odb
+build/eco4/scan/scan_chains.txt: build/eco4/scan/$(DESIGN).odb
 
-build/eco1/final/inputs.sum: build/eco1/route/$(DESIGN).odb flow/eco1_repair.tcl flow/eco1_final.tcl flow/eco1_cells.tcl \
-  signoff/$(DESIGN)_eco1.toml $(LAYOUT_COMMON) FORCE
+# Timing repair on sign-off's extraction and on its wires at 80%
+# Each round extracts the layout before it by the sign-off command, and times hold at FF on that
+# extraction with every wire scaled to 80%. Unless sign-off's timing and electrical checks pass and
+# the scaled hold is at least 0.5 ps in both modes, the round repairs on both extractions and
+# routes again. The first layout that passes becomes the final one.
+REPAIR_ROUNDS ?= 4
+REPAIR_MIN_RC_FLOOR = 0.5
+
+build/eco4/final/inputs.sum: build/eco4/route/$(DESIGN).odb flow/spare_repair.tcl flow/spare_final.tcl flow/spare_cells.tcl \
+  flow/scale_spef.py flow/min_rc_hold.tcl flow/open_corner.tcl signoff/$(DESIGN)_eco4.toml $(LAYOUT_COMMON) FORCE
 	$(stamp)
 
-build/eco1/final/$(DESIGN).odb: build/eco1/final/inputs.sum
-	@last=route; round=1; \
+build/eco4/final/$(DESIGN).odb: build/eco4/final/inputs.sum
+	@last=route; round=0; \
 	while :; do \
-	  echo "ECO: sign-off extraction and timing of $$last"; \
-	  signoff run signoff/$(DESIGN)_eco1.toml -D layout=$$last --only parasitics,slack,electrical -j $(SIGNOFF_JOBS) \
-	    --out build/eco1/extract$$round > build/eco1/extract$$round.log 2>&1; \
-	  grep -E '^(PASS|FAIL)  (parasitics|slack|electrical)' build/eco1/extract$$round.log; \
-	  grep -q '^PASS  parasitics' build/eco1/extract$$round.log || { echo "ECO: extraction of $$last failed"; exit 1; }; \
-	  if grep -q '^PASS  slack' build/eco1/extract$$round.log && grep -q '^PASS  electrical' build/eco1/extract$$round.log; then break; fi; \
-	  if [ $$round -gt $(ECO1_ROUNDS) ]; then echo "ECO: timing or electrical checks still fail after $(ECO1_ROUNDS) rounds"; exit 1; fi; \
-	  echo "ECO stage repair$$round"; \
-	  mkdir -p build/eco1/repair$$round; \
-	  ECO1_ROUND=$$round $(LAYOUT) flow/eco1_repair.tcl > build/eco1/repair$$round/log.txt 2>&1 || \
-	    { tail -30 build/eco1/repair$$round/log.txt; exit 1; }; \
-	  grep -E '^ECO:' build/eco1/repair$$round/log.txt; \
-	  last=repair$$round; round=$$((round + 1)); \
+	  echo "Repair: sign-off extraction and timing of $$last"; \
+	  extract=build/eco4/extract$$round; \
+	  rm -rf $$extract; \
+	  signoff run signoff/$(DESIGN)_eco4.toml -D layout=$$last --only parasitics,slack,electrical -j $(SIGNOFF_JOBS) \
+	    --out $$extract > $$extract.log 2>&1; \
+	  grep -E '^(PASS|FAIL)  (parasitics|slack|electrical)' $$extract.log; \
+	  grep -q '^PASS  parasitics' $$extract.log || { echo "Repair: extraction of $$last failed"; exit 1; }; \
+	  python3 flow/scale_spef.py $$extract/parasitics/FF.spef $$extract/min_rc.spef --scale 0.8 || exit 1; \
+	  min_rc=pass; \
+	  for mode in func shift; do \
+	    rm -f $$extract/min_rc.$$mode.txt; \
+	    MIN_RC_DB=build/eco4/$$last/$(DESIGN).odb MIN_RC_SPEF=$$extract/min_rc.spef MIN_RC_OUTPUT=$$extract/min_rc \
+	      MIN_RC_MODE=$$mode MIN_RC_FLOOR=$(REPAIR_MIN_RC_FLOOR) $(LAYOUT) flow/min_rc_hold.tcl > $$extract/min_rc.$$mode.log 2>&1 || min_rc=fail; \
+	    test -s $$extract/min_rc.$$mode.txt || { tail -20 $$extract/min_rc.$$mode.log; exit 1; }; \
+	    cat $$extract/min_rc.$$mode.txt; \
+	  done; \
+	  if grep -q '^PASS  slack' $$extract.log && grep -q '^PASS  electrical' $$extract.log && [ $$min_rc = pass ]; then break; fi; \
+	  round=$$((round + 1)); \
+	  if [ $$round -gt $(REPAIR_ROUNDS) ]; then echo "Repair: timing, electrical or scaled hold still fail after $(REPAIR_ROUNDS) rounds"; exit 1; fi; \
+	  echo "Spare stage repair$$round"; \
+	  mkdir -p build/eco4/repair$$round; \
+	  SPARE_ROUND=$$round $(SPARE_ENV) $(LAYOUT) flow/spare_repair.tcl > build/eco4/repair$$round/log.txt 2>&1 || \
+	    { tail -30 build/eco4/repair$$round/log.txt; exit 1; }; \
+	  grep -E '^ECO:' build/eco4/repair$$round/log.txt; \
+	  last=repair$$round; \
 	done; \
-	ECO1_LAST=$$last $(LAYOUT) flow/eco1_final.tcl > build/eco1/final/log.txt 2>&1 || { tail -30 build/eco1/final/log.txt; exit 1; }; \
-	echo build/eco1/extract$$round > build/eco1/final/extraction.txt; \
-	grep -E '^ECO:' build/eco1/final/log.txt
+	SPARE_LAST=$$last $(SPARE_ENV) $(LAYOUT) flow/spare_final.tcl > build/eco4/final/log.txt 2>&1 || { tail -30 build/eco4/final/log.txt; exit 1; }; \
+	echo build/eco4/extract$$round > build/eco4/final/extraction.txt; \
+	grep -E '^ECO:' build/eco4/final/log.txt
 
-build/eco1/final/extraction.txt: build/eco1/final/$(DESIGN).odb
+build/eco4/final/extraction.txt build/eco4/final/$(DESIGN).v build/eco4/final/$(DESIGN).def: build/eco4/final/$(DESIGN).odb
+
+build/eco4/final/gds.sum: build/eco4/final/$(DESIGN).def flow/gds.py FORCE
+	$(stamp)
+
+build/eco4/final/$(DESIGN).gds: build/eco4/final/gds.sum
+	@echo "Repair: GDS of the final layout"
+	GDS_STAGE=eco4/final klayout -zz -r flow/gds.py > build/eco4/final/gds.log 2>&1 || { tail -30 build/eco4/final/gds.log; exit 1; }
+
+repair: build/eco4/final/$(DESIGN).gds $(REPAIR_RUN)/synth/$(DESIGN).v
+	@$(MAKE) --no-print-directory min-rc-hold
 
 # Router's slack beside sign-off's on the ten worst endpoints of each mode and check
 # Each mode is timed at each corner in a session of its own.
@@ -658,210 +662,10 @@ build/$(1)/min_rc.txt: build/$(1)/min_rc.sum
 	@cat $$@
 endef
 
-$(eval $(call final_checks,eco1/final))
-$(eval $(call final_checks,eco2/final))
+$(eval $(call final_checks,eco4/final))
 
 correlation: build/$(FINAL)/correlation.rst
 min-rc-hold: build/$(FINAL)/min_rc.txt
-
-build/eco1/final/$(DESIGN).v build/eco1/final/$(DESIGN).def: build/eco1/final/$(DESIGN).odb
-
-build/eco1/final/gds.sum: build/eco1/final/$(DESIGN).def flow/gds.py FORCE
-	$(stamp)
-
-build/eco1/final/$(DESIGN).gds: build/eco1/final/gds.sum
-	@echo "ECO: GDS of the final layout"
-	GDS_STAGE=eco1/final klayout -zz -r flow/gds.py > build/eco1/final/gds.log 2>&1 || { tail -30 build/eco1/final/gds.log; exit 1; }
-
-eco1: build/eco1/final/$(DESIGN).gds
-
-# Spare cell ECO on the routed database of release 1.3
-# It changes no function, so it keeps release 1.3's patched sources, bench and synthesis. Its start
-# is release 1.3's final database, whose netlists, DEF and GDS are first checked byte for byte.
-# eco/spare_cells/release.sha256 holds the sums of release 1.4's final netlist, DEF and GDS.
-ECO2 = eco/spare_cells
-ECO2_FINAL = eco2/final
-ECO2_PHONY = eco2
-.PHONY: $(ECO2_PHONY)
-
-build/eco2/start.txt: build/eco1/synth/$(DESIGN).v build/eco1/final/$(DESIGN).v build/eco1/final/$(DESIGN).def \
-  build/eco1/final/$(DESIGN).gds $(ECO1)/release.sha256
-	@mkdir -p $(@D)
-	sha256sum -c $(ECO1)/release.sha256 > $@.new || { cat $@.new; rm -f $@.new; echo "ECO: release 1.3 was not rebuilt byte for byte"; exit 1; }
-	@mv $@.new $@
-
-# ECO stages, each on the database of the one before
-# A stage runs flow/eco2_STAGE.tcl, which reads build/eco2/PREVIOUS/ and writes build/eco2/STAGE/.
-define eco2_stage
-build/eco2/$(1)/inputs.sum: $(2) flow/eco2_$(1).tcl flow/eco2_cells.tcl $(LAYOUT_COMMON) FORCE
-	$$(stamp)
-
-build/eco2/$(1)/$(DESIGN).odb: build/eco2/$(1)/inputs.sum
-	@echo "ECO stage $(1)"
-	$$(LAYOUT) flow/eco2_$(1).tcl > build/eco2/$(1)/log.txt 2>&1 || { tail -30 build/eco2/$(1)/log.txt; exit 1; }
-	@grep -E '^(ECO|Scan ECO):' build/eco2/$(1)/log.txt | grep -v -E ' joins | goes into '
-endef
-
-$(eval $(call eco2_stage,spares,build/eco2/start.txt build/eco1/final/$(DESIGN).odb))
-$(eval $(call eco2_stage,scan,build/eco2/spares/$(DESIGN).odb build/eco1/scan/scan_chains.txt))
-$(eval $(call eco2_stage,route,build/eco2/scan/$(DESIGN).odb flow/open_corners.tcl))
-
-build/eco2/spares/clusters.txt build/eco2/spares/spares.txt: build/eco2/spares/$(DESIGN).odb
-
-# Timing repair on sign-off's extraction and on its wires at 80%
-# Each round extracts the layout before it by the sign-off command, and times hold at FF on that
-# extraction with every wire scaled to 80%. Unless sign-off's timing and electrical checks pass and
-# the scaled hold is at least 0.5 ps in both modes, the round repairs on both extractions and
-# routes again. The first layout that passes becomes the final one.
-ECO2_ROUNDS ?= 4
-ECO2_MIN_RC_FLOOR = 0.5
-
-build/eco2/final/inputs.sum: build/eco2/route/$(DESIGN).odb flow/eco2_repair.tcl flow/eco2_final.tcl flow/eco2_cells.tcl \
-  flow/scale_spef.py flow/min_rc_hold.tcl flow/open_corner.tcl signoff/$(DESIGN)_eco2.toml $(LAYOUT_COMMON) FORCE
-	$(stamp)
-
-build/eco2/final/$(DESIGN).odb: build/eco2/final/inputs.sum
-	@last=route; round=0; \
-	while :; do \
-	  echo "ECO: sign-off extraction and timing of $$last"; \
-	  extract=build/eco2/extract$$round; \
-	  signoff run signoff/$(DESIGN)_eco2.toml -D layout=$$last --only parasitics,slack,electrical -j $(SIGNOFF_JOBS) \
-	    --out $$extract > $$extract.log 2>&1; \
-	  grep -E '^(PASS|FAIL)  (parasitics|slack|electrical)' $$extract.log; \
-	  grep -q '^PASS  parasitics' $$extract.log || { echo "ECO: extraction of $$last failed"; exit 1; }; \
-	  python3 flow/scale_spef.py $$extract/parasitics/FF.spef $$extract/min_rc.spef --scale 0.8 || exit 1; \
-	  min_rc=pass; \
-	  for mode in func shift; do \
-	    rm -f $$extract/min_rc.$$mode.txt; \
-	    MIN_RC_DB=build/eco2/$$last/$(DESIGN).odb MIN_RC_SPEF=$$extract/min_rc.spef MIN_RC_OUTPUT=$$extract/min_rc \
-	      MIN_RC_MODE=$$mode MIN_RC_FLOOR=$(ECO2_MIN_RC_FLOOR) $(LAYOUT) flow/min_rc_hold.tcl > $$extract/min_rc.$$mode.log 2>&1 || min_rc=fail; \
-	    test -s $$extract/min_rc.$$mode.txt || { tail -20 $$extract/min_rc.$$mode.log; exit 1; }; \
-	    cat $$extract/min_rc.$$mode.txt; \
-	  done; \
-	  if grep -q '^PASS  slack' $$extract.log && grep -q '^PASS  electrical' $$extract.log && [ $$min_rc = pass ]; then break; fi; \
-	  round=$$((round + 1)); \
-	  if [ $$round -gt $(ECO2_ROUNDS) ]; then echo "ECO: timing, electrical or scaled hold still fail after $(ECO2_ROUNDS) rounds"; exit 1; fi; \
-	  echo "ECO stage repair$$round"; \
-	  mkdir -p build/eco2/repair$$round; \
-	  ECO2_ROUND=$$round $(LAYOUT) flow/eco2_repair.tcl > build/eco2/repair$$round/log.txt 2>&1 || \
-	    { tail -30 build/eco2/repair$$round/log.txt; exit 1; }; \
-	  grep -E '^ECO:' build/eco2/repair$$round/log.txt; \
-	  last=repair$$round; \
-	done; \
-	ECO2_LAST=$$last $(LAYOUT) flow/eco2_final.tcl > build/eco2/final/log.txt 2>&1 || { tail -30 build/eco2/final/log.txt; exit 1; }; \
-	echo build/eco2/extract$$round > build/eco2/final/extraction.txt; \
-	grep -E '^ECO:' build/eco2/final/log.txt
-
-build/eco2/final/extraction.txt build/eco2/final/$(DESIGN).v build/eco2/final/$(DESIGN).def: build/eco2/final/$(DESIGN).odb
-
-build/eco2/final/gds.sum: build/eco2/final/$(DESIGN).def flow/gds.py FORCE
-	$(stamp)
-
-build/eco2/final/$(DESIGN).gds: build/eco2/final/gds.sum
-	@echo "ECO: GDS of the final layout"
-	GDS_STAGE=eco2/final klayout -zz -r flow/gds.py > build/eco2/final/gds.log 2>&1 || { tail -30 build/eco2/final/gds.log; exit 1; }
-
-eco2: build/eco2/final/$(DESIGN).gds
-	@$(MAKE) --no-print-directory min-rc-hold
-
-# Abort disable ECO in metal and via layers alone, on the routed database of release 1.4
-# The patches in eco/abort_disable go onto a copy of the sources after those of eco/dispatch_stalls.
-# The logic change is a table of gates on release 1.4's nets, mapped onto its spare cells.
-ECO3 = eco/abort_disable
-ECO3_PATCHES = $(ECO1_PATCHES) $(ECO3)/rtl.patch $(ECO3)/model.patch $(ECO3)/tb.patch
-ECO3_PHONY = eco3-sources eco3
-.PHONY: $(ECO3_PHONY)
-
-build/eco3/src.sum: $(RTL) $(wildcard tb/* model/* models/*) $(ECO3_PATCHES) FORCE | build/.exists
-	$(stamp)
-
-build/eco3/src/applied.txt: build/eco3/src.sum
-	@echo "ECO: patched sources with the abort disable bit"
-	@rm -rf build/eco3/src
-	@mkdir -p build/eco3/src
-	cp -r rtl model tb models build/eco3/src/
-	@for patch in $(ECO3_PATCHES); do \
-	  patch --quiet --forward --no-backup-if-mismatch -p1 -d build/eco3/src < $$patch || { echo "ECO: $$patch does not apply"; exit 1; }; \
-	done
-	@cat $(ECO3_PATCHES) | sha256sum > $@
-
-eco3-sources: build/eco3/src/applied.txt
-
-# Synthesis of the sources with both patches, the netlist that equivalence holds the ECO to
-ECO3_RTL = $(addprefix build/eco3/src/,$(RTL))
-
-build/eco3/synth/inputs.sum: build/eco3/src/applied.txt tools/synth.tcl tools/tools.mk $(SDC) FORCE
-	$(stamp)
-
-build/eco3/synth/$(DESIGN).v: build/eco3/synth/inputs.sum
-	@echo "ECO: synthesis of the sources with the abort disable bit"
-	@rm -rf build/eco3/synth/stages
-	$(SYNTH) build/eco3/synth "" $(ECO3_RTL) > build/eco3/synth/log.txt 2>&1 || { tail -30 build/eco3/synth/log.txt; exit 1; }
-	@if grep -E '$(SYNTH_LOG_FAILS)' build/eco3/synth/log.txt; then echo "ECO synthesis: constraints not applied"; rm -f $@; exit 1; fi
-	@grep -E '^(cells|registers|area)' build/eco3/synth/log.txt
-
-# Start of the ECO: release 1.4's final database, checked byte for byte
-build/eco3/start.txt: build/$(ECO2_FINAL)/$(DESIGN).v build/$(ECO2_FINAL)/$(DESIGN).def build/$(ECO2_FINAL)/$(DESIGN).gds \
-  $(ECO2)/release.sha256
-	@mkdir -p $(@D)
-	sha256sum -c $(ECO2)/release.sha256 > $@.new || { cat $@.new; rm -f $@.new; echo "ECO: release 1.4 was not rebuilt byte for byte"; exit 1; }
-	@mv $@.new $@
-
-# Gates of the table on spare cells, then the incremental route of every net they touch
-build/eco3/patch/inputs.sum: build/eco3/start.txt build/$(ECO2_FINAL)/$(DESIGN).odb $(ECO3)/gates.txt flow/eco3_patch.tcl \
-  flow/eco2_cells.tcl $(LAYOUT_COMMON) FORCE
-	$(stamp)
-
-build/eco3/patch/$(DESIGN).odb: build/eco3/patch/inputs.sum
-	@echo "ECO stage patch"
-	$(LAYOUT) flow/eco3_patch.tcl > build/eco3/patch/log.txt 2>&1 || { tail -30 build/eco3/patch/log.txt; exit 1; }
-	@grep -E '^ECO:' build/eco3/patch/log.txt
-
-build/eco3/route/inputs.sum: build/eco3/patch/$(DESIGN).odb flow/eco3_route.tcl flow/eco2_cells.tcl flow/open_corners.tcl \
-  $(LAYOUT_COMMON) FORCE
-	$(stamp)
-
-build/eco3/route/$(DESIGN).odb: build/eco3/route/inputs.sum
-	@echo "ECO stage route"
-	$(LAYOUT) flow/eco3_route.tcl > build/eco3/route/log.txt 2>&1 || { tail -30 build/eco3/route/log.txt; exit 1; }
-	@grep -E '^ECO:' build/eco3/route/log.txt
-
-build/eco3/patch/patch.txt: build/eco3/patch/$(DESIGN).odb
-build/eco3/route/$(DESIGN).def: build/eco3/route/$(DESIGN).odb
-
-# Timing on sign-off's extraction
-# The routed layout becomes the final one only if sign-off's timing and electrical checks pass on
-# it. A miss is mended in the gate table, with spare buffers and inverter pairs.
-build/eco3/final/inputs.sum: build/eco3/route/$(DESIGN).odb flow/eco3_final.tcl signoff/$(DESIGN)_eco3.toml \
-  $(LAYOUT_COMMON) FORCE
-	$(stamp)
-
-build/eco3/final/$(DESIGN).odb: build/eco3/final/inputs.sum
-	@echo "ECO: sign-off extraction and timing of route"
-	@extract=build/eco3/extract0; \
-	signoff run signoff/$(DESIGN)_eco3.toml -D layout=route --only parasitics,slack,electrical -j $(SIGNOFF_JOBS) \
-	  --out $$extract > $$extract.log 2>&1; \
-	grep -E '^(PASS|FAIL)  (parasitics|slack|electrical)' $$extract.log; \
-	grep -q '^PASS  parasitics' $$extract.log || { echo "ECO: extraction of route failed"; exit 1; }; \
-	grep -q '^PASS  slack' $$extract.log && grep -q '^PASS  electrical' $$extract.log || \
-	  { echo "ECO: sign-off's timing or electrical checks fail on route, see $$extract.log"; exit 1; }
-	ECO3_LAST=route $(LAYOUT) flow/eco3_final.tcl > build/eco3/final/log.txt 2>&1 || { tail -30 build/eco3/final/log.txt; exit 1; }
-	@echo build/eco3/extract0 > build/eco3/final/extraction.txt
-	@grep -E '^ECO:' build/eco3/final/log.txt
-
-build/eco3/final/extraction.txt build/eco3/final/$(DESIGN).v build/eco3/final/$(DESIGN).def: build/eco3/final/$(DESIGN).odb
-
-$(eval $(call final_checks,eco3/final))
-
-build/eco3/final/gds.sum: build/eco3/final/$(DESIGN).def flow/gds.py FORCE
-	$(stamp)
-
-build/eco3/final/$(DESIGN).gds: build/eco3/final/gds.sum
-	@echo "ECO: GDS of the final layout"
-	GDS_STAGE=eco3/final klayout -zz -r flow/gds.py > build/eco3/final/gds.log 2>&1 || { tail -30 build/eco3/final/gds.log; exit 1; }
-
-eco3: build/eco3/final/$(DESIGN).gds build/eco3/synth/$(DESIGN).v
-	@$(MAKE) --no-print-directory min-rc-hold
 
 # Flow of continuous integration
 # It stops after global placement and the scan stitch, and holds that design to the gate, the
@@ -870,42 +674,36 @@ ci-flow: build/scan_chains/gate.txt build/scan_chains/check.txt build/scan_chain
 
 # Continuous integration
 # Sign-off's source checks with coverage and mutants, side by side on release 1.2's sources and on
-# the patched copies of the dispatch stall and abort disable ECOs, then the lock and design checks
-# of the spare cell ECO; the flow through
-# global placement with its gate, floorplan check and equivalence, then detailed placement and the
-# early sign-off of its constraints and taps; and the early sign-off of the ECO's constraints on its
-# synthesized netlist.
+# the patched copy of the repair release; the flow through global placement with its gate,
+# floorplan check and equivalence, then detailed placement and the early sign-off of its
+# constraints and taps; and the early sign-off of the repair level's constraints on its synthesized
+# netlist.
 ci: | build/.exists
-	@echo "CI: patched sources of the dispatch stall and abort disable ECOs"
-	$(MAKE) eco1-sources eco3-sources
-	@echo "CI: sign-off of the sources and the bench, release 1.2 and the two functional ECOs"
+	@echo "CI: patched sources of the repair release"
+	$(MAKE) repair-sources
+	@echo "CI: sign-off of the sources and the bench, release 1.2 and the repair release"
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci > build/signoff_ci.log 2>&1 & \
 	first=$$!; \
-	signoff run signoff/$(DESIGN)_eco3.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_eco3 \
-	  > build/signoff_ci_eco3.log 2>&1 & \
-	third=$$!; \
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_eco1 \
-	  > build/signoff_ci_eco1.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN)_eco4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_eco4 \
+	  > build/signoff_ci_eco4.log 2>&1 || status=1; \
 	wait $$first || status=1; \
-	wait $$third || status=1; \
-	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design -j 4 --out build/signoff_ci_eco2 \
-	  > build/signoff_ci_eco2.log 2>&1 || status=1; \
-	cat build/signoff_ci.log build/signoff_ci_eco1.log build/signoff_ci_eco3.log build/signoff_ci_eco2.log; \
+	cat build/signoff_ci.log build/signoff_ci_eco4.log; \
 	exit $$status
 	@echo "CI: flow through global placement"
 	$(MAKE) ci-flow
 	@echo "CI: detailed placement and early sign-off"
 	$(MAKE) place
 	$(MAKE) early
-	@echo "CI: early sign-off of the ECO on its synthesized netlist"
-	$(MAKE) build/eco1/synth/$(DESIGN).v
-	signoff run signoff/$(DESIGN)_eco1.toml --early build/eco1/synth/$(DESIGN).v --out build/signoff_early_eco1
+	@echo "CI: early sign-off of the repair level on its synthesized netlist"
+	$(MAKE) build/eco4/tree/Makefile
+	$(MAKE) -C build/eco4/tree synth BUILD_CACHE=$(CURDIR)/$(REPAIR_RUN)
+	signoff run signoff/$(DESIGN)_eco4.toml --early $(REPAIR_RUN)/synth/$(DESIGN).v --out build/signoff_early_eco4
 	@echo "CI: passed"
 
 clean:
 	rm -rf build/synth build/floorplan build/tapcell build/pdn build/scan_swap build/global_place \
 	  build/scan_chains build/detail_place build/cts build/route build/eco build/views build/signoff_early build/signoff_full \
-	  build/eco1 build/signoff_eco1 build/eco2 build/signoff_eco2 build/eco3 build/signoff_eco3 build/views_release12
+	  build/eco4 build/signoff_eco4 build/views_release12
 
 FORCE:

@@ -123,7 +123,12 @@ quantization step. The entry distance is the largest of the three axis
 distances and zero. The arithmetic is done in the 24-bit RF24 format, and
 each rounding goes in the direction that can only make the result smaller,
 so rounding never moves a candidate behind a hit that it could still beat.
-The key is the entry distance as an F32 pattern with the low byte clear,
+Results outside the format's range move the same way. A result below
+2^-126 in magnitude goes to 0 or to 2^-126 with its sign, whichever lies in
+its rounding direction, and a result beyond ``MAX`` that would have to move
+away from zero takes its axis out of the maximum. A negative face term
+beyond ``-MAX`` stays at ``-MAX``, because the product term never exceeds
+``MAX``, so that axis's sum is at most 0. The key is the entry distance as an F32 pattern with the low byte clear,
 which orders correctly as an unsigned integer.
 
 The exact rule, step by step, is in the interface document (Sorter
@@ -134,7 +139,9 @@ lanes, because a ray gets hits only once its filling has ended.
 The first product depends only on the beat and the ray, never on the box,
 so it is computed once per beat in the shared slope stage (``u_slope``).
 There, stage 1 aligns ``s - o``, stage 2 rounds it outward, and stage 3
-multiplies it by the inverse direction. Each lane computes the face term of
+multiplies it by the inverse direction. Stage 2 flags a difference that
+passes ``MAX`` in its rounding direction, and the flag keeps the axis out of
+the maximum in the lanes' stage 4. Each lane computes the face term of
 its own box in stages 1 and 2, aligns it to the frame of the shared product
 in stage 3 from the shared stage 2 registers, adds the shared product in
 stage 4, and rounds, takes the largest axis and compares with the maximum
@@ -260,8 +267,11 @@ puts the threshold above the hit. Without an eviction, the window, the emit
 buffer, one entry on its way to dispatch and the two entries returned in
 the hit's compare cycle hold at most ``2 x WINDOW_DEPTH + 3`` of the
 entries not yet offered. With one more waiting, the pass is still reading
-or has pushed an entry out. The abort then comes as soon as the context's
-retire output is free, two cycles after the hit is sampled at the earliest.
+or has pushed an entry out. The ray then ends two cycles after the hit is
+sampled at the earliest. With the context's retire register free, the
+window writes the aborted retire at once. Otherwise the ray moves to the
+emit part, which is empty at that point, and the emit part writes the
+aborted retire in the cycle after the register empties.
 The rule and its latency are given in the interface document (Sorter
 interface, Ray retire).
 
@@ -325,7 +335,10 @@ reusing a slot and epoch pair.
 The contexts offer retires, and ``u_ray`` loads one at a time into the
 retire output register in round-robin order. ``retire_ready`` drives that
 register's hold enable directly. On the retire transfer the slot becomes
-idle.
+idle. A context's retire is passed over while a port output register holds
+an entry with its slot and epoch. The compare reads only registers, so the
+retire leaves two cycles after the last such entry at the earliest, and it
+costs no cycle while every port is ready.
 
 Memories
 --------
@@ -1313,3 +1326,105 @@ added, removed, moved or resized, and the count of rerouted nets. The
 register keeps its spare name, because a change in metal cannot rename a
 cell, so the qualified crossing of the ring request names
 ``spare_53_flop0`` among its destinations.
+
+Repair release: retire, abort, entry distance and assertions
+------------------------------------------------------------
+
+The repair release mends four faults of release 1.5's logic and keeps its
+function otherwise, ``ID`` included. A ray's retire now waits until every
+entry of the ray that was offered on a dispatch port has transferred. An
+abort that is certain no longer lapses while its context's retire register
+holds an earlier retire. Every range rule of the entry distance moves its
+result in its step's rounding direction, so a key stays a lower bound at the
+ends of the RF24 range. The assertions of the contexts and the ring client
+are held off while ``scan_en`` is high, since shift leaves every register in
+an arbitrary state. The interface document gives the rules (Sorter
+interface, Ray retire, Abort disable, Number formats and Entry distance),
+and the Scan test guide gives the return from shift.
+
+Patches
+~~~~~~~
+
+The change stands in ``eco/fault_repair``. ``make`` applies its patches to
+a copy of the sources under ``build/eco4/src``, after those of
+``eco/dispatch_stalls`` and ``eco/abort_disable``, and never to ``rtl/``,
+``model/`` or ``tb/``.
+
+=======================  ==================================================================
+File                     Change
+=======================  ==================================================================
+``mts_ray_ctrl.sv``      each context's retire is passed over while a port output register
+                         holds an entry with its slot and epoch
+``mts_sorter.sv``        the port registers' valid, slot and epoch to the retire logic, and
+                         ``scan_en`` to the ring client
+``mts_context.sv``       an abort with the retire register busy moves the ray to the emit
+                         part, which writes the aborted retire once the register is free;
+                         the assertions are held off in shift
+``mts_rf_round.sv``      a tiny result rounded away from zero becomes ``2^-126`` with its
+                         sign, and a result past ``MAX`` rounded away from zero is flagged
+``mts_rf_int_mul.sv``    no range limit on ``B``, whose product the rounding unit judges
+``mts_slab_align.sv``,   a negative tiny product becomes ``-2^-126`` in a frame held at
+``mts_slab_add.sv``      exponent 0, and a flagged axis never gives a positive sum
+``mts_slope.sv``,        the flag of a difference past ``MAX``, carried to the lanes' stage 4
+``mts_lane.sv``
+``mts_ring_client.sv``   the assertion is held off in shift
+=======================  ==================================================================
+
+The compare of the retire with the port registers reads registers only, so
+the retire logic adds no path from ``isect<n>_ready``. The flag of a
+difference past ``MAX`` adds two flops to each axis of the slope stage, and
+the emit part of each context one flop for the reason ``aborted``.
+
+The model patch follows each change, and the bench patch adds the directed
+cases ``retire_wait`` and ``abort_wait`` to both ``hits`` runs, ``ranges``
+to the ``lanes`` run and ``shift_entry`` to the ``core_reset`` run. Every
+run also checks each key against the exact entry distance, computed with
+integers only, and every retire against the entries still offered. Each
+case also runs alone under its own name (``tb/run_bench.sh NAME``).
+
+Layout
+~~~~~~
+
+The entry distance mend changes the rounding of nine rounding units and six
+slab sums, far more logic than the spare cells of release 1.4 can carry, so
+the repair release is a new layout of the patched sources and not an ECO.
+Its outline, macros, bumps, pins and grid are release 1.2's, from the same
+scripts.
+
+==================  ========================================================================================
+Stage               Work
+==================  ========================================================================================
+``src``             the patched copy of the sources
+``run``             every stage of release 1.2, synthesis to the ``eco`` stage and its GDS, in a tree
+                    under ``build/eco4/tree`` whose sources are the patched copy and whose build folder is
+                    ``build/eco4/run``, so that the scripts read and write the same paths
+``spares``          60 spare clusters as in release 1.4 (``flow/spare_clusters.tcl``)
+``scan``            the spare flops clocked and stitched into their groups' chains
+                    (``flow/spare_scan.tcl``); a cut that would end a chain on a synchronizer's first
+                    stage moves back by one flop, and a lone inverter that repair left on a link is
+                    taken out, since a chain of QN flops must invert once per flop
+``route``           incremental routing of the touched nets (``flow/spare_route.tcl``)
+``repair``          rounds of timing repair on sign-off's extraction and on its FF wires at 80%, as in
+                    release 1.4 (``flow/spare_repair.tcl``)
+``final``           the final database, DEF, netlist and GDS (``build/eco4/final``), then
+                    ``make min-rc-hold``
+==================  ========================================================================================
+
+``make repair`` builds these stages, and ``FINAL`` in the Makefile names
+``build/eco4/final`` for the own checks and the views. Releases 1.3, 1.4
+and 1.5 were ECOs on routed databases (the three sections above). Their
+stages, gate tables and scripts stay in the tree, but ``make`` no longer
+runs them, and ``make`` at commit 84bb092 builds releases 1.2 to 1.5 byte
+for byte.
+
+Sign-off
+~~~~~~~~
+
+``signoff/mts_sorter_eco4.toml`` (level ``mts_sorter_eco4``) holds the
+layout to the synthesis of the patched sources by the equivalence check.
+``[frozen]`` keeps the ports, pins, pin order and outline of release 1.2's
+DEF, so that the block's abstract does not change for the chip.
+``abort_disable`` is a register of its own again,
+``u_regs.abort_disable_q``, which the qualified crossing of the ring
+request names. Four ``[[fault]]`` entries each take one mend out of the RTL
+patch (``tests/faults``), and the bench must fail on each.

@@ -1,4 +1,4 @@
-# Spare cell ECO: shared steps
+# Spare cells: shared steps
 
 # Cell lists carried from stage to stage
 proc read_names {path} {

@@ -1,13 +1,13 @@
-# Spare cell ECO: spare clusters
+# Spare cells: clusters
 source flow/settings.tcl
-set input_db build/eco1/final/mts_sorter.odb
+set input_db $::env(SPARE_START)/mts_sorter.odb
 source flow/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
-set output build/eco2/spares
+set output $::env(SPARE_FOLDER)/spares
 file mkdir $output
-source flow/eco2_cells.tcl
+source flow/spare_cells.tcl
 
 # Record the start's fill and take it out
 write_fill $block $output/start_fill.txt
@@ -216,7 +216,7 @@ for {set index 0} {$index < [llength $clusters]} {incr index} {
 global_connect
 
 # Put the start's fill back
-restore_fill $block $db $output/start_fill.txt $fill_cells ECO2_FILLER_
+restore_fill $block $db $output/start_fill.txt $fill_cells SPARE_FILLER_
 
 # Spread of each cluster and its place
 set handle [open $output/clusters.txt w]

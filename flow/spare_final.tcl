@@ -1,15 +1,15 @@
-# Spare cell ECO: fill and final layout
+# Spare cells: fill and final layout
 source flow/settings.tcl
-set last $::env(ECO2_LAST)
-set input_db build/eco2/$last/mts_sorter.odb
+set last $::env(SPARE_LAST)
+set input_db $::env(SPARE_FOLDER)/$last/mts_sorter.odb
 source flow/open.tcl
 set block [ord::get_db_block]
-set output build/eco2/final
+set output $::env(SPARE_FOLDER)/final
 file mkdir $output
-source flow/eco2_cells.tcl
+source flow/spare_cells.tcl
 
 # Fill any gap that the repair rounds left
-filler_placement -prefix ECO2_FILLER_FINAL_ $fill_cells
+filler_placement -prefix SPARE_FILLER_FINAL_ $fill_cells
 global_connect
 set fillers 0
 foreach inst [$block getInsts] {
@@ -22,11 +22,11 @@ foreach inst [$block getInsts] {
 set faults [check_wiring]
 check_placement -verbose
 if {$faults > 0} {
-  error "ECO: $faults wiring faults in build/eco2/$last"
+  error "ECO: $faults wiring faults in $::env(SPARE_FOLDER)/$last"
 }
-puts "ECO: final layout from build/eco2/$last, $fillers fill cells"
+puts "ECO: final layout from $::env(SPARE_FOLDER)/$last, $fillers fill cells"
 
 write_db $output/mts_sorter.odb
 write_def $output/mts_sorter.def
 write_verilog $output/mts_sorter.v
-file copy -force build/eco2/$last/repair_cells.txt $output/repair_cells.txt
+file copy -force $::env(SPARE_FOLDER)/$last/repair_cells.txt $output/repair_cells.txt

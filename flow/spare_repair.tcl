@@ -1,11 +1,11 @@
-# Spare cell ECO: timing repair on sign-off's extraction and on its wires at 80%
+# Spare cells: timing repair on sign-off's extraction and on its wires at 80%
 source flow/settings.tcl
-set round $::env(ECO2_ROUND)
+set round $::env(SPARE_ROUND)
 set previous [expr {$round == 1 ? "route" : "repair[expr {$round - 1}]"}]
-set output build/eco2/repair$round
-set extraction build/eco2/extract[expr {$round - 1}]/parasitics
+set output $::env(SPARE_FOLDER)/repair$round
+set extraction $::env(SPARE_FOLDER)/extract[expr {$round - 1}]/parasitics
 file mkdir $output
-source flow/eco2_cells.tcl
+source flow/spare_cells.tcl
 
 # Open the previous stage at three corners
 # The third corner is the fast one with sign-off's FF wires scaled to 80%, which stands for
@@ -21,7 +21,7 @@ foreach {corner stem} {slow SS fast FF minrc FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
 }
-read_db build/eco2/$previous/mts_sorter.odb
+read_db $::env(SPARE_FOLDER)/$previous/mts_sorter.odb
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
@@ -49,9 +49,9 @@ proc report_mode {mode when} {
   }
 }
 
-# Keep every cell of release 1.3 and every spare as it is
+# Keep every cell of the start and every spare as it is
 # Only the cells of earlier repair rounds may be sized or rebuilt, and repairs add cells beside them.
-set repair_cells [read_names build/eco2/$previous/repair_cells.txt]
+set repair_cells [read_names $::env(SPARE_FOLDER)/$previous/repair_cells.txt]
 set kept {}
 set before {}
 foreach inst [$block getInsts] {
@@ -76,7 +76,7 @@ global_route -start_incremental
 
 # Repair hold in shift, then setup and hold in func
 # The hold margin holds at every corner, the scaled one included. At 4 ps it keeps the new links and
-# the ends that the scaled wires bring below it near release 1.3's worst FF hold (3.3 ps in shift).
+# the ends that the scaled wires bring below it near the worst FF hold of a layout without spares.
 set hold_margin 4
 read_mode shift
 report_mode shift before
@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
 puts "ECO: [dict size $repair_cells] repair cells after round $round"
 
 # Put the fill back and route the touched nets
-restore_fill $block $db $output/fill.txt $fill_cells ECO2_FILLER_R${round}_
+restore_fill $block $db $output/fill.txt $fill_cells SPARE_FILLER_R${round}_
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $output/drc.rpt -verbose 1
 set violations [count_markers $output/drc.rpt]

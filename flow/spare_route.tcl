@@ -1,18 +1,18 @@
-# Spare cell ECO: incremental route
+# Spare cells: incremental route
 source flow/settings.tcl
-set input_db build/eco2/scan/mts_sorter.odb
+set input_db $::env(SPARE_FOLDER)/scan/mts_sorter.odb
 source flow/open_corners.tcl
 set block [ord::get_db_block]
-set output build/eco2/route
+set output $::env(SPARE_FOLDER)/route
 file mkdir $output
-source flow/eco2_cells.tcl
+source flow/spare_cells.tcl
 
 # Open an incremental route and mark the touched nets
 # Their wires are removed, and each net's pins are joined again, so that the global router routes them anew.
 global_route -start_incremental
 set touched {}
 foreach stage {spares scan} {
-  set touched [dict merge $touched [read_names build/eco2/$stage/touched_nets.txt]]
+  set touched [dict merge $touched [read_names $::env(SPARE_FOLDER)/$stage/touched_nets.txt]]
 }
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -38,7 +38,7 @@ puts "ECO: $violations router violations, $antennas antenna violations"
 
 write_names $output/rerouted_nets.txt $touched
 write_names $output/repair_cells.txt {}
-write_names $output/eco_cells.txt [read_names build/eco2/scan/eco_cells.txt]
+write_names $output/eco_cells.txt [read_names $::env(SPARE_FOLDER)/scan/eco_cells.txt]
 write_db $output/mts_sorter.odb
 write_def $output/mts_sorter.def
 write_verilog $output/mts_sorter.v

@@ -1,12 +1,12 @@
-# Spare cell ECO: clocks and scan of the spare flops
+# Spare cells: clocks and scan of the spare flops
 source flow/settings.tcl
-set input_db build/eco2/spares/mts_sorter.odb
+set input_db $::env(SPARE_FOLDER)/spares/mts_sorter.odb
 source flow/open.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set output build/eco2/scan
+set output $::env(SPARE_FOLDER)/scan
 file mkdir $output
-source flow/eco2_cells.tcl
+source flow/spare_cells.tcl
 
 proc net_loads {net} {
   set loads [llength [$net getBTerms]]
@@ -173,7 +173,7 @@ puts [format "Scan ECO: %d spare flops clocked, farthest %.1f um from its leaf" 
 
 # Read the chains of the start
 set chains {}
-set listing [open build/eco1/scan/scan_chains.txt]
+set listing [open $::env(SPARE_CHAINS)]
 while {[gets $listing line] >= 0} {
   if {[regexp {^chain ([0-9]+) } $line -> chain]} {
     lappend chains {}
@@ -240,11 +240,17 @@ dict for {group flops} $new_flops {
   }
 
   # Cut the group again into chains that differ by one flop at most
+  # A cut that would end a chain on a synchronizer's first stage moves back by a flop, since that
+  # stage must not drive a scan output.
   set count [llength $sequence]
+  set first 0
   for {set piece 0} {$piece < $chains_per_group} {incr piece} {
-    set first [expr {$piece * $count / $chains_per_group}]
     set last [expr {($piece + 1) * $count / $chains_per_group - 1}]
+    while {$piece < $chains_per_group - 1 && [string match *stage1_q* [[lindex $sequence $last] getName]]} {
+      incr last -1
+    }
     lset new_chains [expr {$group * $chains_per_group + $piece}] [lrange $sequence $first $last]
+    set first [expr {$last + 1}]
   }
 }
 
@@ -290,6 +296,57 @@ foreach order $new_chains {
   incr chain
 }
 puts "Scan ECO: $moved links moved"
+
+# Take a lone inverter out of every link that inverts its data
+# Repair can leave a single inverter on a path to a scan output, which equivalence does not see,
+# because it compares with scan_en low and without the scan outputs. A chain of QN flops must
+# invert once per flop, so an inverter on a link is taken out when its output feeds that link alone.
+set inverters_removed 0
+set chain 0
+foreach order $new_chains {
+  set sinks [lmap inst $order { $inst findITerm SI }]
+  lappend sinks [$block findBTerm "scan_out\[$chain\]"]
+  foreach sink $sinks {
+    set net [$sink getNet]
+    set inverters {}
+    while 1 {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^INV} $master]} {
+        lappend inverters $cell
+      } elseif {![regexp {^BUF} $master]} {
+        break
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+    if {[llength $inverters] % 2 == 0} continue
+    set cell [lindex $inverters 0]
+    set input [[$cell findITerm A] getNet]
+    set out [[$cell findITerm Y] getNet]
+    if {[net_loads $out] != 1} {
+      error "Scan ECO: [$cell getName] inverts a link of chain $chain and drives other loads"
+    }
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    foreach bterm [$out getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    puts "Scan ECO: [$cell getName] ([[$cell getMaster] getName]) taken out of a link of chain $chain"
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+    lappend touched [$input getName]
+    incr inverters_removed
+  }
+  incr chain
+}
+puts "Scan ECO: $inverters_removed lone inverters taken out of links"
 set listing [open $output/touched_nets.txt w]
 puts $listing [join [lsort -unique $touched] \n]
 close $listing
@@ -326,5 +383,5 @@ foreach order $new_chains {
 close $listing
 puts "Scan ECO: $total scan flops in [llength $new_chains] chains"
 
-write_names $output/eco_cells.txt [read_names build/eco2/spares/eco_cells.txt]
+write_names $output/eco_cells.txt [read_names $::env(SPARE_FOLDER)/spares/eco_cells.txt]
 write_db $output/mts_sorter.odb
