@@ -78,7 +78,11 @@ build/$(1)/$(DESIGN).odb: build/$(1)/inputs.sum
 	$$(LAYOUT) flow/$(1).tcl > build/$(1)/log.txt 2>&1 || { tail -30 build/$(1)/log.txt; exit 1; }
 endef
 
-$(eval $(call layout_stage,floorplan,build/synth/$(DESIGN).v))
+# PIN_SOURCE names place_pin commands that replace the pin placement, for the repair release.
+PIN_SOURCE ?=
+export PIN_SOURCE
+
+$(eval $(call layout_stage,floorplan,build/synth/$(DESIGN).v $(PIN_SOURCE)))
 $(eval $(call layout_stage,tapcell,build/floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,pdn,build/tapcell/$(DESIGN).odb))
 $(eval $(call layout_stage,scan_swap,build/pdn/$(DESIGN).odb))
@@ -537,9 +541,16 @@ build/eco4/tree/Makefile: | build/.exists
 	for item in Makefile tools flow constraints; do ln -sfn $(CURDIR)/$$item $(@D)/$$item; done
 	for item in rtl model tb models; do ln -sfn ../src/$$item $(@D)/$$item; done
 
-repair-layout: build/eco4/src/applied.txt build/eco4/tree/Makefile
+# Release 1.2's pins, which the layout keeps
+build/eco4/pins.sum: build/eco/$(DESIGN).def flow/pins_from_def.py FORCE | build/.exists
+	$(stamp)
+
+build/eco4/pins.tcl: build/eco4/pins.sum
+	python3 flow/pins_from_def.py build/eco/$(DESIGN).def $@
+
+repair-layout: build/eco4/src/applied.txt build/eco4/tree/Makefile build/eco4/pins.tcl
 	@echo "Repair: layout stages of the patched sources in $(REPAIR_RUN)"
-	$(MAKE) --no-print-directory -C build/eco4/tree gds BUILD_CACHE=$(CURDIR)/$(REPAIR_RUN)
+	$(MAKE) --no-print-directory -C build/eco4/tree gds BUILD_CACHE=$(CURDIR)/$(REPAIR_RUN) PIN_SOURCE=$(CURDIR)/build/eco4/pins.tcl
 
 $(REPAIR_RUN)/synth/$(DESIGN).v $(REPAIR_RUN)/eco/$(DESIGN).odb $(REPAIR_RUN)/scan_chains/scan_chains.txt: repair-layout ;
 

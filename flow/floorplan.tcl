@@ -220,7 +220,13 @@ set_io_pin_constraint -region [format "bottom:1-%.2f" $corner_width] \
   -pin_names [lrange $corner_ports 0 [expr {[llength $corner_ports] / 2}]]
 set_io_pin_constraint -region [format "left:1-%.2f" $corner_height] \
   -pin_names [lrange $corner_ports [expr {[llength $corner_ports] / 2 + 1}] end]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# Place the pins, or take them from an earlier layout where one is given
+# The repair release takes release 1.2's pins, so that the block's abstract stays as it is.
+if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
+  source $::env(PIN_SOURCE)
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 # Record the outline for the floorplan check
 set report [open build/floorplan/floorplan.txt w]

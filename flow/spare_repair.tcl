@@ -49,10 +49,12 @@ proc report_mode {mode when} {
   }
 }
 
-# Keep every cell of the start and every spare as it is
-# Only the cells of earlier repair rounds may be sized or rebuilt, and repairs add cells beside them.
+# Keep every cell of the start in its place and every spare as it is
+# Repair adds cells beside them, and may size start cells down to make room for hold cells, since
+# the spares fill much of the free space. Only the cells of earlier repair rounds may move.
 set repair_cells [read_names $::env(SPARE_FOLDER)/$previous/repair_cells.txt]
 set kept {}
+set spares {}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -60,14 +62,57 @@ foreach inst [$block getInsts] {
   if {![dict exists $repair_cells [$inst getName]]} {
     lappend kept $inst
   }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [$inst getName]
+  }
 }
-set_dont_touch [get_cells [lmap inst $kept { $inst getName }]]
+set_dont_touch [get_cells $spares]
 set kept_places {}
 foreach inst $kept {
   dict set kept_places $inst [$inst getLocation]
   $inst setPlacementStatus LOCKED
 }
 puts "ECO: [llength $kept] cells kept, [dict size $repair_cells] repair cells free"
+
+# Pad the ends that hold repair leaves short
+# Hold repair looks for room beside each end, and the ring client's exclusive region or a spare
+# cluster can leave none there, so an end that still misses gets a buffer beside its driver instead,
+# one a pass, until every corner meets 1 ps.
+proc pad_hold_ends {mode} {
+  global block db pads
+  set master [$db findMaster BUFx2_ASAP7_75t_R]
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 1e-12]
+    if {[llength $ends] == 0} {
+      return
+    }
+    foreach end $ends {
+      set iterm [sta::sta_to_db_pin [$end pin]]
+      set net [$iterm getNet]
+      set driver [net_driver $net]
+      if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+      } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      set name hold_pad_$pads
+      set buffer [odb::dbInst_create $block $master $name]
+      set padded [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $padded
+      $iterm disconnect
+      $iterm connect $padded
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "ECO: %s pads %s in %s, %.1f ps short" $name [get_full_name [$end pin]] $mode [expr {-[$end slack] * 1e12 + 1}]]
+      incr pads
+    }
+  }
+  error "ECO: hold ends in $mode still miss after 12 passes of padding"
+}
+set pads 0
 
 # Record the fill and open an incremental route
 write_fill $block $output/fill.txt
@@ -81,6 +126,7 @@ set hold_margin 4
 read_mode shift
 report_mode shift before
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+pad_hold_ends shift
 report_mode shift after
 
 unset_case_analysis [get_ports scan_en]
@@ -89,6 +135,7 @@ report_mode func before
 repair_design
 repair_timing -setup -setup_margin 10 -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+pad_hold_ends func
 report_mode func after
 
 # Legalize the new cells alone, and check that no kept cell moved
@@ -104,7 +151,7 @@ foreach inst $kept {
 if {$moved > 0} {
   error "ECO: $moved kept cells moved"
 }
-unset_dont_touch [get_cells [lmap inst $kept { $inst getName }]]
+unset_dont_touch [get_cells $spares]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     dict set repair_cells [$inst getName] 1
