@@ -957,7 +957,9 @@ Functional ECO: dispatch stall counter
 Release 1.3 adds one event counter, ``DISPATCH_STALLS`` at 0x1E, and reads
 ``ID`` as 0x4D545302. It is built as a functional ECO on the routed database
 of release 1.2, whose RTL, model, testbench and scripts stay as they are, so
-that ``make`` still builds release 1.2 byte for byte. The interface document
+that ``make`` still builds release 1.2 byte for byte. The stages below run
+with ``make`` at commit 84bb092, and the repair release keeps the patches
+but not the stages (section Repair release). The interface document
 (Sorter interface, Registers) gives the counter's behaviour and latency.
 
 The stall condition of each port (``isect<n>_valid`` high and
@@ -1088,7 +1090,10 @@ equal release 1.2's.
 Tape-out base: spare cells and hold at minimum RC
 -------------------------------------------------
 
-Release 1.4 prepares release 1.3's routed database for tape-out. It adds
+Release 1.4 prepares release 1.3's routed database for tape-out. Its
+stages run with ``make`` at commit 84bb092, and the repair release runs
+their scripts, renamed ``flow/spare_*.tcl``, on its own layout (section
+Repair release). It adds
 spare cells, so that a later fix can be made in the metal and via layers
 alone, and repairs hold against wires faster than the SS RC rules give. It
 changes no function. The sources, the testbench, the synthesis and ``ID``
@@ -1218,7 +1223,9 @@ Metal-only ECO: abort disable
 Release 1.5 adds bit 2 of ``CONTROL``, ``abort_disable``, and reads ``ID``
 as 0x4D545303. It is made as a fix after tape-out would be made: in metal
 and via layers alone, on release 1.4's routed database, with the spare
-cells that release 1.4 placed. Every cell keeps its type and place, and the
+cells that release 1.4 placed. Its stages run with ``make`` at commit
+84bb092, and the repair release keeps its patches but not its gate table
+(section Repair release). Every cell keeps its type and place, and the
 fill stays as it is. The interface document (Sorter interface, Registers)
 gives the bit's behaviour and the edge from which a write takes effect.
 
@@ -1388,8 +1395,10 @@ Layout
 The entry distance mend changes the rounding of nine rounding units and six
 slab sums, far more logic than the spare cells of release 1.4 can carry, so
 the repair release is a new layout of the patched sources and not an ECO.
-Its outline, macros, bumps, pins and grid are release 1.2's, from the same
-scripts.
+Its outline, macros, bumps and grid are release 1.2's, from the same
+scripts, and its pins are taken from release 1.2's DEF (``PIN_SOURCE``,
+written by ``flow/pins_from_def.py``), because the pin placer would place
+them elsewhere for the new netlist.
 
 ==================  ========================================================================================
 Stage               Work
@@ -1405,7 +1414,8 @@ Stage               Work
                     taken out, since a chain of QN flops must invert once per flop
 ``route``           incremental routing of the touched nets (``flow/spare_route.tcl``)
 ``repair``          rounds of timing repair on sign-off's extraction and on its FF wires at 80%, as in
-                    release 1.4 (``flow/spare_repair.tcl``)
+                    release 1.4 (``flow/spare_repair.tcl``); an end that hold repair finds no room for
+                    gets a buffer beside its driver, and start cells may be sized down for room
 ``final``           the final database, DEF, netlist and GDS (``build/eco4/final``), then
                     ``make min-rc-hold``
 ==================  ========================================================================================

@@ -102,8 +102,16 @@ proc pad_hold_ends {mode} {
       set padded [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $padded
+      set cell [[$iterm getInst] getName]
+      set spare [string match spare_* $cell]
+      if {$spare} {
+        unset_dont_touch [get_cells $cell]
+      }
       $iterm disconnect
       $iterm connect $padded
+      if {$spare} {
+        set_dont_touch [get_cells $cell]
+      }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       puts [format "ECO: %s pads %s in %s, %.1f ps short" $name [get_full_name [$end pin]] $mode [expr {-[$end slack] * 1e12 + 1}]]
