@@ -320,3 +320,33 @@ clock tree.
      - 0
      - 10,348
      - `Abort disable ECO <eco3.rst>`_
+   * - repair release, first layout, pins placed anew
+     - de7fa1c
+     - release 1.2's stages on the patched sources, spares, one repair round; sign-off's timing passes, scan shift fails on an inverted ``scan_out[10]``
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `Repair release <eco4.rst>`_
+   * - repair release, lone scan inverter taken out
+     - de7fa1c
+     - full sign-off with ``--record``: 29 passed, ``frozen`` failed on 852 pins placed anew
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `Repair release <eco4.rst>`_
+   * - repair release, release 1.2's pins, hold ends padded
+     - 830d194
+     - own checks passed; full sign-off with ``--record`` not ended at this commit
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `Repair release <eco4.rst>`_

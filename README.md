@@ -49,21 +49,26 @@ Against release 1.3, `func` setup fell from 17.2 to 13.5 ps: the new cut of the 
 
 ### Checks not applicable
 
-The release run's reports give these reasons, at every level unless named:
+The reports give these reasons, at every level unless named:
 
 | Check | Reason in the report |
 |---|---|
 | `antenna` | the kit has no antenna rules |
 | `rebuilt` | no [[rebuilt]] view is listed |
 | `levels` | no macro is a hardened block with a gds and no netlist |
-| `faults` | no [[fault]] is listed for this run |
-| `frozen` (`mts_sorter` only) | the configuration freezes nothing; release 1.2 is the start, and the ECOs' levels freeze it |
+| `faults` (`mts_sorter` only) | no [[fault]] is listed for this run |
+| `frozen` (`mts_sorter` only) | the configuration freezes nothing; release 1.2 is the start, and the other levels freeze it |
+| `record` (first `--record` run of a level) | the figures were written to `runs/signoff.csv`, not compared |
 
 ## Status
 
 Release 1.4 is the tape-out base: 840 spare cells in 60 clusters, so that a later fix can be made in metal alone, and hold repaired against wires at 80% of sign-off's FF extraction, as a second ECO on release 1.3's routed database with no change of function ([Sorter specification, Tape-out base: spare cells and hold at minimum RC](doc/specification.rst); [Spare cell ECO](runs/eco2.rst)). Its release commit is 28a0fd0. Its release run on a clean checkout rebuilt releases 1.2, 1.3 and 1.4 byte for byte and gave SIGNOFF PASS under the release bars for `mts_sorter` (29 passed) and `mts_sorter_eco2` (30 passed). It also gave SIGNOFF PASS for `mts_sorter_eco1` (30 passed), every own check passed, `make signoff` ended PASS and `make views` wrote every view, so release 1.4 is signed off at every level ([Releases, Release 1.4](runs/release.rst#release-1-4)). The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, which releases 1.4 and 1.5 keep, and `make` still builds releases 1.2, 1.3 and 1.4 byte for byte.
 
 Release 1.5, the abort disable bit (`CONTROL` bit 2) and `ID` 0x4D545303 as a metal-only ECO on release 1.4's spare cells, is built but not yet released ([Sorter specification, Metal-only ECO: abort disable](doc/specification.rst); [Abort disable ECO](runs/eco3.rst)). Its 18 gates sit on spares of release 1.4, with no cell added, removed, moved or resized and M8 and M9 unchanged. Its level `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed, in a full sign-off with `--record` (not the release bars) at commit d601fd1, and the own checks that were run on its layout passed (targets, floorplan and chains, scan shift, shift-window drop, four-state, minimum-RC hold at 4.6 / 4.1 ps, and the views with the LEF equal to release 1.2's). Setup, hold, drop and power are release 1.4's to within 0.2 ps and 0.01 mW ([Abort disable ECO, Margins against release 1.4](runs/eco3.rst#margins-against-release-1-4)). Its release run has not been made.
+
+The repair release mends four faults of release 1.5's logic: a ray's retire now waits until every entry of the ray offered on a dispatch port has transferred, a certain abort no longer lapses while its context's retire register is busy, every range rule of the entry distance moves its result in its step's rounding direction so that a key stays a lower bound, and the assertions are held off in shift ([Sorter specification, Repair release: retire, abort, entry distance and assertions](doc/specification.rst); [Repair release](runs/eco4.rst)). The mends stand as patches in `eco/fault_repair`, on top of those of releases 1.3 and 1.5. Each fault has a directed case in the bench that failed on the unmended RTL and passes now, and a deliberate fault in `tests/faults` that sign-off's `faults` check plants. The entry distance mend is too large for the spare cells, so the patched sources are laid out anew in release 1.2's outline with release 1.2's pins (`make repair`), followed by release 1.4's spare cell stages and hold repair at minimum RC. Its level is `mts_sorter_eco4`. Its first full sign-off with `--record`, on a layout whose pins were placed anew, gave 29 passed and failed `frozen` on 852 pins that differ from release 1.2's. The layout of commit 830d194 keeps release 1.2's pins; its own checks passed, and its full sign-off had not ended at this commit.
+
+Since commit f0f6a38, `make`, `make signoff` and CI build and check release 1.2 and the repair level only. The stages, gate tables and sign-off configurations of releases 1.3 to 1.5 stay in the tree, and `make` at commit 84bb092 builds releases 1.2 to 1.5 byte for byte.
 
 | Release | Commit | What changed | Verdict | Record |
 |---|---|---|---|---|
@@ -74,16 +79,30 @@ Release 1.5, the abort disable bit (`CONTROL` bit 2) and `ID` 0x4D545303 as a me
 | 1.3 | f03b11c | Dispatch stall counter and new `ID` as a functional ECO on release 1.2's routed database (324 cells added, none moved), layout of commit 1e2f52e | SIGNOFF PASS, release bars, `mts_sorter` 29 passed and `mts_sorter_eco1` 30 passed | [Releases, Release 1.3](runs/release.rst#release-1-3) |
 | 1.4 | 28a0fd0 | 840 spare cells and hold repair at minimum RC as a second ECO on release 1.3's routed database (869 cells added, none moved), layout of commit 685d3ed | SIGNOFF PASS, release bars, at all three levels (29, 30 and 30 passed) | [Releases, Release 1.4](runs/release.rst#release-1-4) |
 | 1.5 | not released | `CONTROL.abort_disable` and `ID` 0x4D545303 in metal and via layers alone, on 18 of release 1.4's spares, layout of commit d601fd1 | not released; full sign-off of `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed (`--record` run, not the release bars) | [Abort disable ECO](runs/eco3.rst) |
+| repair | not released | Retire, abort, entry distance and assertion faults of release 1.5 mended, a new layout of the patched sources in release 1.2's outline and pins with spare cells | not released; full sign-off of `mts_sorter_eco4` not ended at this commit | [Repair release](runs/eco4.rst) |
 
-Commits after 28a0fd0 add the abort disable ECO of release 1.5 (patches, gate table, stages, sign-off level, CI and `make signoff` with four levels) and change documents and records; none changes what builds releases 1.2 to 1.4.
+Commits after 28a0fd0 up to 84bb092 add the abort disable ECO of release 1.5 and change documents and records; none changes what builds releases 1.2 to 1.4. Commit 2e04549 corrects ten statements of the interface and the specification (resets, candidate beat, hit counts, ring forwarding and errors, `STATUS`, the dispatch load rule, and the workload behind the throughput and sizing figures).
 
 ## Open items and known weaknesses
 
 Each item is given in full in [Releases, Open after release 1.4](runs/release.rst#open-after-release-1-4), [Open after release 1.3](runs/release.rst#open-after-release-1-3), [Open after release 1.2](runs/release.rst#open-after-release-1-2) and [What stays open](runs/release.rst#what-stays-open).
 
-- Release 1.5 is not released. Its release run (`make signoff SIGNOFF_ARGS=--release` with four
-  levels and `make views` on a clean checkout) has not been run, and neither has `make signoff` with
-  the four levels; its level and own checks were run one by one ([Abort disable ECO](runs/eco3.rst)).
+- Neither release 1.5 nor the repair release is released. Their release runs (`make signoff
+  SIGNOFF_ARGS=--release` and `make views` on a clean checkout) have not been run, and `make
+  signoff` has not been run as one command at commit 830d194; its parts ran one by one
+  ([Repair release](runs/eco4.rst)).
+- The repair release's shift case catches the unmended assertions in about one entry in eight, so
+  its 16 entries in `core_reset` would miss them with a probability of about 0.12 for a new seed;
+  seed 8 catches them at entry 4. The assertions are armed again as soon as `scan_en` falls, before
+  the reset has acted, and the bench turns them off for that time. The ring client's assertion was
+  never seen to fire in shift.
+- An aborted ray that waits in its context's emit part for the retire register still counts its
+  hits in `HITS`, as an exhausted ray there does.
+- The exact bound check takes the model's key for candidates that the lanes filter against `tmax`,
+  since the RTL shows no key for them.
+- Hold repair in the repair layout found no room beside twelve `shift` ends (two inside the ring
+  client's exclusive region, one on `spare_6_flop0`'s link), which got 14 buffers beside their
+  drivers instead.
 - The directed abort disable cases run inside the `ring` run of `mts_sorter_eco3`, because sign-off
   allows at most 12 bench runs; `tb/run_bench.sh` on the patched copy also runs them as a run of
   their own (`abort_disable`, seed 13).
@@ -145,21 +164,19 @@ is rerun when the content of its inputs changes.
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | floorplan, grid, scan, placement and report in `build/detail_place/`, then clock trees, routing and the timing ECO, each in its own folder, and the GDS of the eco stage in `build/eco/mts_sorter.gds` |
 | `make timing`, `make targets` | routed timing by mode and corner with the router's own extraction, one corner a session (reported, not judged), and clock insertion and skew, SLVT share and hold buffers, failing on a miss |
 | `make check`, `make equiv`, `make early` | floorplan, utilization and chain balance on the placed design, equivalence of the placed netlist against the RTL, and early sign-off of constraints and taps on the placed DEF |
-| `make scan-shift`, `make shift-ir`, `make four-state`, `make bump-sources` | scan shift simulation of the final netlist (release 1.5's, not yet released), static drop of each shift stagger window of the final layout, four-state simulation of every bench run on the patched sources, and a check of the sign-off's power sources against the grid |
-| `make views` | hand-off views of the final layout (release 1.5's, not yet released) in `build/views/`: LEF, Liberty per mode and corner, netlist, SPEF, SDC written by the timer and read back with the views alone, GDS, IR maps, chain list and chain description |
+| `make scan-shift`, `make shift-ir`, `make four-state`, `make bump-sources` | scan shift simulation of the final netlist (the repair release's), static drop of each shift stagger window of the final layout, four-state simulation of every run of `tb/tests.list` on the patched sources, and a check of the sign-off's power sources against the grid |
+| `make views` | hand-off views of the final layout (the repair release's) in `build/views/`: LEF, Liberty per mode and corner, netlist, SPEF, SDC written by the timer and read back with the views alone, GDS, IR maps, chain list and chain description |
 | `make ir-pictures` | pictures of the `func` and worst shift-window IR maps in `doc/images/`, from the last full sign-off and `make shift-ir` |
-| `make eco1` | release 1.2's routed database, the patched sources and their synthesis in `build/eco1/`, the logic delta, the ECO stages (add, place, clock, scan, route), repair rounds on sign-off's extraction until its timing and electrical checks pass, and the final database, netlist, DEF and GDS in `build/eco1/final/` |
-| `make eco2` | release 1.3's final database, checked byte for byte, the spare cell ECO's stages (spares, scan, route), repair rounds on sign-off's extraction and on its FF wires at 80% until sign-off's timing and electrical checks pass and the scaled hold reads at least 0.5 ps, and the final database, netlist, DEF and GDS in `build/eco2/final/`, then `make min-rc-hold` |
-| `make eco3` | release 1.4's final database, checked byte for byte, the sources with both patches and their synthesis, the gate table of `eco/abort_disable/gates.txt` on spare cells, the incremental route, sign-off's parasitics, slack and electrical checks on it, and the final database, netlist, DEF and GDS in `build/eco3/final/`, then `make min-rc-hold` |
+| `make repair` | the sources with every patch in `build/eco4/src`, release 1.2's stages on them in a tree whose build folder is `build/eco4/run` (with release 1.2's pins), the spare cell stages (spares, scan, route), repair rounds on sign-off's extraction and on its FF wires at 80% until sign-off's timing and electrical checks pass and the scaled hold reads at least 0.5 ps, and the final database, netlist, DEF and GDS in `build/eco4/final/`, then `make min-rc-hold` |
 | `make correlation`, `make min-rc-hold`, `make lef-check` | the router's slack beside sign-off's on sign-off's worst endpoints of the final layout, hold at FF with sign-off's wires scaled to 80% (an estimate, failing below 0 ps), and the final LEF held equal to release 1.2's |
-| `make signoff` | everything above to GDS for releases 1.2 to 1.5, a byte-for-byte check of releases 1.2, 1.3 and 1.4, the sign-off command on the four levels two at a time, every own check on the final layout and the views, passing only on SIGNOFF PASS at every level (`SIGNOFF_ARGS=--release` adds the release bars) |
+| `make signoff` | everything above to GDS for release 1.2 and the repair release, a byte-for-byte check of release 1.2, the sign-off command on both levels side by side, every own check on the final layout and the views, passing only on SIGNOFF PASS at both levels (`SIGNOFF_ARGS=--release` adds the release bars) |
 | `tb/run_bench.sh`, `make survivors` | every testbench run in Verilator, and each survivor of the mutant draw applied by hand to a copy of the RTL and run through every bench run, with the proof for survivor 15, in `build/survivors/` |
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench,
-coverage and mutant checks of releases 1.2, 1.3 and 1.5 (the patched copies), the lock and design checks of release 1.4, the flow through global placement with its gate, the floorplan and scan
-check and equivalence, then detailed placement and the early sign-off.
+coverage and mutant checks of release 1.2 and of the repair release (the patched copy), the flow through global placement with its gate, the floorplan and scan
+check and equivalence, then detailed placement and the early sign-off, and the early sign-off of the repair level on its synthesized netlist.
 
-To rebuild a release, check out its commit (28a0fd0 for release 1.4, f03b11c for release 1.3, 1c58cac for release 1.2, 4ed87ac for release 1.1.1, 03d3298 for release 1.0) in a
+To rebuild a release, check out its commit (84bb092 builds releases 1.2 to 1.5 with release 1.5 not released, 28a0fd0 for release 1.4, f03b11c for release 1.3, 1c58cac for release 1.2, 4ed87ac for release 1.1.1, 03d3298 for release 1.0) in a
 folder of its own and run `make signoff SIGNOFF_ARGS=--release BUILD_CACHE=<an empty folder>`.
 Without `BUILD_CACHE` a fresh checkout links `build/` to `/var/cache/mts/build`, which the current
 build uses. No tag names any release.
