@@ -356,8 +356,9 @@ Registers are 32 bits wide and addressed by word. Event counters count
 while ``CONTROL.count_enable`` is 1, wrap at 2^32 and clear on a core reset.
 Release 1.3 adds the ``DISPATCH_STALLS`` counter and a new ``ID`` value, and
 release 1.5 adds ``CONTROL.abort_disable`` and another ``ID`` value. Every
-other register means the same in releases 1.2 to 1.5, and release 1.4 reads
-as release 1.3. Read ``ID`` to tell them apart.
+other register means the same in releases 1.2 to 1.5, release 1.4 reads as
+release 1.3, and the repair release reads as release 1.5. Read ``ID`` to
+tell the others apart.
 
 =======  ======================  ======  ===============================================
 Address  Name                    Access  Contents

@@ -150,15 +150,61 @@ Check                                       Result
 ``make four-state``                         all 16 runs of ``tb/tests.list`` without the
                                             random-start run pass in the simulator, the
                                             directed cases' own runs included
+``make views``, ``make lef-check``          every view written and read back; the LEF equals
+                                            release 1.2's; the views without port drivers give
+                                            hold WNS 5.9 ps (``func``) and 3.4 ps (``shift``)
+                                            at FF; 16 chains and 11,291 flops traced
 ==========================================  ==================================================
 
 Sign-off
 --------
 
-The full sign-off of the final layout with ``--record`` had not ended when
-this record was written. The one of the second layout gave 29 passed and
-failed ``frozen`` alone, with ``faults`` at 4 of 4 and ``mutants``,
-``coverage``, ``bench``, ``equiv`` and ``rtl`` passed on the same sources.
+The full sign-off of ``mts_sorter_eco4`` with ``--record`` ran on the
+final layout at commit 830d194 (``build/signoff_eco4``) in 119
+minutes, beside the own checks, the views and CI. It gave SIGNOFF PASS, 30 passed. Its
+first ``--record`` wrote the level's figures to ``runs/signoff.csv``, so
+``record`` was not judged. The lines below are from its log::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       4 of 4 items passed
+   SIGNOFF PASS mts_sorter_eco4: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+=============================  ===============  ===================
+Figure                         Release 1.5      Repair release
+=============================  ===============  ===================
+Setup, ``func`` SS             13.5 ps          20.6 ps
+Setup, ``shift`` SS            966.3 ps         1013.7 ps
+Hold, worst at FF              4.7 ps           4.4 ps (``shift``)
+Hold at FF, wires at 80%       4.6 / 4.1 ps     4.7 / 1.5 ps
+Power, ``func`` workload       81.04 mW         81.74 mW
+Static drop, VDD / VSS         1.63 / 1.61%     1.64 / 1.66%
+Cells in synthesis             59,059           59,934
+Wire length                    582,516 um       594,836 um
+Core clock insertion, skew     297.7, 33.7 ps   316.9, 32.0 ps
+=============================  ===============  ===================
+
+The layout is new, so setup and hold are set by other paths than release
+1.5's. The drop and power stay within 0.05% and 0.7 mW. The hold
+at 80% in ``shift`` is lower because the padded links got only as much
+delay as reached 1 ps at every corner in the round that padded them.
+
+The worst paths: ``func`` setup at SS from
+``u_slope.g_axis[2].inverse2_q[2]`` to ``product_q[27]`` (20.6 ps), and
+``shift`` hold at FF on the padded link from ``spare_6_flop0`` to
+``u_slope.g_axis[1].inverse1_q[23]`` (4.4 ps). Each deliberate fault was
+caught: ``retire_before_dispatch`` in ``backpressure`` seed 3 (``slot 55
+epoch 2 retired while index 19 is still offered``), ``lapsed_abort`` in
+``hits`` seed 6, ``tiny_to_zero`` in ``lanes`` seed 4 and
+``shift_assertion`` in ``core_reset`` seed 8. Coverage was 100% of 1,063
+lines and 376 branches, and the mutants 26 of 30 and 20 of 20. Survivors
+2, 15, 25 and 30 of this draw were not traced.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of commit
+55558da in 1,958 s, niced beside this sign-off.
 
 Not run or open
 ---------------

@@ -342,11 +342,11 @@ clock tree.
      - `Repair release <eco4.rst>`_
    * - repair release, release 1.2's pins, hold ends padded
      - 830d194
-     - own checks passed; full sign-off with ``--record`` not ended at this commit
-     - 
-     - 
-     - 
+     - one repair round with 14 hold pads; SIGNOFF PASS for ``mts_sorter_eco4`` (30 passed) with ``--record``, every own check and the views, run one by one
+     - 20.6
+     - 0
+     - 4.4
      - 0
      - 0
-     - 
+     - 10,414
      - `Repair release <eco4.rst>`_

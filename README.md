@@ -9,43 +9,42 @@ corner, with full scan shifted by four staggered shift clocks.
 
 ![Routed sorter](doc/images/layout.png)
 
-The routed layout of release 1.4, the spare cell ECO on release 1.3's routed database (layout of commit 685d3ed), which at this scale looks like release 1.2's: the ray table in the north-west corner, two rows of back-to-back bank pairs on the north and south edges with a routing channel between the pairs, the ray state on the south edge west of the banks, and the logic filling the rest of the core.
+The routed layout of the repair release (level `mts_sorter_eco4`), a new layout of the patched sources in release 1.2's outline with release 1.2's pins (layout of commit 830d194): the ray table in the north-west corner, two rows of back-to-back bank pairs on the north and south edges with a routing channel between the pairs, the ray state on the south edge west of the banks, and the logic and 60 spare clusters filling the rest of the core.
 
 ## Targets and results
 
-The figures are release 1.4's, from the release run on a clean checkout of commit b9c4e4e (sign-off of the level `mts_sorter_eco2` and the own checks of `make signoff`; [Releases, Release 1.4](runs/release.rst#release-1-4)). That run rebuilt releases 1.2 and 1.3 byte for byte and signed off `mts_sorter` and `mts_sorter_eco2` under the release bars, but the kernel stopped its `mts_sorter_eco1` run for lack of memory. The release commit is therefore 28a0fd0, whose `make signoff` runs the levels two at a time, and its release run rebuilt the same release 1.4 files byte for byte. Release 1.5, not yet released, is described under Status. Earlier releases' figures are in [Releases](runs/release.rst).
+The figures are the repair release's, from the full sign-off of `mts_sorter_eco4` with `--record` at commit 830d194 and the own checks that `make signoff` runs, each run one by one on the same layout ([Repair release](runs/eco4.rst)). That is not a release run. Release 1.4, the last signed-off release, has its figures in [Releases, Release 1.4](runs/release.rst#release-1-4), and earlier releases theirs in [Releases](runs/release.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Full sign-off, both modes, every group | SIGNOFF PASS under the release bars for `mts_sorter` (release 1.2, 29 passed) and `mts_sorter_eco2` (release 1.4, 30 passed), lock compared, in both release runs; `mts_sorter_eco1` (release 1.3, 30 passed) in the release run of 28a0fd0, after the first run's was stopped | release runs b9c4e4e and 28a0fd0 |
-| Spare cells, about 60 clusters and 800 cells, a cluster within about 15 um of every logic cell | 60 clusters of 14 LVT cells (840 with the tie cells), farthest logic cell 14.8 um from a cluster, 15 spare flops a shift group | `make eco2` ([Spare cell ECO](runs/eco2.rst)) |
-| ECO: no start cell moved or removed, at most the spares plus 200 added, frozen ports, pins, outline, placement and tree | 0 moved, 0 removed, 869 added (at most 1,040), frozen 7 of 7, 480 nets rerouted | release run b9c4e4e |
-| Setup at SS with OCV and uncertainty, `func` / `shift` | 13.5 ps / 966.3 ps | release run b9c4e4e |
-| Hold at SS and FF, both modes | 4.7 ps (`func`, FF), 4.7 ps (`shift`, FF) | release run b9c4e4e |
-| Hold at FF with sign-off's FF wires scaled to 80%, at least 0 ps (repaired to at least 0.5 ps) | 4.7 ps (`func`), 4.1 ps (`shift`) | `make min-rc-hold`, release run b9c4e4e |
-| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.63%, VSS 1.61% at 81.03 mW, over the busiest 500 ns of all four contexts emitting | release run b9c4e4e |
-| Coverage at least 90% of lines and branches | 100% of 1,041 lines and 367 branches, with the listed exclusions | release run b9c4e4e |
-| Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20 | release run b9c4e4e ([Mutants](runs/mutants.rst)) |
-| Setup and hold, router's own extraction (not a target; sign-off's figures above rule) | `func` SS setup -7.1 ps at the counter's top bit (sign-off 13.5 ps), FF hold 5.1 ps; `shift` SS setup 966.3 ps, FF hold 5.1 ps | `make timing` on the layout of commit 685d3ed |
-| Die at most 31,203 um2 (release 1.2's) | 31,203 um2, 208.98 x 149.31 um, the ECO's LEF equal to release 1.2's | release run b9c4e4e, `make lef-check` |
-| Every macro has a bump of each rail within half the bump pitch | 25.05 um worst (banks), ray state 20.92 um | `make check`, release run b9c4e4e |
-| Core clock insertion at most 350 ps, skew at most 80 ps | 297.6 ps, skew 33.3 ps (SS) and 33.7 ps (FF) | `make targets`, release run b9c4e4e |
-| Shift clock skew at most 80 ps | 29.2 ps worst (`clk_shift0` at SS) | `make targets`, release run b9c4e4e |
-| Static drop of each shift window, at most 3% at 1.25 times its power | 0.764% worst (group 1, VSS) | `make shift-ir`, release run b9c4e4e |
-| SLVT at most 28% of cells | 9.1% | `make targets`, release run b9c4e4e |
-| Hold buffers under 8% of cell area | 1.4% | `make targets`, release run b9c4e4e |
-| Sixteen chains, four per shift clock, within 2% | 703 to 709 flops (0.85%), groups 2,815 to 2,833, spare flops included | `make check`, release run b9c4e4e |
-| Every chain shifts, entered from capture with clocks low | SCAN PASS, 16 chains, 11,280 flops | `make scan-shift`, release run b9c4e4e |
-| Chain and stagger description for the test team | 16 chains and 11,280 flops traced in the routed database, same as the chain list, the 60 spare flops marked as capturing 0 | `make views`, [Scan test guide](doc/test.rst) |
-| No unknown control output after reset, four-state | all 11 runs pass (the random-start run is left out) | `make four-state`, release run b9c4e4e |
-| Sustained rate, at least 950 beats per 1,000 cycles | 1000 | bench `workload`, release run b9c4e4e |
-| Beyond-hit candidate leaves no more than 5 cycles after the hit | held by a bench assertion in every run | bench, release run b9c4e4e |
-| Early retire after a hit below an offered entry | reason and latency checked against the model in every run | bench, release run b9c4e4e |
-| Dispatch arbitration as the interface states it | checked in every run; `arbitration` reaches all 60 pairs of pointer and set of contexts loaded, and 12 of 12 full loads | bench, release run b9c4e4e |
-| `DISPATCH_STALLS` and `ID` as the interface states them | checked against the model in every run that reads the counters, with directed stall cases | bench, release run b9c4e4e |
-| About 50,000 cells | 59,278 cells in release 1.3's synthesis (sign-off's count), 69,896 routed without taps or fill, 840 of them spares | release run b9c4e4e ([Area recovery](runs/area_recovery.rst)) |
+| Full sign-off, both modes, every group | SIGNOFF PASS, 30 passed, for `mts_sorter_eco4` with `--record`, lock compared; the frozen check holds release 1.2's ports, pins, pin order and outline, and the four deliberate faults fail the bench | full sign-off, commit 830d194 |
+| Spare cells, about 60 clusters and 800 cells, a cluster within about 15 um of every logic cell | 60 clusters of 14 LVT cells (840 with the tie cells), farthest logic cell 14.9 um from a cluster, 15 spare flops a shift group | `make repair` |
+| Setup at SS with OCV and uncertainty, `func` / `shift` | 20.6 ps / 1013.7 ps | full sign-off |
+| Hold at SS and FF, both modes | 4.7 ps (`func`, FF), 4.4 ps (`shift`, FF) | full sign-off |
+| Hold at FF with sign-off's FF wires scaled to 80%, at least 0 ps (repaired to at least 0.5 ps) | 4.7 ps (`func`), 1.5 ps (`shift`) | `make min-rc-hold` |
+| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.64%, VSS 1.66% at 81.74 mW, over the busiest 500 ns of all four contexts emitting | full sign-off |
+| Coverage at least 90% of lines and branches | 100% of 1,063 lines and 376 branches, with the listed exclusions | full sign-off |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20 | full sign-off |
+| Die at most 31,203 um2 (release 1.2's) | 31,203 um2, 208.98 x 149.31 um, with release 1.2's pins, the LEF equal to release 1.2's | full sign-off, `make lef-check` |
+| Every macro has a bump of each rail within half the bump pitch | 25.05 um worst (banks), ray state 20.92 um | `make check` |
+| Core clock insertion at most 350 ps, skew at most 80 ps | 316.9 ps, skew 28.4 ps (SS) and 32.0 ps (FF) | `make targets` |
+| Shift clock skew at most 80 ps | 37.6 ps worst (`clk_shift0` at SS) | `make targets` |
+| Static drop of each shift window, at most 3% at 1.25 times its power | 0.862% worst (group 1, VSS) | `make shift-ir` |
+| SLVT at most 28% of cells | 9.5% | `make targets` |
+| Hold buffers under 8% of cell area | 1.7% | `make targets` |
+| Sixteen chains, four per shift clock, within 2% | 702 to 708 flops (0.85%), groups 2,810 to 2,832, spare flops included | `make check` |
+| Every chain shifts, entered from capture with clocks low | SCAN PASS, 16 chains, 11,291 flops | `make scan-shift` |
+| No unknown control output after reset, four-state | all 16 runs pass (the random-start run is left out) | `make four-state` |
+| Sustained rate, at least 950 beats per 1,000 cycles | 1000 | bench `workload`, full sign-off |
+| A retire transfers only after each offered entry of its ray | checked against the model in every run, with the directed case `retire_wait` | bench, full sign-off |
+| A certain abort is not lost while the retire register is busy | reason and latency checked against the model in every run, with the directed case `abort_wait` | bench, full sign-off |
+| Every key a lower bound on the exact entry distance | every key of every run checked with integers only, with the 25 directed range cases | bench, full sign-off |
+| No assertion fires in shift entered from functional operation | 16 entries into shift in the `core_reset` run | bench, full sign-off |
+| Beyond-hit candidate leaves no more than 5 cycles after the hit | held by a bench assertion in every run | bench, full sign-off |
+| Dispatch arbitration as the interface states it | checked in every run; `arbitration` reaches all 60 pairs of pointer and set of contexts loaded, and 12 of 12 full loads | bench, full sign-off |
+| About 50,000 cells | 59,934 cells in the repair release's synthesis (sign-off's count), 70,201 routed without taps or fill, 840 of them spares | full sign-off |
 
-Against release 1.3, `func` setup fell from 17.2 to 13.5 ps: the new cut of the chains gave the stall counter's start flop a longer scan link (traced stage by stage in [Spare cell ECO, Margins against release 1.3](runs/eco2.rst#margins-against-release-1-3), which tabulates every margin). Hold at FF rose from 3.3 to 4.7 ps in `shift`, the minimum-RC estimate from -1.9 to 4.1 ps, and the clock and drop figures moved by under 1.5 ps. Release 1.3's own fall from 21.4 to 17.2 ps is traced in [Dispatch stall ECO, Before and after](runs/eco1.rst#before-and-after).
+Against release 1.5, `func` setup rose from 13.5 to 20.6 ps and the worst FF hold fell from 4.7 to 4.4 ps (`shift`); the layout is new, so the paths are not the same ones. Hold at FF with wires at 80% fell from 4.1 to 1.5 ps in `shift`, on links that hold repair had no room beside ([Repair release](runs/eco4.rst)).
 
 ### Checks not applicable
 
@@ -57,16 +56,16 @@ The reports give these reasons, at every level unless named:
 | `rebuilt` | no [[rebuilt]] view is listed |
 | `levels` | no macro is a hardened block with a gds and no netlist |
 | `faults` (`mts_sorter` only) | no [[fault]] is listed for this run |
-| `frozen` (`mts_sorter` only) | the configuration freezes nothing; release 1.2 is the start, and the other levels freeze it |
+| `frozen` (`mts_sorter` only) | the configuration freezes nothing; release 1.2 is the start, and the other levels freeze its pins and outline |
 | `record` (first `--record` run of a level) | the figures were written to `runs/signoff.csv`, not compared |
 
 ## Status
 
-Release 1.4 is the tape-out base: 840 spare cells in 60 clusters, so that a later fix can be made in metal alone, and hold repaired against wires at 80% of sign-off's FF extraction, as a second ECO on release 1.3's routed database with no change of function ([Sorter specification, Tape-out base: spare cells and hold at minimum RC](doc/specification.rst); [Spare cell ECO](runs/eco2.rst)). Its release commit is 28a0fd0. Its release run on a clean checkout rebuilt releases 1.2, 1.3 and 1.4 byte for byte and gave SIGNOFF PASS under the release bars for `mts_sorter` (29 passed) and `mts_sorter_eco2` (30 passed). It also gave SIGNOFF PASS for `mts_sorter_eco1` (30 passed), every own check passed, `make signoff` ended PASS and `make views` wrote every view, so release 1.4 is signed off at every level ([Releases, Release 1.4](runs/release.rst#release-1-4)). The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, which releases 1.4 and 1.5 keep, and `make` still builds releases 1.2, 1.3 and 1.4 byte for byte.
+Release 1.4 is the tape-out base: 840 spare cells in 60 clusters, so that a later fix can be made in metal alone, and hold repaired against wires at 80% of sign-off's FF extraction, as a second ECO on release 1.3's routed database with no change of function ([Sorter specification, Tape-out base: spare cells and hold at minimum RC](doc/specification.rst); [Spare cell ECO](runs/eco2.rst)). Its release commit is 28a0fd0. Its release run on a clean checkout rebuilt releases 1.2, 1.3 and 1.4 byte for byte and gave SIGNOFF PASS under the release bars for `mts_sorter` (29 passed) and `mts_sorter_eco2` (30 passed). It also gave SIGNOFF PASS for `mts_sorter_eco1` (30 passed), every own check passed, `make signoff` ended PASS and `make views` wrote every view, so release 1.4 is signed off at every level ([Releases, Release 1.4](runs/release.rst#release-1-4)). The RTL of release 1.2 is frozen at commit bee3921, where it last changed; release 1.3's change stands as patches in `eco/dispatch_stalls`, which releases 1.4 and 1.5 and the repair release keep.
 
 Release 1.5, the abort disable bit (`CONTROL` bit 2) and `ID` 0x4D545303 as a metal-only ECO on release 1.4's spare cells, is built but not yet released ([Sorter specification, Metal-only ECO: abort disable](doc/specification.rst); [Abort disable ECO](runs/eco3.rst)). Its 18 gates sit on spares of release 1.4, with no cell added, removed, moved or resized and M8 and M9 unchanged. Its level `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed, in a full sign-off with `--record` (not the release bars) at commit d601fd1, and the own checks that were run on its layout passed (targets, floorplan and chains, scan shift, shift-window drop, four-state, minimum-RC hold at 4.6 / 4.1 ps, and the views with the LEF equal to release 1.2's). Setup, hold, drop and power are release 1.4's to within 0.2 ps and 0.01 mW ([Abort disable ECO, Margins against release 1.4](runs/eco3.rst#margins-against-release-1-4)). Its release run has not been made.
 
-The repair release mends four faults of release 1.5's logic: a ray's retire now waits until every entry of the ray offered on a dispatch port has transferred, a certain abort no longer lapses while its context's retire register is busy, every range rule of the entry distance moves its result in its step's rounding direction so that a key stays a lower bound, and the assertions are held off in shift ([Sorter specification, Repair release: retire, abort, entry distance and assertions](doc/specification.rst); [Repair release](runs/eco4.rst)). The mends stand as patches in `eco/fault_repair`, on top of those of releases 1.3 and 1.5. Each fault has a directed case in the bench that failed on the unmended RTL and passes now, and a deliberate fault in `tests/faults` that sign-off's `faults` check plants. The entry distance mend is too large for the spare cells, so the patched sources are laid out anew in release 1.2's outline with release 1.2's pins (`make repair`), followed by release 1.4's spare cell stages and hold repair at minimum RC. Its level is `mts_sorter_eco4`. Its first full sign-off with `--record`, on a layout whose pins were placed anew, gave 29 passed and failed `frozen` on 852 pins that differ from release 1.2's. The layout of commit 830d194 keeps release 1.2's pins; its own checks passed, and its full sign-off had not ended at this commit.
+The repair release mends four faults of release 1.5's logic: a ray's retire now waits until every entry of the ray offered on a dispatch port has transferred, a certain abort no longer lapses while its context's retire register is busy, every range rule of the entry distance moves its result in its step's rounding direction so that a key stays a lower bound, and the assertions are held off in shift ([Sorter specification, Repair release: retire, abort, entry distance and assertions](doc/specification.rst); [Repair release](runs/eco4.rst)). The mends stand as patches in `eco/fault_repair`, on top of those of releases 1.3 and 1.5. Each fault has a directed case in the bench that failed on the unmended RTL and passes now, and a deliberate fault in `tests/faults` that sign-off's `faults` check plants. The entry distance mend is too large for the spare cells, so the patched sources are laid out anew in release 1.2's outline with release 1.2's pins (`make repair`), followed by release 1.4's spare cell stages and hold repair at minimum RC. Its level is `mts_sorter_eco4`. Its first full sign-off with `--record`, on a layout whose pins were placed anew, gave 29 passed and failed `frozen` on 852 pins that differ from release 1.2's. The layout of commit 830d194 keeps release 1.2's pins and gave SIGNOFF PASS, 30 passed, in a full sign-off with `--record` (not the release bars), with the four deliberate faults caught, and every own check and `make views` passed on it, with the LEF equal to release 1.2's. Its release run has not been made.
 
 Since commit f0f6a38, `make`, `make signoff` and CI build and check release 1.2 and the repair level only. The stages, gate tables and sign-off configurations of releases 1.3 to 1.5 stay in the tree, and `make` at commit 84bb092 builds releases 1.2 to 1.5 byte for byte.
 
@@ -79,7 +78,7 @@ Since commit f0f6a38, `make`, `make signoff` and CI build and check release 1.2 
 | 1.3 | f03b11c | Dispatch stall counter and new `ID` as a functional ECO on release 1.2's routed database (324 cells added, none moved), layout of commit 1e2f52e | SIGNOFF PASS, release bars, `mts_sorter` 29 passed and `mts_sorter_eco1` 30 passed | [Releases, Release 1.3](runs/release.rst#release-1-3) |
 | 1.4 | 28a0fd0 | 840 spare cells and hold repair at minimum RC as a second ECO on release 1.3's routed database (869 cells added, none moved), layout of commit 685d3ed | SIGNOFF PASS, release bars, at all three levels (29, 30 and 30 passed) | [Releases, Release 1.4](runs/release.rst#release-1-4) |
 | 1.5 | not released | `CONTROL.abort_disable` and `ID` 0x4D545303 in metal and via layers alone, on 18 of release 1.4's spares, layout of commit d601fd1 | not released; full sign-off of `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed (`--record` run, not the release bars) | [Abort disable ECO](runs/eco3.rst) |
-| repair | not released | Retire, abort, entry distance and assertion faults of release 1.5 mended, a new layout of the patched sources in release 1.2's outline and pins with spare cells | not released; full sign-off of `mts_sorter_eco4` not ended at this commit | [Repair release](runs/eco4.rst) |
+| repair | not released | Retire, abort, entry distance and assertion faults of release 1.5 mended, a new layout of the patched sources in release 1.2's outline and pins with spare cells | not released; full sign-off of `mts_sorter_eco4` gave SIGNOFF PASS, 30 passed (`--record` run, not the release bars) | [Repair release](runs/eco4.rst) |
 
 Commits after 28a0fd0 up to 84bb092 add the abort disable ECO of release 1.5 and change documents and records; none changes what builds releases 1.2 to 1.4. Commit 2e04549 corrects ten statements of the interface and the specification (resets, candidate beat, hit counts, ring forwarding and errors, `STATUS`, the dispatch load rule, and the workload behind the throughput and sizing figures).
 
@@ -108,32 +107,28 @@ Each item is given in full in [Releases, Open after release 1.4](runs/release.rs
   their own (`abort_disable`, seed 13).
 - How long a ray held by `abort_disable` can still abort after the bit is cleared depends on the
   entries it has left and on bank sharing, so the interface gives the condition, not a window.
-- The mutant check passes at its bar, 26 of 30. Survivors 3 and 15 change no output (argument, and
-  a proof for 15), and survivors 25 and 30 change only the work done.
+- The mutant check passes at its bar, 26 of 30, at both levels. Release 1.2's survivors 3 and 15
+  change no output (argument, and a proof for 15), and 25 and 30 change only the work done. The
+  repair level's draw leaves survivors 2 (a bit of the dispatch rank), 15 (a sticky bit of lane 1's
+  product alignment), 25 (the ray table's enable in shift) and 30 (a settle mask bit), which were
+  not traced and have no better test yet.
 - The arbitration check sees only the loads, so a context passed over looks like one with nothing to
   offer. The `arbitration` run does not require every set of contexts holding an entry.
 - The bench checks reads of `DISPATCH_STALLS` while ports stall against a range, not an exact count.
   A missing reset on `ev_stalls` or `stalls_q` would not be seen; by reasoning it would change no
   output once the core reset lasts two cycles. The directed stall cases run inside the `ring`,
   `core_reset` and `ring_reset` runs, since sign-off allows at most 12 bench runs.
-- 59,278 cells in release 1.3's synthesis, which release 1.4 keeps (60,290 in release 1.2's), about 10,000 over the planned 50,000
-  and inside the locked limit of 100,000. The patched synthesis has 1,012 fewer cells, most of them
-  SLVT gates picked for timing; only the delta's cones enter the layout
-  ([Dispatch stall ECO, Logic delta](runs/eco1.rst#logic-delta)).
-- Hold at FF is timed with the SS RC rules. The minimum-RC figure (4.7 ps in `func`, 4.1 ps in
+- 59,934 cells in the repair release's synthesis (60,290 in release 1.2's), about 10,000 over the
+  planned 50,000 and inside the locked limit of 100,000.
+- Hold at FF is timed with the SS RC rules. The minimum-RC figure (4.7 ps in `func`, 1.5 ps in
   `shift`) times sign-off's FF wires scaled to 80%, an assumption, since the kit's extraction rules
   have one corner; sign-off does not check it.
-- Setup at `func` SS passes with 13.5 ps at the stall counter's top bit, after the chain cut of
-  release 1.4 lengthened its start flop's scan link; lane 1's distance stage follows at 16.8 ps.
-  The router's own extraction reads the counter bit at -7.1 ps; in release 1.3 the same gap was
-  traced to the router's extraction, with 35 stages each 0.3 to 3.9 ps slower than with sign-off's
-  parasitics.
-- Hold at FF passes with 4.7 ps in both modes, on scan links from spare flops, at the repair's 4 ps
-  margin.
+- Setup at `func` SS passes with 20.6 ps, and hold at FF with 4.7 ps (`func`) and 4.4 ps (`shift`).
 - `spare_6_flop0` is clocked from a leaf of the ring clock's tree (shift group 0), the other 59 spare
-  flops from core clock leaves; a later ECO that uses it for a core register must take another.
-- The worst drop lies at the ray state on both rails (VDD 1.63%, VSS 1.61% against 2.4%), which leaves the
-  chip about 0.96% of the 3% at 1.25 times the power for its own path.
+  flops from core clock leaves; a later ECO that uses it for a core register must take another. Its
+  scan link into a core flop needed three hold buffers.
+- The worst drop lies at VDD 1.64% and VSS 1.66% against 2.4%, which leaves the chip about 0.9% of
+  the 3% at 1.25 times the power for its own path.
 - The logic reaches every 25 um tile of the core, but the outermost 10 um bins of the north-east and
   south-east corners hold 0 to 9% logic, the rest filler.
 - All four contexts emit together in only 2.6% of the workload, at most 6 cycles in a row.
