@@ -501,6 +501,7 @@ Case                                          Outcome
 Two hits for one ray in one cycle             the nearer one takes effect, and both count in ``HITS``
 Hit for an idle, filling or retired slot      ignored and counted in ``HITS_IGNORED``
 Hit with an epoch other than the slot's       ignored and counted in ``HITS_IGNORED``
+Hit for a ray that waits for its retire       ignored and counted in ``HITS_IGNORED``, since the ray has finished sorting
 Setup for a slot that is not idle             dropped and counted in ``SETUPS_DROPPED``
 Beat for a slot that is not filling           the ray's beats are dropped, counted once in ``BEATS_DROPPED``
 Second ray for one setup of a slot            dropped like a ray for a slot that is not filling

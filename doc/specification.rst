@@ -230,7 +230,11 @@ Each hit return is registered at the east edge in ``u_dispatch``. One cycle
 later the registered slot, epoch and distance are compared with every entry
 held in the windows and emit buffers of all four contexts, alongside that
 cycle's insert compare. Each part matches a hit against the slot and epoch
-of its own ray. ``u_dispatch`` orders the four registered distances once,
+of its own ray while that ray is still sorting: the window while it reads,
+holds entries or has evicted an entry in the pass, and the emit part while
+its buffer holds entries. A ray that has finished sorting and waits for its
+retire therefore takes no hit, which then counts in ``HITS_IGNORED``.
+``u_dispatch`` orders the four registered distances once,
 ties going to the lower port, and each part picks the nearest of its
 matching hits from that order. An entry is beyond some matching hit exactly
 when it is beyond the nearest one, so each held entry needs a single
@@ -1334,20 +1338,23 @@ register keeps its spare name, because a change in metal cannot rename a
 cell, so the qualified crossing of the ring request names
 ``spare_53_flop0`` among its destinations.
 
-Repair release: retire, abort, entry distance and assertions
-------------------------------------------------------------
+Repair release: retire, abort, entry distance, hits and assertions
+------------------------------------------------------------------
 
-The repair release mends four faults of release 1.5's logic and keeps its
-function otherwise, ``ID`` included. A ray's retire now waits until every
+The repair release mends six faults of release 1.5's logic and keeps its
+function otherwise, ``ID`` included. A ray's retire waits until every
 entry of the ray that was offered on a dispatch port has transferred. An
-abort that is certain no longer lapses while its context's retire register
+abort that is certain does not lapse while its context's retire register
 holds an earlier retire. Every range rule of the entry distance moves its
 result in its step's rounding direction, so a key stays a lower bound at the
-ends of the RF24 range. The assertions of the contexts and the ring client
-are held off while ``scan_en`` is high, since shift leaves every register in
-an arbitrary state. The interface document gives the rules (Sorter
-interface, Ray retire, Abort disable, Number formats and Entry distance),
-and the Scan test guide gives the return from shift.
+ends of the RF24 range. A ray that has finished sorting and waits for its
+retire takes no hit, which counts in ``HITS_IGNORED``. The assertions of the
+contexts and the ring client are held off from the first clock edge with
+``scan_en`` high until the domain's reset has acted, since shift leaves
+every register, the reset synchronizers included, in an arbitrary state.
+The interface document gives the rules (Sorter interface, Ray retire, Hit
+return, Abort disable, Number formats and Entry distance), and the Scan
+test guide gives the return from shift.
 
 Patches
 ~~~~~~~
@@ -1366,7 +1373,10 @@ File                     Change
                          ``scan_en`` to the ring client
 ``mts_context.sv``       an abort with the retire register busy moves the ray to the emit
                          part, which writes the aborted retire once the register is free;
-                         the assertions are held off in shift
+                         the window matches hits only while it reads, holds entries or has
+                         evicted in the pass, and the emit part only while its buffer holds
+                         entries; the assertions are held off from shift until the core
+                         reset has acted
 ``mts_rf_round.sv``      a tiny result rounded away from zero becomes ``2^-126`` with its
                          sign, and a result past ``MAX`` rounded away from zero is flagged
 ``mts_rf_int_mul.sv``    no range limit on ``B``, whose product the rounding unit judges
@@ -1374,20 +1384,27 @@ File                     Change
 ``mts_slab_add.sv``      exponent 0, and a flagged axis never gives a positive sum
 ``mts_slope.sv``,        the flag of a difference past ``MAX``, carried to the lanes' stage 4
 ``mts_lane.sv``
-``mts_ring_client.sv``   the assertion is held off in shift
+``mts_ring_client.sv``   the assertion is held off from shift until the ring reset has acted
 =======================  ==================================================================
 
 The compare of the retire with the port registers reads registers only, so
 the retire logic adds no path from ``isect<n>_ready``. The flag of a
 difference past ``MAX`` adds two flops to each axis of the slope stage, and
-the emit part of each context one flop for the reason ``aborted``.
+the emit part of each context one flop for the reason ``aborted``. The hit
+match of the window adds two terms, ``window_any`` and ``evicted``, which
+are both there already. The flag that holds the assertions off after shift
+loads nothing but the assertions, so synthesis removes it.
 
-The model patch follows each change, and the bench patch adds the directed
-cases ``retire_wait`` and ``abort_wait`` to both ``hits`` runs, ``ranges``
-to the ``lanes`` run and ``shift_entry`` to the ``core_reset`` run. Every
-run also checks each key against the exact entry distance, computed with
-integers only, and every retire against the entries still offered. Each
-case also runs alone under its own name (``tb/run_bench.sh NAME``).
+The model patch follows each change: a hit that comes after every entry of
+its ray has transferred counts as ignored. The bench patch adds the directed
+cases ``retire_wait``, ``abort_wait`` and ``finished_hits`` to both
+``hits`` runs, ``ranges`` to the ``lanes`` run and ``shift_entry`` to the
+``core_reset`` run. ``shift_entry`` returns from shift with the design's
+assertions on, and starts the clocks with both resets applied at the same
+moment or up to 40 core cycles later. Every run also checks each key
+against the exact entry distance, computed with integers only, and every
+retire against the entries still offered. Each case also runs alone under
+its own name (``tb/run_bench.sh NAME``).
 
 Layout
 ~~~~~~

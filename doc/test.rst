@@ -154,8 +154,9 @@ Entering shift
 
 You may enter shift after any cycle of functional operation, with the
 functional inputs at any value. Shift leaves every register, the reset
-synchronizers included, in an arbitrary state, and the design's assertions
-are held off while ``scan_en`` is high. To return to functional operation,
+synchronizers included, in an arbitrary state. The design's assertions
+are held off from the first clock edge with ``scan_en`` high until each
+domain's reset has acted. To return to functional operation,
 stop every clock low, lower ``scan_en`` and ``test_mode``, and apply both
 resets with the clocks running, as the integration notes require
 (Integration notes, Resets), before you use any port.

@@ -42,6 +42,21 @@ patch = "tests/faults/shift_assertion.patch"
 build = "make repair-sources"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/unreset_assertion.patch"
+build = "make repair-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/finished_emit_hits.patch"
+build = "make repair-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/finished_window_hits.patch"
+build = "make repair-sources"
+fails = "bench"
+
 # Modes
 [[mode]]
 name = "func"

@@ -170,7 +170,37 @@ diff -ruN a/model/mts_model_pkg.sv b/model/mts_model_pkg.sv
    endfunction
  
    // Ordered key of one box; triples are {z, y, x} with x in bits 23:0
-@@ -863,6 +879,17 @@
+@@ -785,6 +801,7 @@
+     function void hit(int port, logic [63:0] data, bit window);
+       mts_ray ray;
+       mts_hit record;
++      bit finished;
+ 
+       // Take a hit during a watched CONTROL write as uncertain in the counters
+       if (control_watch) window = 1;
+@@ -794,7 +811,11 @@
+         if (window) hits_window++;
+         else hits_total++;
+       end
+-      if (ray == null || ray.state != RAY_COMPLETE) begin
++
++      // A ray whose every entry has transferred before this cycle has finished sorting and takes no hit
++      finished = ray != null && ray.state == RAY_COMPLETE && !ray.overflow && ray.count > 0 &&
++                 ray.dispatch_total == ray.count && ray.last_dispatch < cycle;
++      if (ray == null || ray.state != RAY_COMPLETE || finished) begin
+         if (count_enable && !window) hits_sure_ignored++;
+       end
+       if (ray == null) return;
+@@ -803,7 +824,7 @@
+       record.port = port;
+       record.distance = data[63:32];
+       record.offered_before = ray.first_offer >= 0 && ray.first_offer <= cycle;
+-      record.uncertain = count_enable && !window && ray.state == RAY_COMPLETE;
++      record.uncertain = count_enable && !window && ray.state == RAY_COMPLETE && !finished;
+       record.generation = generation;
+       ray.hits.push_back(record);
+       if (!ray.has_hit || data[63:32] < ray.hit_min) ray.hit_min = data[63:32];
+@@ -863,6 +884,17 @@
            ray.pending.push_back(int'(offered[i][12:8]));
          end
        end

@@ -9,7 +9,36 @@ diff -ruN a/rtl/mts_context.sv b/rtl/mts_context.sv
    logic                      emit_final;
    logic                      emit_same;
    logic                      emit_any;
-@@ -245,7 +246,9 @@
+@@ -97,14 +98,17 @@
+   assign window_hold = reading | done;
+   assign emit_hold = emit_final | emit_any;
+ 
+-  // Match hits against each part's ray
++  // Match hits against each part's ray while it is still sorting
++  // The window takes hits while it reads, holds entries or has evicted in the pass, and the emit part
++  // while its buffer holds entries. A ray that has finished sorting and waits for its retire takes none.
+   logic [PORTS-1:0] window_match;
+   logic [PORTS-1:0] emit_match;
++  logic             window_sorting;
+ 
+   always_comb begin
+     for (int p = 0; p < PORTS; p++) begin
+-      window_match[p] = hit_valid[p] & window_hold & (hit_slot[p] == window_slot) & (hit_epoch[p] == window_epoch);
+-      emit_match[p] = hit_valid[p] & emit_hold & (hit_slot[p] == emit_slot) & (hit_epoch[p] == emit_epoch);
++      window_match[p] = hit_valid[p] & window_sorting & (hit_slot[p] == window_slot) & (hit_epoch[p] == window_epoch);
++      emit_match[p] = hit_valid[p] & emit_any & (hit_slot[p] == emit_slot) & (hit_epoch[p] == emit_epoch);
+     end
+   end
+ 
+@@ -194,6 +198,7 @@
+ 
+   assign window_survive = window_valid & ~window_kill;
+   assign window_any = |window_valid;
++  assign window_sorting = reading | (done & (window_any | evicted));
+ 
+   // Decode entry masks
+   logic [ENTRIES-1:0] granted_mask;
+@@ -245,7 +250,9 @@
    logic retire_open;
    logic emit_has_window;
    logic hit_below_threshold;
@@ -19,7 +48,7 @@ diff -ruN a/rtl/mts_context.sv b/rtl/mts_context.sv
    logic direct_retire;
    logic hand_over;
    logic move;
-@@ -263,13 +266,17 @@
+@@ -263,13 +270,17 @@
    // The disable bit gates threshold_valid where the abort reads it, never the compare, which is on the
    // one-cycle hit path. threshold_valid's own next state stays ungated, so a held ray can abort once the bit clears.
    assign hit_below_threshold = threshold_valid & ~abort_disable & (window_hit < {1'b0, threshold_key});
@@ -41,7 +70,7 @@ diff -ruN a/rtl/mts_context.sv b/rtl/mts_context.sv
    assign window_retire = abort | direct_retire;
    assign window_leave = direct_retire | hand_over | move_final;
  
-@@ -301,7 +308,7 @@
+@@ -301,7 +312,7 @@
            end
          end
          WINDOW_READ: begin
@@ -50,7 +79,7 @@ diff -ruN a/rtl/mts_context.sv b/rtl/mts_context.sv
              state <= pass_end ? WINDOW_IDLE : WINDOW_FLUSH;
              want <= '0;
            end else begin
-@@ -315,7 +322,7 @@
+@@ -315,7 +326,7 @@
            if (take_valid) begin
              state <= (take_count == '0) ? WINDOW_DONE : WINDOW_READ;
              want <= mask_below(take_count);
@@ -59,7 +88,7 @@ diff -ruN a/rtl/mts_context.sv b/rtl/mts_context.sv
              state <= WINDOW_IDLE;
            end else if (next_pass) begin
              state <= WINDOW_READ;
-@@ -436,7 +443,7 @@
+@@ -436,7 +447,7 @@
        emit_same <= 1'b0;
      end else begin
        if (move) begin
@@ -68,7 +97,7 @@ diff -ruN a/rtl/mts_context.sv b/rtl/mts_context.sv
          emit_same <= 1'b1;
        end else if (hand_over) begin
          emit_final <= 1'b1;
-@@ -455,6 +462,7 @@
+@@ -455,6 +466,7 @@
        emit_epoch <= window_epoch;
        emit_count <= window_count;
        emit_overflow <= window_overflow;
@@ -76,7 +105,7 @@ diff -ruN a/rtl/mts_context.sv b/rtl/mts_context.sv
      end
    end
  
-@@ -470,7 +478,13 @@
+@@ -470,7 +482,13 @@
      end else begin
        window_reason = REASON_EXHAUSTED;
      end
@@ -91,7 +120,7 @@ diff -ruN a/rtl/mts_context.sv b/rtl/mts_context.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -496,10 +510,10 @@
+@@ -496,10 +514,21 @@
    assign busy = window_hold | emit_hold | ret_valid;
  
    // Check the handshakes
@@ -100,11 +129,22 @@ diff -ruN a/rtl/mts_context.sv b/rtl/mts_context.sv
 -  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~emit_accept | emit_valid);
 -  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~ret_accept | ret_valid);
 -  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(move & emit_any));
-+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) ~take_valid | (state == WINDOW_IDLE) | window_leave);
-+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) (granted_mask & ~want) == '0);
-+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) ~emit_accept | emit_valid);
-+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) ~ret_accept | ret_valid);
-+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) ~(move & emit_any));
++  // Shift leaves every register in an arbitrary state, so the checks wait from shift until the core reset has acted.
++  logic shift_unreset;
++
++  always_ff @(posedge clk) begin
++    if (scan_en) begin
++      shift_unreset <= 1'b1;
++    end else if (rst) begin
++      shift_unreset <= 1'b0;
++    end
++  end
++
++  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shift_unreset !== 1'b0) ~take_valid | (state == WINDOW_IDLE) | window_leave);
++  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shift_unreset !== 1'b0) (granted_mask & ~want) == '0);
++  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shift_unreset !== 1'b0) ~emit_accept | emit_valid);
++  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shift_unreset !== 1'b0) ~ret_accept | ret_valid);
++  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shift_unreset !== 1'b0) ~(move & emit_any));
  
  endmodule
 diff -ruN a/rtl/mts_lane.sv b/rtl/mts_lane.sv
@@ -283,12 +323,24 @@ diff -ruN a/rtl/mts_ring_client.sv b/rtl/mts_ring_client.sv
  
    input  logic        ring_in_valid,
    input  logic [7:0]  ring_in_data,
-@@ -192,7 +193,7 @@
+@@ -191,8 +192,19 @@
+   end
  
    // Check that no answer is outstanding when a request leaves
++  // Shift leaves every register in an arbitrary state, so the check waits from shift until the ring reset has acted.
++  logic shift_unreset;
++
++  always_ff @(posedge clk) begin
++    if (scan_en) begin
++      shift_unreset <= 1'b1;
++    end else if (rst) begin
++      shift_unreset <= 1'b0;
++    end
++  end
++
    always_ff @(posedge clk) begin
 -    if (!rst && !core_rst_sync && state_q == ISSUE) begin
-+    if (!rst && !core_rst_sync && !scan_en && state_q == ISSUE) begin
++    if (!rst && !core_rst_sync && !scan_en && !shift_unreset && state_q == ISSUE) begin
        assert (!ack_new);
      end
    end

@@ -344,7 +344,7 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
        abort_write_in_stalls(32'd0, ray, 6, clear_delays[round], write_edge, hit_edge);
        end_edge = check_held_ray(ray, write_edge, hit_edge);
        if (ray.retire_reason == REASON_ABORTED && end_edge > hit_edge + HIT_TO_ABORT) released++;
-@@ -2883,6 +3149,244 @@
+@@ -2883,6 +3149,324 @@
      check_registers();
    endtask
  
@@ -586,32 +586,128 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
 +    if (held < 8) fail("the retire wait cases lost context 0's held retire register");
 +  endtask
 +
++  // Hits for rays that have finished sorting and wait for their retire
++  // The retire port is held, so the first ray's retire waits there and the rays behind it dispatch their only entry
++  // and finish sorting, in the emit part or in the retire register. A hit for each of them after its entry has left
++  // counts as ignored. A ray whose entry is still held behind them loses it to a hit, which counts as taken, and then
++  // waits in its window with nothing left, so a second hit for it counts as ignored too.
++  task automatic test_finished_hits();
++    mts_ray rays[5];
++    int slots[5];
++    int epochs[5];
++    int keys[$];
++    int sent;
++    int finished;
++    int held;
++    logic [31:0] hits_before;
++    logic [31:0] ignored_before;
++    logic [31:0] hits_after;
++    logic [31:0] value;
++    stall_settings();
++    wait_quiet(5000);
++    set_control(32'd1);
++    retire_block = 1;
++
++    // Five rays of one candidate each, each sent once the entry of the one before has left or 300 cycles on
++    for (int r = 0; r < 5; r++) begin
++      slots[r] = take_slot(epochs[r]);
++      distinct_keys(keys, 1, 1, 250);
++      void'(push_key_ray(slots[r], epochs[r], keys, 32'hFFFFFFFF));
++      wait_ray(slots[r], epochs[r], rays[r]);
++      sent = cycle;
++      while (rays[r].dispatch_total < 1 && cycle < sent + 300) step();
++    end
++    step(20);
++    finished = 0;
++    held = -1;
++    for (int r = 0; r < 5; r++) begin
++      if (rays[r].dispatch_total == 1) finished++;
++      else if (held < 0) held = r;
++      model.note($sformatf("ray %0d slot %0d epoch %0d: %0s", r, slots[r], epochs[r],
++                           rays[r].dispatch_total == 1 ? $sformatf("entry left at %0d", rays[r].dispatch_cycle[0]) :
++                           "entry held"));
++    end
++    if (finished < 3 || held < 0) fail($sformatf("%0d of five rays dispatched their entry", finished));
++
++    // One hit at distance 0 for each ray whose entry has left, one every two cycles on rotating ports
++    ring_read(REG_HITS, hits_before);
++    ring_read(REG_HITS_IGNORED, ignored_before);
++    for (int r = 0; r < 5; r++) begin
++      if (rays[r].dispatch_total != 1) continue;
++      while (cycle < rays[r].dispatch_cycle[0] + 5) step();
++      push_hit(r % PORTS, slots[r], epochs[r], 32'd0);
++      step(2);
++    end
++    step(20);
++    ring_read(REG_HITS, hits_after);
++    ring_read(REG_HITS_IGNORED, value);
++    if (hits_after != hits_before || value != ignored_before + 32'(finished)) begin
++      fail($sformatf("%0d hits for rays that have finished sorting: HITS +%0d, HITS_IGNORED +%0d", finished,
++                     hits_after - hits_before, value - ignored_before));
++    end
++    model.note($sformatf("%0d hits for rays waiting for their retire: HITS +%0d, HITS_IGNORED +%0d", finished,
++                         hits_after - hits_before, value - ignored_before));
++
++    // A hit that drops the held ray's entry, and a second one once the ray has nothing left
++    hits_before = hits_after;
++    ignored_before = value;
++    push_hit(1, slots[held], epochs[held], 32'd0);
++    step(10);
++    push_hit(2, slots[held], epochs[held], 32'd0);
++    step(20);
++    ring_read(REG_HITS, hits_after);
++    ring_read(REG_HITS_IGNORED, value);
++    if (hits_after != hits_before + 32'd1 || value != ignored_before + 32'd1) begin
++      fail($sformatf("a hit that drops ray %0d's held entry and a second one: HITS +%0d, HITS_IGNORED +%0d, expected 1 and 1",
++                     held, hits_after - hits_before, value - ignored_before));
++    end
++    retire_block = 0;
++    wait_quiet(5000);
++    check_registers();
++  endtask
++
    // Core reset around the last byte of a read that follows another read, in steps of 2.5 ns
    // The first read leaves the acknowledge toggle at 1, so the ring logic must wait for the core's own answer to
    // the second read and never take the first one's for it. The second read returns CONFIG or an error.
-@@ -2920,6 +3424,117 @@
+@@ -2920,6 +3504,144 @@
      ring_expect(REG_ID, ID_VALUE);
    endtask
  
 +  // Scan shift entered from traffic, then both resets
-+  // Shift leaves the registers in an arbitrary state, so the design's assertions are turned off when shift ends
-+  // and on again once the core reset has acted, as at power-up.
-+  task automatic shift_entry(int traffic_cycles, int rounds);
++  // The design's assertions stay on throughout: they must hold themselves off from shift until the resets have acted.
++  int sweep_slots[5] = '{44, 61, 5, 14, 54};
 +
-+    // Run traffic with random valid and ready
-+    cand_valid_percent = rng.range(80, 100);
-+    setup_valid_percent = rng.range(80, 100);
-+    retire_ready_percent = rng.range(60, 100);
-+    isect_ready_percent = rng.range(60, 100);
-+    hit_one_in = 3;
-+    hit_delay_low = 1;
-+    hit_delay_high = 40;
-+    hit_spread = 32'h00400000;
-+    hit_below_percent = 30;
-+    feed_style = 0;
-+    feed_size_mode = 0;
-+    feed_lookahead = 24;
-+    feed_rays = 1000000;
++  task automatic shift_entry(int traffic_cycles, int rounds, int ray_size = 0);
++    int running;
++    int slot;
++    int epoch;
++    int keys[$];
++
++    // Run traffic with random valid and ready, or send five rays of ray_size entries in fixed slots with every port
++    // ready
++    if (ray_size > 0) begin
++      stall_settings();
++      for (int r = 0; r < 5; r++) begin
++        slot = sweep_slots[r];
++        epoch = reserve_slot(slot, -1);
++        distinct_keys(keys, ray_size, 1, 250);
++        void'(push_key_ray(slot, epoch, keys, 32'hFFFFFFFF));
++      end
++    end else begin
++      cand_valid_percent = rng.range(80, 100);
++      setup_valid_percent = rng.range(80, 100);
++      retire_ready_percent = rng.range(60, 100);
++      isect_ready_percent = rng.range(60, 100);
++      hit_one_in = 3;
++      hit_delay_low = 1;
++      hit_delay_high = 40;
++      hit_spread = 32'h00400000;
++      hit_below_percent = 30;
++      feed_style = 0;
++      feed_size_mode = 0;
++      feed_lookahead = 24;
++      feed_rays = 1000000;
++    end
 +    step(traffic_cycles);
 +
 +    // Stop every clock low after this cycle
@@ -641,16 +737,14 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
 +    #(1.0);
 +
 +    // Leave shift with every clock stopped
-+    $assertoff;
-+    assertions_on = 0;
 +    scan_en = 0;
 +    #(1.0);
 +    test_mode = 0;
 +    #(1.0);
 +
-+    // Put both domains in reset and drop what the senders and intersectors still hold
-+    rst_core_n = 0;
-+    rst_ring_n = 0;
++    // Drop what the senders and intersectors still hold
++    core_live = 0;
++    ring_live = 0;
 +    flush_senders();
 +    feed_rays = 0;
 +    for (int p = 0; p < PORTS; p++) begin
@@ -661,10 +755,18 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
 +      if (hit_queue[i].pair >= 0) outstanding[hit_queue[i].pair]--;
 +    end
 +    hit_queue.delete();
-+    core_live = 0;
-+    ring_live = 0;
 +
-+    // Restart the clocks and release the resets as at start-up
++    // Start the clocks and put both domains in reset at the same moment, or after up to 40 core cycles that run
++    // on what shift left
++    running = rng.range(0, 1) == 1 ? rng.range(1, 40) : 0;
++    if (running > 0) begin
++      core_clock_stop = 0;
++      ring_clock_stop = 0;
++      test_clock_stop = 0;
++      step(running);
++    end
++    rst_core_n = 0;
++    rst_ring_n = 0;
 +    core_clock_stop = 0;
 +    ring_clock_stop = 0;
 +    test_clock_stop = 0;
@@ -685,13 +787,18 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
 +  endtask
 +
 +  // Shift entries, each checked by the traffic that follows it
-+  // Only about one entry in six leaves a context in a state that the out-of-step shift clocks can break, and it
-+  // does so in the first rounds, so the case makes many short entries.
++  // Random entries shift 2 or 3 rounds, or 1 to 60. Assertions judged as soon as scan_en falls stopped on about one
++  // in 20 entries of 2 or 3 rounds and one in 400 of 1 to 60, so a sweep follows: five rays of four entries in
++  // slots 44, 61, 5, 14 and 54 with every port ready, stopped 10 to 39 cycles after they are sent and shifted two
++  // rounds. Such assertions stopped at 21 cycles in each of six seeds; with random slots, only in some seeds.
 +  task automatic test_shift_entry();
 +    int entries;
 +    entries = 16;
 +    void'($value$plusargs("shift_entries=%d", entries));
-+    for (int i = 0; i < entries; i++) shift_entry(rng.range(150, 600), rng.range(40, 120));
++    for (int i = 0; i < entries; i++) begin
++      shift_entry(rng.range(60, 600), rng.chance(50) ? rng.range(2, 3) : rng.range(1, 60));
++    end
++    for (int k = 10; k < 40; k++) shift_entry(k, 2, 4);
 +
 +    // Run traffic and check it against the model
 +    feed_rays = 30;
@@ -707,7 +814,7 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
    // Test selection
    initial begin
      test_name = "workload";
-@@ -2996,13 +3611,17 @@
+@@ -2996,13 +3718,18 @@
        "multipass": test_multipass();
        "backpressure": test_backpressure();
        "lanes": test_lanes();
@@ -716,6 +823,7 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
        "hits": test_hits();
 +      "retire_wait": test_retire_wait();
 +      "abort_wait": test_abort_wait();
++      "finished_hits": test_finished_hits();
        "ring": test_ring();
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
@@ -725,7 +833,7 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet(20000);
-@@ -3012,12 +3631,21 @@
+@@ -3012,12 +3739,22 @@
      if (test_name == "core_reset") test_stall_core_reset();
      if (test_name == "ring_reset") test_stall_ring_reset();
  
@@ -733,6 +841,7 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
 +    if (test_name == "hits") begin
 +      test_retire_wait();
 +      test_abort_wait();
++      test_finished_hits();
 +    end
 +
      // Run the abort disable cases in the register run too, because the run list holds at most twelve runs
@@ -750,7 +859,7 @@ diff -ruN a/tb/mts_tb.sv b/tb/mts_tb.sv
 diff -ruN a/tb/tests.list b/tb/tests.list
 --- a/tb/tests.list
 +++ b/tb/tests.list
-@@ -11,3 +11,7 @@
+@@ -11,3 +11,8 @@
  +test=hits +seed=11 +verilator+rand+reset+2 +verilator+seed+3
  +test=arbitration +seed=12
  +test=abort_disable +seed=13
@@ -758,3 +867,4 @@ diff -ruN a/tb/tests.list b/tb/tests.list
 ++test=retire_wait +seed=15
 ++test=abort_wait +seed=16
 ++test=ranges +seed=17
+++test=finished_hits +seed=18

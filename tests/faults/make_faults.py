@@ -18,8 +18,17 @@ FAULTS = [
      "+    if (empty | (tiny & ~away)) begin",
      "+    if (empty | tiny) begin"),
     ("shift_assertion", "the first context assertion is judged in shift again",
-     "+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) ~take_valid",
+     "+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shift_unreset !== 1'b0) ~take_valid",
      "+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~take_valid"),
+    ("unreset_assertion", "the first context assertion is judged again as soon as scan_en falls, before the core reset has acted",
+     "+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shift_unreset !== 1'b0) ~take_valid",
+     "+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) ~take_valid"),
+    ("finished_emit_hits", "the emit part takes hits for a ray that has finished sorting and waits for its retire",
+     "+      emit_match[p] = hit_valid[p] & emit_any & ",
+     "+      emit_match[p] = hit_valid[p] & emit_hold & "),
+    ("finished_window_hits", "the window takes hits for a ray that has finished sorting and waits for its retire",
+     "+  assign window_sorting = reading | (done & (window_any | evicted));",
+     "+  assign window_sorting = reading | done;"),
 ]
 
 lines = open(SOURCE).read().splitlines(keepends=True)
