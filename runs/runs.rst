@@ -350,3 +350,13 @@ clock tree.
      - 0
      - 10,414
      - `Repair release <eco4.rst>`_
+   * - repair release, hit match and assertion flags mended
+     - 0429096
+     - new layout of the patched sources, one repair round of 18 cells, no hold pads; SIGNOFF PASS for ``mts_sorter_eco4`` (30 passed, 7 deliberate faults caught) with ``--record``, every own check and the views, run one by one
+     - 8.5
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 10,361
+     - `Repair release <eco4.rst>`_

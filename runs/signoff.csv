@@ -96,16 +96,16 @@ mts_sorter_eco4,bench_all_four_longest_end_ns,8115
 mts_sorter_eco4,bench_all_four_longest_start_ns,8109
 mts_sorter_eco4,bench_beats_per_kcycle,1000
 mts_sorter_eco4,bench_cycles,12463
-mts_sorter_eco4,cell_area_um2,10413.9
+mts_sorter_eco4,cell_area_um2,10361.2
 mts_sorter_eco4,core_area_um2,29423.1
 mts_sorter_eco4,die_area_um2,31202.8
-mts_sorter_eco4,excepted_endpoints,380
+mts_sorter_eco4,excepted_endpoints,398
 mts_sorter_eco4,exceptions,11
-mts_sorter_eco4,hold_slack_ns,0.004402
+mts_sorter_eco4,hold_slack_ns,0.004797
 mts_sorter_eco4,max_delays_ns,1.111
 mts_sorter_eco4,period_ns,1.111
-mts_sorter_eco4,power_mw,81.7379
-mts_sorter_eco4,setup_slack_ns,0.020638
-mts_sorter_eco4,synth_cells,59934
+mts_sorter_eco4,power_mw,81.3906
+mts_sorter_eco4,setup_slack_ns,0.008481
+mts_sorter_eco4,synth_cells,60330
 mts_sorter_eco4,timed_endpoints,58800
-mts_sorter_eco4,wire_length_um,594836
+mts_sorter_eco4,wire_length_um,591337

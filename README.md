@@ -9,42 +9,43 @@ corner, with full scan shifted by four staggered shift clocks.
 
 ![Routed sorter](doc/images/layout.png)
 
-The routed layout of the repair release (level `mts_sorter_eco4`), a new layout of the patched sources in release 1.2's outline with release 1.2's pins (layout of commit 830d194): the ray table in the north-west corner, two rows of back-to-back bank pairs on the north and south edges with a routing channel between the pairs, the ray state on the south edge west of the banks, and the logic and 60 spare clusters filling the rest of the core.
+The routed layout of the repair release (level `mts_sorter_eco4`), a new layout of the patched sources in release 1.2's outline with release 1.2's pins (layout of commit 0429096): the ray table in the north-west corner, two rows of back-to-back bank pairs on the north and south edges with a routing channel between the pairs, the ray state on the south edge west of the banks, and the logic and 60 spare clusters filling the rest of the core.
 
 ## Targets and results
 
-The figures are the repair release's, from the full sign-off of `mts_sorter_eco4` with `--record` at commit 830d194 and the own checks that `make signoff` runs, each run one by one on the same layout ([Repair release](runs/eco4.rst)). That is not a release run. Release 1.4, the last signed-off release, has its figures in [Releases, Release 1.4](runs/release.rst#release-1-4), and earlier releases theirs in [Releases](runs/release.rst).
+The figures are the repair release's, from the full sign-off of `mts_sorter_eco4` with `--record` at commit 0429096 and the own checks that `make signoff` runs, each run one by one on the same layout ([Repair release](runs/eco4.rst)). That is not a release run. Release 1.4, the last signed-off release, has its figures in [Releases, Release 1.4](runs/release.rst#release-1-4), and earlier releases theirs in [Releases](runs/release.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Full sign-off, both modes, every group | SIGNOFF PASS, 30 passed, for `mts_sorter_eco4` with `--record`, lock compared; the frozen check holds release 1.2's ports, pins, pin order and outline, and the four deliberate faults fail the bench | full sign-off, commit 830d194 |
-| Spare cells, about 60 clusters and 800 cells, a cluster within about 15 um of every logic cell | 60 clusters of 14 LVT cells (840 with the tie cells), farthest logic cell 14.9 um from a cluster, 15 spare flops a shift group | `make repair` |
-| Setup at SS with OCV and uncertainty, `func` / `shift` | 20.6 ps / 1013.7 ps | full sign-off |
-| Hold at SS and FF, both modes | 4.7 ps (`func`, FF), 4.4 ps (`shift`, FF) | full sign-off |
-| Hold at FF with sign-off's FF wires scaled to 80%, at least 0 ps (repaired to at least 0.5 ps) | 4.7 ps (`func`), 1.5 ps (`shift`) | `make min-rc-hold` |
-| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.64%, VSS 1.66% at 81.74 mW, over the busiest 500 ns of all four contexts emitting | full sign-off |
-| Coverage at least 90% of lines and branches | 100% of 1,063 lines and 376 branches, with the listed exclusions | full sign-off |
+| Full sign-off, both modes, every group | SIGNOFF PASS, 30 passed, for `mts_sorter_eco4` with `--record`, lock compared; the frozen check holds release 1.2's ports, pins, pin order and outline, and the seven deliberate faults fail the bench | full sign-off, commit 0429096 |
+| Spare cells, about 60 clusters and 800 cells, a cluster within about 15 um of every logic cell | 60 clusters of 14 LVT cells (840 with the tie cells), farthest logic cell 15.5 um from a cluster, 15 spare flops a shift group | `make repair` |
+| Setup at SS with OCV and uncertainty, `func` / `shift` | 8.5 ps / 1018.3 ps | full sign-off |
+| Hold at SS and FF, both modes | 4.8 ps (`func`, FF), 4.8 ps (`shift`, FF) | full sign-off |
+| Hold at FF with sign-off's FF wires scaled to 80%, at least 0 ps (repaired to at least 0.5 ps) | 4.5 ps (`func`), 4.5 ps (`shift`) | `make min-rc-hold` |
+| Static drop at most 3% at 1.25 times the `func` workload's power (2.4% at its own) | VDD 1.64%, VSS 1.60% at 81.39 mW, over the busiest 500 ns of all four contexts emitting | full sign-off |
+| Coverage at least 90% of lines and branches | 100% of 1,073 lines and 382 branches, with the listed exclusions | full sign-off |
 | Mutants, 26 of 30 and 14 of 20 in control logic | 26 of 30, 20 of 20 | full sign-off |
 | Die at most 31,203 um2 (release 1.2's) | 31,203 um2, 208.98 x 149.31 um, with release 1.2's pins, the LEF equal to release 1.2's | full sign-off, `make lef-check` |
 | Every macro has a bump of each rail within half the bump pitch | 25.05 um worst (banks), ray state 20.92 um | `make check` |
-| Core clock insertion at most 350 ps, skew at most 80 ps | 316.9 ps, skew 28.4 ps (SS) and 32.0 ps (FF) | `make targets` |
-| Shift clock skew at most 80 ps | 37.6 ps worst (`clk_shift0` at SS) | `make targets` |
-| Static drop of each shift window, at most 3% at 1.25 times its power | 0.862% worst (group 1, VSS) | `make shift-ir` |
-| SLVT at most 28% of cells | 9.5% | `make targets` |
-| Hold buffers under 8% of cell area | 1.7% | `make targets` |
-| Sixteen chains, four per shift clock, within 2% | 702 to 708 flops (0.85%), groups 2,810 to 2,832, spare flops included | `make check` |
+| Core clock insertion at most 350 ps, skew at most 80 ps | 300.7 ps, skew 26.3 ps (SS) and 25.4 ps (FF) | `make targets` |
+| Shift clock skew at most 80 ps | 31.4 ps worst (`clk_shift0` at FF) | `make targets` |
+| Static drop of each shift window, at most 3% at 1.25 times its power | 0.823% worst (group 1, VSS) | `make shift-ir` |
+| SLVT at most 28% of cells | 11.1% | `make targets` |
+| Hold buffers under 8% of cell area | 1.3% | `make targets` |
+| Sixteen chains, four per shift clock, within 2% | 702 to 709 flops (1.00%), groups 2,809 to 2,832, spare flops included | `make check` |
 | Every chain shifts, entered from capture with clocks low | SCAN PASS, 16 chains, 11,291 flops | `make scan-shift` |
-| No unknown control output after reset, four-state | all 16 runs pass (the random-start run is left out) | `make four-state` |
+| No unknown control output after reset, four-state | all 17 runs pass (the random-start run is left out) | `make four-state` |
 | Sustained rate, at least 950 beats per 1,000 cycles | 1000 | bench `workload`, full sign-off |
 | A retire transfers only after each offered entry of its ray | checked against the model in every run, with the directed case `retire_wait` | bench, full sign-off |
 | A certain abort is not lost while the retire register is busy | reason and latency checked against the model in every run, with the directed case `abort_wait` | bench, full sign-off |
 | Every key a lower bound on the exact entry distance | every key of every run checked with integers only, with the 25 directed range cases | bench, full sign-off |
-| No assertion fires in shift entered from functional operation | 16 entries into shift in the `core_reset` run | bench, full sign-off |
+| No assertion fires from shift entered from functional operation until both resets have acted | 16 random entries into shift and a sweep of 30 directed entries in the `core_reset` run, with the design's assertions on throughout | bench, full sign-off |
+| A ray that has finished sorting and waits for its retire takes no hit | the directed case `finished_hits` in both `hits` runs; every run checks `HITS` and `HITS_IGNORED` against the model | bench, full sign-off |
 | Beyond-hit candidate leaves no more than 5 cycles after the hit | held by a bench assertion in every run | bench, full sign-off |
 | Dispatch arbitration as the interface states it | checked in every run; `arbitration` reaches all 60 pairs of pointer and set of contexts loaded, and 12 of 12 full loads | bench, full sign-off |
-| About 50,000 cells | 59,934 cells in the repair release's synthesis (sign-off's count), 70,201 routed without taps or fill, 840 of them spares | full sign-off |
+| About 50,000 cells | 60,330 cells in the repair release's synthesis (sign-off's count), 70,114 routed without taps or fill, 840 of them spares | full sign-off |
 
-Against release 1.5, `func` setup rose from 13.5 to 20.6 ps and the worst FF hold fell from 4.7 to 4.4 ps (`shift`); the layout is new, so the paths are not the same ones. Hold at FF with wires at 80% fell from 4.1 to 1.5 ps in `shift`, on links that hold repair had no room beside ([Repair release](runs/eco4.rst)).
+Against the layout of commit 830d194 (the repair release before the hit and assertion mends), `func` setup fell from 20.6 to 8.5 ps, now on the `scan_en` port into a spare flop's scan enable, and the worst FF hold rose from 4.4 to 4.8 ps; hold at FF with wires at 80% rose from 1.5 to 4.5 ps in `shift`, since no end needed padding ([Repair release](runs/eco4.rst)). Every layout is new, so the paths are not the same ones.
 
 ### Checks not applicable
 
@@ -65,7 +66,7 @@ Release 1.4 is the tape-out base: 840 spare cells in 60 clusters, so that a late
 
 Release 1.5, the abort disable bit (`CONTROL` bit 2) and `ID` 0x4D545303 as a metal-only ECO on release 1.4's spare cells, is built but not yet released ([Sorter specification, Metal-only ECO: abort disable](doc/specification.rst); [Abort disable ECO](runs/eco3.rst)). Its 18 gates sit on spares of release 1.4, with no cell added, removed, moved or resized and M8 and M9 unchanged. Its level `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed, in a full sign-off with `--record` (not the release bars) at commit d601fd1, and the own checks that were run on its layout passed (targets, floorplan and chains, scan shift, shift-window drop, four-state, minimum-RC hold at 4.6 / 4.1 ps, and the views with the LEF equal to release 1.2's). Setup, hold, drop and power are release 1.4's to within 0.2 ps and 0.01 mW ([Abort disable ECO, Margins against release 1.4](runs/eco3.rst#margins-against-release-1-4)). Its release run has not been made.
 
-The repair release mends four faults of release 1.5's logic: a ray's retire now waits until every entry of the ray offered on a dispatch port has transferred, a certain abort no longer lapses while its context's retire register is busy, every range rule of the entry distance moves its result in its step's rounding direction so that a key stays a lower bound, and the assertions are held off in shift ([Sorter specification, Repair release: retire, abort, entry distance and assertions](doc/specification.rst); [Repair release](runs/eco4.rst)). The mends stand as patches in `eco/fault_repair`, on top of those of releases 1.3 and 1.5. Each fault has a directed case in the bench that failed on the unmended RTL and passes now, and a deliberate fault in `tests/faults` that sign-off's `faults` check plants. The entry distance mend is too large for the spare cells, so the patched sources are laid out anew in release 1.2's outline with release 1.2's pins (`make repair`), followed by release 1.4's spare cell stages and hold repair at minimum RC. Its level is `mts_sorter_eco4`. Its first full sign-off with `--record`, on a layout whose pins were placed anew, gave 29 passed and failed `frozen` on 852 pins that differ from release 1.2's. The layout of commit 830d194 keeps release 1.2's pins and gave SIGNOFF PASS, 30 passed, in a full sign-off with `--record` (not the release bars), with the four deliberate faults caught, and every own check and `make views` passed on it, with the LEF equal to release 1.2's. Its release run has not been made.
+The repair release mends six faults of release 1.5's logic: a ray's retire waits until every entry of the ray offered on a dispatch port has transferred, a certain abort does not lapse while its context's retire register is busy, every range rule of the entry distance moves its result in its step's rounding direction so that a key stays a lower bound, a ray that has finished sorting and waits for its retire takes no hit (it counts in `HITS_IGNORED`), and the assertions are held off from the first clock edge with `scan_en` high until the domain's reset has acted ([Sorter specification, Repair release: retire, abort, entry distance, hits and assertions](doc/specification.rst); [Repair release](runs/eco4.rst)). The mends stand as patches in `eco/fault_repair`, on top of those of releases 1.3 and 1.5. Each fault has a directed case in the bench that failed on the unmended RTL and passes now, and a deliberate fault in `tests/faults` that sign-off's `faults` check plants. The entry distance mend is too large for the spare cells, so the patched sources are laid out anew in release 1.2's outline with release 1.2's pins (`make repair`), followed by release 1.4's spare cell stages and hold repair at minimum RC. Its level is `mts_sorter_eco4`. Its first full sign-off with `--record`, on a layout whose pins were placed anew, gave 29 passed and failed `frozen` on 852 pins that differ from release 1.2's. The layout of commit 830d194 kept release 1.2's pins and gave SIGNOFF PASS before the hit and assertion mends; `make repair` at that commit rebuilds it. With those mends the patched sources were laid out again by the same scripts, and the layout of commit 0429096 gave SIGNOFF PASS, 30 passed, in a full sign-off with `--record` (not the release bars), with the seven deliberate faults caught, and every own check and `make views` passed on it, with the LEF equal to release 1.2's. No script or patch of the earlier layout fell out of use. Its release run has not been made.
 
 Since commit f0f6a38, `make`, `make signoff` and CI build and check release 1.2 and the repair level only. The stages, gate tables and sign-off configurations of releases 1.3 to 1.5 stay in the tree, and `make` at commit 84bb092 builds releases 1.2 to 1.5 byte for byte.
 
@@ -78,7 +79,7 @@ Since commit f0f6a38, `make`, `make signoff` and CI build and check release 1.2 
 | 1.3 | f03b11c | Dispatch stall counter and new `ID` as a functional ECO on release 1.2's routed database (324 cells added, none moved), layout of commit 1e2f52e | SIGNOFF PASS, release bars, `mts_sorter` 29 passed and `mts_sorter_eco1` 30 passed | [Releases, Release 1.3](runs/release.rst#release-1-3) |
 | 1.4 | 28a0fd0 | 840 spare cells and hold repair at minimum RC as a second ECO on release 1.3's routed database (869 cells added, none moved), layout of commit 685d3ed | SIGNOFF PASS, release bars, at all three levels (29, 30 and 30 passed) | [Releases, Release 1.4](runs/release.rst#release-1-4) |
 | 1.5 | not released | `CONTROL.abort_disable` and `ID` 0x4D545303 in metal and via layers alone, on 18 of release 1.4's spares, layout of commit d601fd1 | not released; full sign-off of `mts_sorter_eco3` gave SIGNOFF PASS, 29 passed (`--record` run, not the release bars) | [Abort disable ECO](runs/eco3.rst) |
-| repair | not released | Retire, abort, entry distance and assertion faults of release 1.5 mended, a new layout of the patched sources in release 1.2's outline and pins with spare cells | not released; full sign-off of `mts_sorter_eco4` gave SIGNOFF PASS, 30 passed (`--record` run, not the release bars) | [Repair release](runs/eco4.rst) |
+| repair | not released | Retire, abort, entry distance, hit and assertion faults of release 1.5 mended, a new layout of the patched sources in release 1.2's outline and pins with spare cells, layout of commit 0429096 | not released; full sign-off of `mts_sorter_eco4` gave SIGNOFF PASS, 30 passed (`--record` run, not the release bars) | [Repair release](runs/eco4.rst) |
 
 Commits after 28a0fd0 up to 84bb092 add the abort disable ECO of release 1.5 and change documents and records; none changes what builds releases 1.2 to 1.4. Commit 2e04549 corrects ten statements of the interface and the specification (resets, candidate beat, hit counts, ring forwarding and errors, `STATUS`, the dispatch load rule, and the workload behind the throughput and sizing figures).
 
@@ -88,20 +89,15 @@ Each item is given in full in [Releases, Open after release 1.4](runs/release.rs
 
 - Neither release 1.5 nor the repair release is released. Their release runs (`make signoff
   SIGNOFF_ARGS=--release` and `make views` on a clean checkout) have not been run, and `make
-  signoff` has not been run as one command at commit 830d194; its parts ran one by one
+  signoff` has not been run as one command at commit 0429096; its parts ran one by one
   ([Repair release](runs/eco4.rst)).
-- The repair release's shift case catches the unmended assertions in about one entry in eight, so
-  its 16 entries in `core_reset` would miss them with a probability of about 0.12 for a new seed;
-  seed 8 catches them at entry 4. The assertions are armed again as soon as `scan_en` falls, before
-  the reset has acted, and the bench turns them off for that time. The ring client's assertion was
-  never seen to fire in shift.
-- An aborted ray that waits in its context's emit part for the retire register still counts its
-  hits in `HITS`, as an exhausted ray there does.
+- The shift case's random entries stop assertions that are armed before the reset in only about one
+  entry in 20 of 2 or 3 rounds and one in 400 of 1 to 60 rounds; its directed sweep stops them at
+  21 cycles in each of six seeds tried, with five rays in fixed slots. With random slots the sweep
+  missed them in some seeds, which was not traced. The ring client's assertion was never seen to
+  fire, in shift or after it, so no test shows that its guard is needed.
 - The exact bound check takes the model's key for candidates that the lanes filter against `tmax`,
   since the RTL shows no key for them.
-- Hold repair in the repair layout found no room beside twelve `shift` ends (two inside the ring
-  client's exclusive region, one on `spare_6_flop0`'s link), which got 14 buffers beside their
-  drivers instead.
 - The directed abort disable cases run inside the `ring` run of `mts_sorter_eco3`, because sign-off
   allows at most 12 bench runs; `tb/run_bench.sh` on the patched copy also runs them as a run of
   their own (`abort_disable`, seed 13).
@@ -118,16 +114,17 @@ Each item is given in full in [Releases, Open after release 1.4](runs/release.rs
   A missing reset on `ev_stalls` or `stalls_q` would not be seen; by reasoning it would change no
   output once the core reset lasts two cycles. The directed stall cases run inside the `ring`,
   `core_reset` and `ring_reset` runs, since sign-off allows at most 12 bench runs.
-- 59,934 cells in the repair release's synthesis (60,290 in release 1.2's), about 10,000 over the
+- 60,330 cells in the repair release's synthesis (60,290 in release 1.2's), about 10,000 over the
   planned 50,000 and inside the locked limit of 100,000.
-- Hold at FF is timed with the SS RC rules. The minimum-RC figure (4.7 ps in `func`, 1.5 ps in
+- Hold at FF is timed with the SS RC rules. The minimum-RC figure (4.5 ps in `func`, 4.5 ps in
   `shift`) times sign-off's FF wires scaled to 80%, an assumption, since the kit's extraction rules
   have one corner; sign-off does not check it.
-- Setup at `func` SS passes with 20.6 ps, and hold at FF with 4.7 ps (`func`) and 4.4 ps (`shift`).
-- `spare_6_flop0` is clocked from a leaf of the ring clock's tree (shift group 0), the other 59 spare
-  flops from core clock leaves; a later ECO that uses it for a core register must take another. Its
-  scan link into a core flop needed three hold buffers.
-- The worst drop lies at VDD 1.64% and VSS 1.66% against 2.4%, which leaves the chip about 0.9% of
+- Setup at `func` SS passes with 8.5 ps, and hold at FF with 4.8 ps in both modes. The views'
+  `func` hold at FF without port drivers is 1.7 ps, which was not traced.
+- Each spare flop joins the nearest ungated clock leaf of its shift group, 15 a group. Which of them
+  hang on the ring clock's tree in the layout of commit 0429096 was not checked, so a later ECO that
+  uses a spare flop for a core register must check its clock first.
+- The worst drop lies at VDD 1.64% and VSS 1.60% against 2.4%, which leaves the chip about 0.9% of
   the 3% at 1.25 times the power for its own path.
 - The logic reaches every 25 um tile of the core, but the outermost 10 um bins of the north-east and
   south-east corners hold 0 to 9% logic, the rest filler.
