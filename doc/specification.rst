@@ -1401,7 +1401,10 @@ cases ``retire_wait``, ``abort_wait`` and ``finished_hits`` to both
 ``hits`` runs, ``ranges`` to the ``lanes`` run and ``shift_entry`` to the
 ``core_reset`` run. ``shift_entry`` returns from shift with the design's
 assertions on, and starts the clocks with both resets applied at the same
-moment or up to 40 core cycles later. Every run also checks each key
+moment or up to 40 core cycles later. After 16 random entries it sweeps 30
+directed ones: five rays of four entries in fixed slots with every port
+ready, stopped 10 to 39 cycles after they are sent and shifted two rounds.
+Every run also checks each key
 against the exact entry distance, computed with integers only, and every
 retire against the entries still offered. Each case also runs alone under
 its own name (``tb/run_bench.sh NAME``).
